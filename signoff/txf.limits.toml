@@ -101,3 +101,8 @@ load_ff = 5
 figure = "symbol_cycles_x_lanes"
 value = "bench_symbol_cycles * bench_lanes"
 max = 192
+
+# Outline frozen at RTL freeze: a die of 440.370 x 91.530 um
+[[goal]]
+figure = "die_area_um2"
+max = 40308
