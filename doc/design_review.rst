@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in
-it and had only the requirements and the plan. They worked concrete cases
-through it and reported faults they could show. A second reading of the
+The plan was reviewed before design work from the requirements and the
+plan alone, by reviewers who had no part in it. Concrete cases were worked
+through it step by step, and only faults that a failing case could show
+were reported. A second reading of the
 plan added DR-11 to DR-16. Every finding below held for the plan and was
 fixed in it. The last column names the bench run (``+test=NAME`` of the
 top-level testbench), unit test or flow run that covers it, and
