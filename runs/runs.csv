@@ -12,3 +12,4 @@ date,run,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,area_um2
 2026-12-25,power grid,7_route,13.6,0.0,7.6,0,0,
 2026-12-25,power grid,8_eco,13.6,0.0,9.0,0,0,24501
 2026-12-25,power grid (sign-off reading),final,20.7,0.0,3.5,,,
+2026-12-26,clean make signoff (sign-off reading),final,20.7,0.0,3.5,0,0,24309
