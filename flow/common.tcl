@@ -58,6 +58,61 @@ proc read_constraints {} {
     source $::platform/setRC.tcl
 }
 
+# Parasitics of a routed stage
+# The layout tool's own extractor reads about a fifth more wire capacitance than OpenROAD's from the same DEF
+# and rules, which put setup 7 ps from sign-off's reading. A routed stage is therefore extracted by OpenROAD
+# from its DEF, as sign-off extracts it, and the SPEF is read back for every corner.
+proc extract_routed {name} {
+    set def $::env(FLOW_DIR)/$name.def
+    set spef $::env(FLOW_DIR)/$name.spef
+    write_def $def
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef PLATFORM_DIR=$::platform THREADS=$::env(THREADS) \
+        openroad -threads $::env(THREADS) -no_init -no_splash -exit flow/extract.tcl >& $::env(FLOW_DIR)/${name}_extract.log
+    read_routed $name
+}
+
+proc read_routed {name} {
+    foreach corner $::corners {
+        read_spef -corner $corner $::env(FLOW_DIR)/$name.spef
+    }
+}
+
+# Timing of a routed stage as sign-off reads it, one OpenROAD session a mode and corner, six side by side.
+# Returns each hold endpoint under the margin with its worst slack over the sessions.
+proc signoff_view {name} {
+    set def $::env(FLOW_DIR)/$name.def
+    set spef $::env(FLOW_DIR)/$name.spef
+    set views {}
+    set jobs {}
+    foreach mode {func shift} {
+        foreach corner {slow typical fast} {
+            lappend views ${mode}_$corner
+            file delete $::env(FLOW_DIR)/reports/${name}_${mode}_${corner}_timing.txt \
+                $::env(FLOW_DIR)/reports/${name}_${mode}_${corner}_hold_endpoints.txt
+            lappend jobs "env CORNERS=$corner TIMING_MODE=$mode TIMING_NAME=$name TIMING_DEF=$def TIMING_SPEF=$spef\
+                THREADS=2 openroad -threads 2 -no_init -no_splash -exit flow/timing_view.tcl\
+                > $::env(FLOW_DIR)/${name}_view_${mode}_$corner.log 2>&1 &"
+        }
+    }
+    exec sh -c "[join $jobs \n]\nwait"
+
+    set short {}
+    foreach view $views {
+        set path $::env(FLOW_DIR)/reports/${name}_${view}_hold_endpoints.txt
+        if {![file exists $::env(FLOW_DIR)/reports/${name}_${view}_timing.txt] || ![file exists $path]} {
+            error "no sign-off view of $name for $view, see $::env(FLOW_DIR)/${name}_view_$view.log"
+        }
+        set channel [open $path r]
+        foreach line [split [string trim [read $channel]] \n] {
+            if {$line eq ""} continue
+            if {[scan $line "%s %f" pin slack] != 2} { error "unreadable line in $path: $line" }
+            if {![dict exists $short $pin] || $slack < [dict get $short $pin]} { dict set short $pin $slack }
+        }
+        close $channel
+    }
+    return $short
+}
+
 proc save_stage {name} {
     write_db $::env(FLOW_DIR)/$name.odb
     write_def $::env(FLOW_DIR)/$name.def

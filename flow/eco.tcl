@@ -6,13 +6,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-proc time_routed {name} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::env(FLOW_DIR)/$name.spef
-    read_spef $::env(FLOW_DIR)/$name.spef
-}
-
-time_routed 8_eco_before
+read_routed 7_route
 report_timing_figures 8_eco_before
 
 # Repair
@@ -42,7 +36,53 @@ global_connect
 check_placement -verbose
 report_route_checks 8_eco
 
-time_routed 8_eco
+extract_routed 8_eco
+
+# Hold as sign-off reads it
+# This session loads both corners, so each port budget counts from one register chosen for both, where sign-off
+# loads one corner a run and chooses at that corner. Port paths then read up to 6 ps apart. Every endpoint that
+# the sign-off view finds under the margin gets a delay cell just ahead of it: a BUFx2 for a few ps, and an HB
+# delay cell for more. An endpoint whose setup at the slow corner could not take the cell is left and listed.
+set short [signoff_view 8_eco]
+puts "hold endpoints under $::env(HOLD_MARGIN) ps in the sign-off view: [dict size $short]"
+if {[dict size $short]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    remove_fillers
+    global_route -start_incremental
+    set inserted 0
+    set left {}
+    dict for {name slack} $short {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { error "hold endpoint $name is not in the routed block" }
+        set deficit [expr {$::env(HOLD_MARGIN) - $slack}]
+        set cell [expr {$deficit <= 6.0 ? "BUFx2_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
+        set room [expr {$deficit <= 6.0 ? 30.0 : 70.0}]
+        set setup [get_property $pin slack_max]
+        if {$setup ne "INF" && $setup < $room} {
+            lappend left [format "%s (hold %.1f ps, setup %.1f ps)" $name $slack $setup]
+            continue
+        }
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name hold_view \
+            -net_name hold_view_net
+        incr inserted
+    }
+    puts "hold cells inserted from the sign-off view: $inserted; left for want of setup: [llength $left]"
+    foreach entry $left { puts "  $entry" }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/8_eco_hold_congestion.rpt
+    detailed_route -output_drc $::env(FLOW_DIR)/reports/8_eco_hold_drc.rpt -verbose 1
+    filler_placement [fill_cells]
+    global_connect
+    check_placement -verbose
+    report_route_checks 8_eco
+    extract_routed 8_eco
+}
+
 report_stage 8_eco
 report_timing_figures 8_eco
 report_clock_tree 8_eco

@@ -39,14 +39,18 @@ $(NETLIST): $(STAMP_DIR)/synth.sha
 
 synth: $(NETLIST)
 
+# Hold slack (ps) that the routed block keeps at every corner and mode, as sign-off reads it. A chip's flat timing
+# reads hold inside a block several ps worse than the block alone.
+HOLD_MARGIN := 12
+
 # Layout stages: database, script, input
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) NETLIST=$(NETLIST) \
-    SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL)
+    SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) HOLD_MARGIN=$(HOLD_MARGIN)
 
 define layout_stage
 $(STAMP_DIR)/$(1).sha: $(3) FORCE
-	$$(call content_stamp,$(3) flow/common.tcl flow/$(2).tcl $(SDC_FILES) $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL) \
-	    tools/tools.mk $(STAMP_DIR)/platform.sha)
+	$$(call content_stamp,$(3) flow/common.tcl flow/extract.tcl flow/timing_view.tcl flow/$(2).tcl $(SDC_FILES) \
+	    $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL) tools/tools.mk $(STAMP_DIR)/platform.sha,$(HOLD_MARGIN))
 
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 	@mkdir -p $(FLOW_DIR)/reports

@@ -57,9 +57,7 @@ check_placement -verbose
 report_route_checks 7_route
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/7_route.spef
-read_spef $::env(FLOW_DIR)/7_route.spef
+extract_routed 7_route
 report_timing_figures 7_route
 report_clock_tree 7_route
 save_stage 7_route
