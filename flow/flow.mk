@@ -1,4 +1,4 @@
-# Implementation flow: seven-layer platform, synthesis, layout to GDS and the hand-off views
+# Implementation flow: seven-layer platform, synthesis and layout to GDS
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
@@ -16,8 +16,7 @@ SLVT_MAX_PCT := 32
 SCAN_SWAP_TCL ?= flow/scan_swap.tcl
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 
-.PHONY: synth floorplan power_grid tapcell global_place detail_place cts route eco final gds layout handoff image \
-    clean_flow
+.PHONY: synth floorplan power_grid tapcell global_place detail_place cts route eco final gds layout image clean_flow
 
 # Seconds a stage took, kept beside its log
 define timed
@@ -86,29 +85,6 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sha
 gds: $(FLOW_DIR)/final.gds
 
 layout: gds
-
-# Hand-off views: GDS, LEF abstract, netlist, SDC, and Liberty and SPEF per corner, each corner in a session of its own
-HANDOFF_DIR := build/handoff
-HANDOFF_CORNERS := slow typical fast
-
-$(STAMP_DIR)/handoff.sha: $(FLOW_DIR)/final.gds FORCE
-	$(call content_stamp,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds flow/common.tcl flow/abstract.tcl flow/handoff.tcl \
-	    $(SDC_FILES),$(HANDOFF_CORNERS))
-
-$(HANDOFF_DIR)/.built: $(STAMP_DIR)/handoff.sha
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/txf.gds
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/txf.v
-	$(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN) flow/abstract.tcl > $(FLOW_DIR)/handoff_abstract.log 2>&1 \
-	    || { tail -30 $(FLOW_DIR)/handoff_abstract.log; false; }
-	for corner in $(HANDOFF_CORNERS); do \
-	    $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CORNERS=$$corner $(LAYOUT_RUN) flow/handoff.tcl \
-	        > $(FLOW_DIR)/handoff_$$corner.log 2>&1 || { tail -30 $(FLOW_DIR)/handoff_$$corner.log; exit 1; }; \
-	done
-	touch $@
-
-handoff: $(HANDOFF_DIR)/.built
 
 # Picture of the placed block, drawn by OpenROAD and scaled down for the documents
 $(STAMP_DIR)/image.sha: $(FLOW_DIR)/5_detail_place.odb FORCE

@@ -1,4 +1,4 @@
-# Hand-off: Liberty view and SPEF of the routed block at the one corner in CORNERS
+# Hand-off: Liberty view of the routed block at the one corner in CORNERS
 
 source flow/common.tcl
 read_db $::env(FLOW_DIR)/final.odb
@@ -22,11 +22,10 @@ foreach name {txf_func.sdc txf_common.sdc} {
     close $channel
 }
 
-# The platform's extraction rules hold one model, so every corner's SPEF comes from the same extraction.
+# Wires first, so that each port budget's reference register is chosen on the extracted clock trees
 set ::clock_tree_built 1
+read_spef $out/txf.spef
 read_sdc $copies/txf_func.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/txf_$corner.spef
-read_spef $out/txf_$corner.spef
+read_spef $out/txf.spef
 write_timing_model -library_name txf_$corner $out/txf_$corner.lib
