@@ -1,4 +1,4 @@
-# Hand-off views of the routed block
+# Hand-off views of the routed block and their read-back at a top level
 
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -6,7 +6,7 @@ HANDOFF_MODES := func shift
 HANDOFF_SOURCES := flow/common.tcl flow/abstract.tcl flow/handoff.tcl flow/handoff_sdc.tcl scripts/setup_platform.tcl \
     $(SDC_FILES) /opt/signoff/sdc.tcl tools/tools.mk
 
-.PHONY: handoff
+.PHONY: handoff check_handoff check_handoff_demo
 
 # Views: GDS, netlist, LEF abstract with one extraction, Liberty per corner and SDC per mode, each corner and mode in
 # a session of its own, and the script that cuts the kit to the seven-layer stack
@@ -34,4 +34,31 @@ $(HANDOFF_DIR)/.built: $(STAMP_DIR)/handoff.sha
 	touch $@
 
 handoff: $(HANDOFF_DIR)/.built
+
+# Read-back at a top level: the views against each other, the RTL and the routed block, and the Liberty views
+# against flat timing at every corner
+HANDOFF_CHECK_DIR := build/checks/handoff
+HANDOFF_STA = sta -threads $(CHECK_THREADS) -no_splash -exit
+HANDOFF_OPENROAD = openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit
+HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(FLOW_DIR)/final.def --rtl rtl/txf.sv --platform $(PLATFORM_DIR) \
+    --sta "$(HANDOFF_STA)" --openroad "$(HANDOFF_OPENROAD)"
+
+check_handoff: $(HANDOFF_DIR)/.built
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@rm -f $(HANDOFF_CHECK_DIR)/status
+	@{ $(HANDOFF_CHECK) --views $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR) --figures $(HANDOFF_CHECK_DIR)/figures.json; \
+	    echo $$? > $(HANDOFF_CHECK_DIR)/status; } 2>&1 | tee $(HANDOFF_CHECK_DIR)/check.log
+	@exit $$(cat $(HANDOFF_CHECK_DIR)/status 2>/dev/null || echo 1)
+
+# The read-back seen to fail: a copy of the views with one pin moved to M3 and one setup arc left out of the slow
+# view, read back at the slow corner. It passes when the read-back fails on exactly those two damages.
+HANDOFF_DEMO_DIR := build/checks/handoff_demo
+
+check_handoff_demo: $(HANDOFF_DIR)/.built
+	@rm -rf $(HANDOFF_DEMO_DIR)
+	@python3 scripts/damage_handoff.py copy $(HANDOFF_DIR) $(HANDOFF_DEMO_DIR)/views
+	@$(HANDOFF_CHECK) --views $(HANDOFF_DEMO_DIR)/views --work $(HANDOFF_DEMO_DIR) --corners slow \
+	    > $(HANDOFF_DEMO_DIR)/check.log 2>&1; echo "read-back of the damaged views: exit $$?"
+	@grep -E '^(FAIL|handoff check:)' $(HANDOFF_DEMO_DIR)/check.log
+	@python3 scripts/damage_handoff.py verify $(HANDOFF_DEMO_DIR)/check.log
 
