@@ -1,4 +1,4 @@
-# Hand-off views of the routed block and their read-back at a top level
+# Hand-off views of the routed block, their read-back at a top level, and the integration figures
 
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -6,7 +6,7 @@ HANDOFF_MODES := func shift
 HANDOFF_SOURCES := flow/common.tcl flow/abstract.tcl flow/handoff.tcl flow/handoff_sdc.tcl scripts/setup_platform.tcl \
     $(SDC_FILES) /opt/signoff/sdc.tcl tools/tools.mk
 
-.PHONY: handoff check_handoff check_handoff_demo
+.PHONY: handoff check_handoff check_handoff_demo integration_figures
 
 # Views: GDS, netlist, LEF abstract with one extraction, Liberty per corner and SDC per mode, each corner and mode in
 # a session of its own, and the script that cuts the kit to the seven-layer stack
@@ -62,3 +62,8 @@ check_handoff_demo: $(HANDOFF_DIR)/.built
 	@grep -E '^(FAIL|handoff check:)' $(HANDOFF_DEMO_DIR)/check.log
 	@python3 scripts/damage_handoff.py verify $(HANDOFF_DEMO_DIR)/check.log
 
+# The read-back's figures in the integration notes, from a read-back that passed
+integration_figures:
+	@test "$$(cat $(HANDOFF_CHECK_DIR)/status 2>/dev/null)" = 0 || { echo "integration_figures: no passing make check_handoff"; false; }
+	python3 scripts/integration_figures.py $(HANDOFF_CHECK_DIR)/figures.json $(FLOW_DIR)/reports/scan_chains.txt \
+	    doc/integration.rst

@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Write the figures of the read-back into the integration notes, each between its pair of marker comments.
+
+    integration_figures.py FIGURES.json SCAN_REPORT NOTES.rst
+"""
+
+import json
+import re
+import sys
+from pathlib import Path
+
+BEGIN = re.compile(r"^\.\. figures: (\w+)$", re.M)
+END = ".. end figures"
+NOTE = ".. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table."
+CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
+PORT_CLOCKS = (("core_clk", "DAC, loopback, net_time"), ("mdm_clk", "modem links"), ("apb_clk", "APB"))
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines + [""]
+
+
+def port_groups(pins):
+    """Ports by edge, one row for each bus, with the range of pin centres along the edge."""
+    rows = []
+    for edge in ("north", "west", "east"):
+        groups = {}
+        for name, layer, along, width, height in pins.get(edge, []):
+            base = re.sub(r"\[\d+\]$", "", name)
+            entry = groups.setdefault(base, {"bits": [], "layer": layer, "along": []})
+            match = re.search(r"\[(\d+)\]$", name)
+            if match:
+                entry["bits"].append(int(match.group(1)))
+            entry["along"].append(along)
+        for base, entry in sorted(groups.items(), key=lambda item: min(item[1]["along"])):
+            span = f"``{base}[{max(entry['bits'])}:{min(entry['bits'])}]``" if entry["bits"] else f"``{base}``"
+            low, high = min(entry["along"]), max(entry["along"])
+            rows.append([edge, span, entry["layer"], f"{low:.3f}" if low == high else f"{low:.3f} to {high:.3f}"])
+    return rows
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit(__doc__)
+    figures = json.loads(Path(sys.argv[1]).read_text())
+    scan = Path(sys.argv[2]).read_text().splitlines()
+    notes = Path(sys.argv[3])
+    text = notes.read_text()
+    corners = [corner for corner in ("slow", "typical", "fast") if corner in figures["corners"]]
+    if not figures.get("commit") or len(corners) != 3 or "pins" not in figures or "supply" not in figures:
+        sys.exit(f"{sys.argv[1]} lacks the commit, a corner, the pins or the supply")
+    blocks = {}
+
+    run = f"layout and read-back (``make check_handoff``) of commit {figures['commit']}" \
+        + (" with local changes" if figures["local_changes"] else "") + f", {figures['date']}"
+    blocks["run"] = [f"The figures in the tables below come from the {run}.", ""]
+
+    # Pins
+    width, height = figures["size_um"]
+    blocks["outline"] = [f"The outline is {width:.3f} x {height:.3f} um.", ""]
+    blocks["pins"] = table(["edge", "ports", "layer", "centres (um)"], port_groups(figures["pins"]))
+
+    # Supply
+    rows = []
+    for net in ("VDD", "VSS"):
+        supply = figures["supply"][net]
+        rows.append([net, str(supply["straps"]), " ".join(f"{value:.3f}" for value in supply["width"]),
+                     " ".join(f"{value:.2f}" for value in supply["pitch"]),
+                     f"{supply['first']:.3f} to {supply['last']:.3f}"])
+    blocks["supply"] = table(["net", "M7 straps", "width (um)", "pitch (um)", "strap centres x (um)"], rows)
+
+    # Clocks
+    rows = []
+    for clock, ports in PORT_CLOCKS:
+        for corner in corners:
+            value = figures["corners"][corner]["insertion"][clock]
+            rows.append([clock, CORNER_NAMES[corner], f"{value['mean_ps']:.1f}",
+                         f"{value['min_ps']:.1f} to {value['max_ps']:.1f}", str(value["registers"]),
+                         f"{value['port_early_ps']:+.1f} to {value['port_late_ps']:+.1f}"])
+    blocks["clocks"] = table(["clock", "corner", "mean insertion (ps)", "registers (ps)", "registers",
+                              "port registers from the mean (ps)"], rows)
+
+    # Port timing against the views
+    rows = []
+    for corner in corners:
+        result = figures["corners"][corner]
+        setup = min((value["view"], key) for key, value in result["worst"].items() if key.endswith(" setup"))
+        hold = min((value["view"], key) for key, value in result["worst"].items() if key.endswith(" hold"))
+        rows.append([CORNER_NAMES[corner], f"{setup[0]:+.1f} (``{setup[1].split()[0]}``)",
+                     f"{hold[0]:+.1f} (``{hold[1].split()[0]}``)",
+                     f"{result['gap_ps'][0]:+.1f} to {result['gap_ps'][1]:+.1f}"])
+    blocks["ports"] = table(["corner", "worst setup slack at a port (ps)", "worst hold slack at a port (ps)",
+                             "view less flat timing (ps)"], rows)
+
+    # Scan chains
+    rows = []
+    for line in scan[1:]:
+        fields = line.split()
+        if len(fields) < 4 or not fields[0].isdigit():
+            sys.exit(f"unparsed line in {sys.argv[2]}: {line}")
+        rows.append([fields[0], fields[1], fields[2], f"``scan_in[{fields[0]}]``", f"``scan_out[{fields[0]}]``"])
+    if len(rows) != 16:
+        sys.exit(f"{sys.argv[2]} lists {len(rows)} chains, not 16")
+    blocks["scan"] = table(["chain", "clock", "flops", "input", "output"], rows)
+
+    # Each block between its markers
+    found = BEGIN.findall(text)
+    if sorted(found) != sorted(blocks):
+        sys.exit(f"{notes} has the blocks {sorted(found)}, not {sorted(blocks)}")
+    for name, lines in blocks.items():
+        start = BEGIN.search(text, 0)
+        while start.group(1) != name:
+            start = BEGIN.search(text, start.end())
+        end = text.index(END, start.end())
+        text = text[:start.end()] + "\n" + NOTE + "\n\n" + "\n".join(lines) + "\n" + text[end:]
+    notes.write_text(text)
+    print(f"{notes}: {len(blocks)} blocks of figures from the {run}")
+
+
+if __name__ == "__main__":
+    main()
