@@ -4,7 +4,7 @@ Checks beside sign-off
 Sign-off runs the testbench, equivalence with the layout, crossings and
 timing, but it does not simulate the scan chains, look for unknown values
 after reset, measure the SLVT share and utilization or hold the clock
-trees to the design plan. ``make own_checks`` covers these with eight
+trees to the design plan, nor read the hand-off views back. ``make own_checks`` covers these with ten
 checks of our own, and each one fails when its input is missing or its
 run does not end with a verdict.
 
@@ -55,6 +55,14 @@ run takes about 30 minutes and 36 GB.
      - insertion delay and skew of each clock over every sink with the SRAM clock pins, and the port-path registers' offset, at the slow and fast corners
      - 10 s
      - an SRAM clock pin taken off its tree, and the skew limit set to 5 ps
+   * - ``check_handoff``
+     - the hand-off views against the RTL, the floorplan, the routed DEF and each other, and the Liberty views at a top against flat timing at SS, TT and FF
+     - 3 min
+     - ``check_handoff_demo``
+   * - ``check_handoff_demo``
+     - the read-back on a copy of the views with ``net_time[0]`` moved to M3 and the setup arc of ``lb_valid`` left out of the slow view, which must fail on exactly those
+     - 1.5 min
+     - (passes only when the read-back fails)
 
 Times are for one build on four threads (``CHECK_THREADS``), after
 synthesis, layout and the hand-off views. The tool behind each check is
@@ -207,6 +215,29 @@ its net the check failed on that pin, and with ``CLOCK_SKEW_LIMIT=5`` it
 failed on four of the six skews. The SRAM figures rest on their
 typical-only Liberty, so they are estimates.
 
+Hand-off views
+--------------
+
+``scripts/check_handoff.py`` reads the views in ``build/handoff`` as the
+chip will. The ports of the LEF, of each Liberty view and of the netlist
+must have the RTL's names, directions and widths. Every signal pin must
+lie on the floorplan's edge and layer and equal its shape in the routed
+DEF, and VDD and VSS must be M7 pins on exactly the DEF's M7 straps, each
+from the south to the north edge. Both SDC files must use plain SDC
+commands only, give every port its budget from a reference register, and
+read in a timer with the netlist alone without a message. Each Liberty
+view must have setup and hold at every budgeted input, a clock-to-output
+arc at every budgeted output and the insertion of every clock.
+
+At each corner a wrapper then instantiates ``txf`` once from its LEF and
+Liberty and once from the routed netlist and SPEF, with the same clocks,
+drivers, loads and budgets, the budgets counted from the clock's mean
+arrival at the registers as the flat session measures it. Every port's
+setup and hold slack from the view must lie within 5 ps above and 15 ps
+below the flat slack, every port must meet its budget, and each clock's
+mean insertion must lie between the view's shortest and longest clock
+tree path. The integration notes give the figures of the current views.
+
 What is not covered
 -------------------
 
@@ -219,3 +250,6 @@ What is not covered
 * The clock check leaves out the typical corner and the SRAMs' internal
   clock paths. Its skew is the spread of arrivals over all sinks, not the
   skew between launching and capturing registers.
+* The read-back times the functional mode only and leaves the reset ports
+  out, and its allowance of 15 ps for a view that reads worse than flat
+  timing was set from the modem inputs' hold at SS.

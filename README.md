@@ -55,7 +55,8 @@ sign-off run and the own checks.
 Open or thin: hold at the fast corner has 3.5 ps and core_clk's skew over
 all sinks 0.1 ps to spare; core_clk's insertion is 392 ps at SS, above the
 plan's aim of about 300 ps; no M6/M7 clock trunk is built, since M7 is all
-supply; the hand-off views have not been read back at a top level;
+supply; the hand-off timing views read the modem inputs' hold up to 14 ps
+worse than flat timing at SS (`make check_handoff`);
 `make signoff` has run only in its parts; two mutants survive that no
 port-level test can tell apart (`doc/testplan.rst`).
 
@@ -67,8 +68,8 @@ names the synthesis, layout, simulation and equivalence tools and their
 versions, and holds every command line that uses them.
 
     make layout          # synthesis to GDS, into build/flow/ (about 5 minutes)
-    make handoff         # GDS, LEF, Liberty per corner, netlist, SPEF, SDC into build/handoff/
-    make own_checks      # reset, scan, equivalence, targets, layers, floorplan, routing, clocks
+    make handoff         # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode into build/handoff/
+    make own_checks      # reset, scan, equivalence, targets, layers, floorplan, routing, clocks, hand-off read-back
     make signoff         # layout, hand-off, the whole sign-off run and the own checks
     make ci              # the landing checks; .ci/run installs and runs it
 
