@@ -12,6 +12,8 @@ derived in the design plan.
 .. figures: run
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
 
+The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 9820589, 2026-12-26.
+
 .. end figures
 
 Views
@@ -81,6 +83,8 @@ Outline and pins
 .. figures: outline
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
 
+The outline is 440.370 x 91.530 um.
+
 .. end figures
 
 The modem links and ``mdm_clk`` are on the north edge on M5, and APB,
@@ -93,6 +97,150 @@ into the block.
 
 .. figures: pins
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - centres (um)
+   * - north
+     - ``desc_data[63:0]``
+     - M5
+     - 10.764 to 59.724
+   * - north
+     - ``sym_tdata[63:0]``
+     - M5
+     - 19.308 to 28.908
+   * - north
+     - ``sym_tlast``
+     - M5
+     - 29.004
+   * - north
+     - ``mdm_clk``
+     - M5
+     - 29.388
+   * - north
+     - ``desc_valid``
+     - M5
+     - 30.444
+   * - north
+     - ``sym_tvalid``
+     - M5
+     - 30.636
+   * - north
+     - ``sym_tready``
+     - M5
+     - 30.924
+   * - north
+     - ``desc_ready``
+     - M5
+     - 31.404
+   * - north
+     - ``mdm_rst_n``
+     - M5
+     - 32.844
+   * - west
+     - ``scan_in[15:0]``
+     - M4
+     - 2.028 to 3.468
+   * - west
+     - ``apb_pprot[2:0]``
+     - M4
+     - 3.564 to 3.756
+   * - west
+     - ``apb_prdata[31:0]``
+     - M4
+     - 16.524 to 87.756
+   * - west
+     - ``scan_out[15:0]``
+     - M4
+     - 35.820 to 81.420
+   * - west
+     - ``scan_en``
+     - M4
+     - 68.844
+   * - west
+     - ``apb_clk``
+     - M4
+     - 77.964
+   * - west
+     - ``net_time[31:0]``
+     - M4
+     - 78.060 to 82.668
+   * - west
+     - ``apb_pready``
+     - M4
+     - 78.924
+   * - west
+     - ``apb_pslverr``
+     - M4
+     - 79.116
+   * - west
+     - ``test_mode``
+     - M4
+     - 80.268
+   * - west
+     - ``apb_psel``
+     - M4
+     - 82.188
+   * - west
+     - ``apb_paddr[15:0]``
+     - M4
+     - 82.284 to 89.292
+   * - west
+     - ``apb_pwdata[31:0]``
+     - M4
+     - 82.380 to 89.484
+   * - west
+     - ``apb_penable``
+     - M4
+     - 82.476
+   * - west
+     - ``apb_pwrite``
+     - M4
+     - 83.244
+   * - west
+     - ``apb_rst_n``
+     - M4
+     - 83.916
+   * - west
+     - ``apb_pstrb[3:0]``
+     - M4
+     - 88.620 to 89.388
+   * - east
+     - ``lb_q[13:0]``
+     - M4
+     - 2.124 to 53.676
+   * - east
+     - ``lb_i[13:0]``
+     - M4
+     - 2.220 to 52.428
+   * - east
+     - ``dac_i[13:0]``
+     - M4
+     - 40.044 to 48.108
+   * - east
+     - ``dac_q[13:0]``
+     - M4
+     - 40.428 to 49.644
+   * - east
+     - ``lb_valid``
+     - M4
+     - 49.068
+   * - east
+     - ``dac_burst``
+     - M4
+     - 50.508
+   * - east
+     - ``core_clk``
+     - M4
+     - 66.732
+   * - east
+     - ``core_rst_n``
+     - M4
+     - 85.548
 
 .. end figures
 
@@ -109,6 +257,25 @@ the M5 over the SRAMs, with M6 straps across.
 
 .. figures: supply
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M7 straps
+     - width (um)
+     - pitch (um)
+     - strap centres x (um)
+   * - VDD
+     - 341
+     - 0.544
+     - 1.28
+     - 2.448 to 437.648
+   * - VSS
+     - 340
+     - 0.544
+     - 1.28
+     - 3.088 to 437.008
 
 .. end figures
 
@@ -143,6 +310,70 @@ derates, in one session for each corner.
 
 .. figures: clocks
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion (ps)
+     - range over registers (ps)
+     - registers
+     - port registers from the mean (ps)
+   * - core_clk
+     - SS
+     - 359.2
+     - 350.2 to 376.3
+     - 15250
+     - -3.8 to +14.1
+   * - core_clk
+     - TT
+     - 270.9
+     - 261.9 to 284.7
+     - 15250
+     - -2.7 to +10.6
+   * - core_clk
+     - FF
+     - 221.7
+     - 212.5 to 233.2
+     - 15250
+     - -2.0 to +8.2
+   * - mdm_clk
+     - SS
+     - 89.5
+     - 84.2 to 98.8
+     - 474
+     - -5.3 to +5.8
+   * - mdm_clk
+     - TT
+     - 67.6
+     - 63.2 to 76.1
+     - 474
+     - -4.4 to +4.7
+   * - mdm_clk
+     - FF
+     - 55.5
+     - 51.5 to 63.7
+     - 474
+     - -4.0 to +4.2
+   * - apb_clk
+     - SS
+     - 76.7
+     - 76.1 to 77.2
+     - 97
+     - -0.5 to +0.5
+   * - apb_clk
+     - TT
+     - 58.1
+     - 57.5 to 58.5
+     - 97
+     - -0.5 to +0.4
+   * - apb_clk
+     - FF
+     - 47.4
+     - 46.8 to 47.8
+     - 97
+     - -0.5 to +0.4
 
 .. end figures
 
@@ -192,6 +423,26 @@ spread of the views' slack less the slack of flat timing over all ports.
 .. figures: ports
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
 
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - worst setup slack at a port (ps)
+     - worst hold slack at a port (ps)
+     - view less flat timing (ps)
+   * - SS
+     - +79.8 (``scan_out[*]``)
+     - +31.5 (``scan_in[*]``)
+     - -14.3 to +3.3
+   * - TT
+     - +157.9 (``scan_out[*]``)
+     - +17.7 (``sym_tdata``)
+     - -11.3 to +2.8
+   * - FF
+     - +200.6 (``scan_out[*]``)
+     - +8.5 (``sym_tdata``)
+     - -9.6 to +2.8
+
 .. end figures
 
 Resets
@@ -231,6 +482,95 @@ number of flops, since the scan flops have only an inverted output.
 
 .. figures: scan
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - input
+     - output
+   * - 0
+     - core_clk
+     - 1087
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1
+     - core_clk
+     - 1086
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+   * - 2
+     - core_clk
+     - 1086
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+   * - 3
+     - core_clk
+     - 1087
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+   * - 4
+     - core_clk
+     - 1086
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+   * - 5
+     - core_clk
+     - 1087
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+   * - 6
+     - core_clk
+     - 1086
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - core_clk
+     - 1087
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+   * - 8
+     - core_clk
+     - 1086
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+   * - 9
+     - core_clk
+     - 1086
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+   * - 10
+     - core_clk
+     - 1086
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+   * - 11
+     - core_clk
+     - 1087
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+   * - 12
+     - core_clk
+     - 1086
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+   * - 13
+     - core_clk
+     - 1087
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+   * - 14
+     - mdm_clk
+     - 442
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+   * - 15
+     - apb_clk
+     - 89
+     - ``scan_in[15]``
+     - ``scan_out[15]``
 
 .. end figures
 

@@ -81,7 +81,7 @@ def main():
             rows.append([clock, CORNER_NAMES[corner], f"{value['mean_ps']:.1f}",
                          f"{value['min_ps']:.1f} to {value['max_ps']:.1f}", str(value["registers"]),
                          f"{value['port_early_ps']:+.1f} to {value['port_late_ps']:+.1f}"])
-    blocks["clocks"] = table(["clock", "corner", "mean insertion (ps)", "registers (ps)", "registers",
+    blocks["clocks"] = table(["clock", "corner", "mean insertion (ps)", "range over registers (ps)", "registers",
                               "port registers from the mean (ps)"], rows)
 
     # Port timing against the views
