@@ -283,11 +283,11 @@ The specification allows a static drop of 3% of 0.7 V, 21 mV, on each
 rail from the chip's supply to the cells. Sign-off read the block's own
 share, from the strap ends to the cells, as 11.5 mV on VDD and 11.7 mV on
 VSS (1.64% and 1.67%) at the workload's power, fed at both ends of every
-strap (the power grid run record and the second whole sign-off run, on
-the layout of commit 683916c). These are estimates, because the SRAMs'
-power is their stated figure. The drops add, so the chip's grid may lose
-at most 9.5 mV on VDD and 9.3 mV on VSS (1.36% and 1.33%) up to the strap
-ends.
+strap 0.5 um inside the north and south edges (the power grid run record
+and the second whole sign-off run, on the layout of commit 683916c).
+These are estimates, because the SRAMs' power is their stated figure.
+The drops add, so the chip's grid may lose at most 9.5 mV on VDD and
+9.3 mV on VSS (1.36% and 1.33%) up to the strap ends.
 
 At the workload the block draws 145.6 mW, of which the SRAMs take 106 mW
 (second whole sign-off run, estimate), about 210 mA on each rail.
