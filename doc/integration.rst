@@ -1,60 +1,296 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``txf`` between the modem
-and the forward receive chain. The behaviour at the ports is in the
-interface specification, and the structure and budgets in the design
-plan.
+``txf`` is a hardened block on ASAP7 with the metal stack cut to M1 to
+M7. It sits between the modem to the north and the forward receive chain
+to the south, and it uses every layer up to M7 over its whole outline, so
+the chip routes around it, never over it. These notes give what the chip
+team needs to place, feed, clock and time it. The behaviour at the ports
+is in the interface specification, and the structure and budgets are
+derived in the design plan.
+
+.. figures: run
+.. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 9820589, 2026-12-26.
+
+.. end figures
 
 Views
 -----
 
-``make`` builds every hand-off view from a clean checkout and the
-installed ASAP7 kit. The views describe the seven-layer stack (M1 to M7),
-which the setup script builds from the kit by removing every routing and
-via layer above M7.
+``make handoff`` builds every view from a clean checkout and the
+installed kit into ``build/handoff/`` (about 1.5 minutes after
+``make layout``). Each Liberty view and each SDC is written in a session
+of its own, and the stage runs again whenever the layout, its scripts,
+the constraints or the platform change.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-     - state
-   * - GDS
-     - ``build/handoff/txf.gds``
-     - comes with the first routed layout
-   * - LEF abstract
-     - ``build/handoff/txf.lef``
-     - comes with the first routed layout
-   * - Liberty, one file a corner
-     - ``build/handoff/txf_<corner>.lib``
-     - comes with the first routed layout
-   * - netlist
-     - ``build/handoff/txf.v``
-     - comes with the first routed layout
-   * - SPEF
-     - ``build/handoff/txf.spef``
-     - comes with the first routed layout
-   * - SDC, one file a mode
-     - ``constraints/txf_func.sdc``, ``constraints/txf_shift.sdc``
-     - in the repository
+   * - file
+     - view
+   * - ``txf.gds``
+     - layout, M1 to M7
+   * - ``txf.lef``
+     - abstract: signal pins, VDD and VSS as M7 pins, every layer from M1 to M7 obstructed over the outline
+   * - ``txf_slow.lib``, ``txf_typical.lib``, ``txf_fast.lib``
+     - timing views of the functional mode at SS, TT and FF
+   * - ``txf.v``
+     - routed netlist without fill, tap and decap cells
+   * - ``txf.spef``
+     - extracted wires of the routed block (one set, since the kit has one RC model)
+   * - ``txf_func.sdc``, ``txf_shift.sdc``
+     - constraints of each mode, every value written out
+   * - ``setup_platform.tcl``
+     - the script that cuts the kit to M1 to M7 (``tclsh setup_platform.tcl SOURCE TARGET``)
+
+The SDC files name only ports, clocks, netlist pins and kit cells. They
+source nothing and use no variable, so they read in any timer with the
+netlist and the kit's libraries alone. The port budgets in them count from
+a reference register (``-reference_pin``) whose clock arrival lies nearest
+its clock's mean at all three corners.
+
+The timing views were written from the functional constraints without
+the ports' driving cell, and from the routed block's extracted wires. The
+setup and hold arcs at the inputs already hold the block's derates (5% on
+cells and wires, 10% on the SRAMs). The clock-to-output arcs do not, so
+the chip's own cell derate must apply to the ``txf`` instance. Without it
+the outputs read up to 32 ps better than flat timing at SS. Each view also
+gives its clocks' insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path``. Time the block with propagated clocks once the
+chip's tree is built, because a timer that meets an ideal clock at the
+pin takes the view's tree delay off it.
+
+``make check_handoff`` reads the views back as the chip will. It holds the
+ports of the LEF, the Liberty views and the netlist to the RTL, the pins
+to the floorplan and to the routed DEF, the supply pins to the M7 straps,
+and the SDC files to the port budgets. It then builds a wrapper that
+instantiates ``txf`` from its LEF and Liberty and times every port at
+each corner, and compares each slack with flat timing of the routed
+netlist and SPEF under the same constraints: the block's drivers and
+loads on the data ports, ideal clock pins as the chip's tree would drive
+them, and the SDC's 5% derate standing for the chip's own. A view may
+read up to 5 ps better than flat timing (the error of a table lookup) and
+up to 15 ps worse. ``make check_handoff_demo`` runs it on a copy with one pin moved
+to M3 and one setup arc removed, and passes only if the read-back fails
+on exactly those two faults. Both run in ``make own_checks``, whose
+checks are described in the checks document.
 
 Outline and pins
 ----------------
 
-The block is a 5:1 strip. Modem links and ``mdm_clk`` are on the north
-edge, APB, ``net_time``, scan and ``apb_clk`` on the west edge, and the DAC
-output, the loopback input and ``core_clk`` on the east edge. The south
-edge has no pins. The outline is derived from the synthesized area and
-frozen at RTL freeze, and the floorplan script then states it.
+.. figures: outline
+.. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+The outline is 440.370 x 91.530 um.
+
+.. end figures
+
+The modem links and ``mdm_clk`` are on the north edge on M5, and APB,
+``net_time``, scan and ``apb_clk`` on the west edge on M4. The DAC
+output, the loopback input and ``core_clk`` are on the east edge on M4.
+The south edge has no signal pins. The table is read from the LEF by the
+read-back, which also checks that every pin equals its shape in the
+routed DEF. Each pin is 24 nm wide along the edge and reaches 84 nm
+into the block.
+
+.. figures: pins
+.. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - centres (um)
+   * - north
+     - ``desc_data[63:0]``
+     - M5
+     - 10.764 to 59.724
+   * - north
+     - ``sym_tdata[63:0]``
+     - M5
+     - 19.308 to 28.908
+   * - north
+     - ``sym_tlast``
+     - M5
+     - 29.004
+   * - north
+     - ``mdm_clk``
+     - M5
+     - 29.388
+   * - north
+     - ``desc_valid``
+     - M5
+     - 30.444
+   * - north
+     - ``sym_tvalid``
+     - M5
+     - 30.636
+   * - north
+     - ``sym_tready``
+     - M5
+     - 30.924
+   * - north
+     - ``desc_ready``
+     - M5
+     - 31.404
+   * - north
+     - ``mdm_rst_n``
+     - M5
+     - 32.844
+   * - west
+     - ``scan_in[15:0]``
+     - M4
+     - 2.028 to 3.468
+   * - west
+     - ``apb_pprot[2:0]``
+     - M4
+     - 3.564 to 3.756
+   * - west
+     - ``apb_prdata[31:0]``
+     - M4
+     - 16.524 to 87.756
+   * - west
+     - ``scan_out[15:0]``
+     - M4
+     - 35.820 to 81.420
+   * - west
+     - ``scan_en``
+     - M4
+     - 68.844
+   * - west
+     - ``apb_clk``
+     - M4
+     - 77.964
+   * - west
+     - ``net_time[31:0]``
+     - M4
+     - 78.060 to 82.668
+   * - west
+     - ``apb_pready``
+     - M4
+     - 78.924
+   * - west
+     - ``apb_pslverr``
+     - M4
+     - 79.116
+   * - west
+     - ``test_mode``
+     - M4
+     - 80.268
+   * - west
+     - ``apb_psel``
+     - M4
+     - 82.188
+   * - west
+     - ``apb_paddr[15:0]``
+     - M4
+     - 82.284 to 89.292
+   * - west
+     - ``apb_pwdata[31:0]``
+     - M4
+     - 82.380 to 89.484
+   * - west
+     - ``apb_penable``
+     - M4
+     - 82.476
+   * - west
+     - ``apb_pwrite``
+     - M4
+     - 83.244
+   * - west
+     - ``apb_rst_n``
+     - M4
+     - 83.916
+   * - west
+     - ``apb_pstrb[3:0]``
+     - M4
+     - 88.620 to 89.388
+   * - east
+     - ``lb_q[13:0]``
+     - M4
+     - 2.124 to 53.676
+   * - east
+     - ``lb_i[13:0]``
+     - M4
+     - 2.220 to 52.428
+   * - east
+     - ``dac_i[13:0]``
+     - M4
+     - 40.044 to 48.108
+   * - east
+     - ``dac_q[13:0]``
+     - M4
+     - 40.428 to 49.644
+   * - east
+     - ``lb_valid``
+     - M4
+     - 49.068
+   * - east
+     - ``dac_burst``
+     - M4
+     - 50.508
+   * - east
+     - ``core_clk``
+     - M4
+     - 66.732
+   * - east
+     - ``core_rst_n``
+     - M4
+     - 85.548
+
+.. end figures
 
 Supply
 ------
 
-VDD and VSS are the M7 straps, which carry no signal. The chip feeds them
-at both ends, on the north and the south edge of the block. Nothing of the
-block lies above M7, so the chip may route over it on M8 and above where
-its own stack has them.
+VDD and VSS are the block's M7 straps, which carry no signal. They run
+from the south edge to the north edge, 0.544 um wide, VDD and VSS
+alternating 0.096 um apart, so each net repeats every 1.28 um. Every
+strap is a pin of its net in the LEF. The chip feeds every strap at both
+ends, on its own M7 lined up with the straps at the north and south
+edges, and the block's grid carries the current north-south on M7 and on
+the M5 over the SRAMs, with M6 straps across.
+
+.. figures: supply
+.. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M7 straps
+     - width (um)
+     - pitch (um)
+     - strap centres x (um)
+   * - VDD
+     - 341
+     - 0.544
+     - 1.28
+     - 2.448 to 437.648
+   * - VSS
+     - 340
+     - 0.544
+     - 1.28
+     - 3.088 to 437.008
+
+.. end figures
+
+The specification allows a static drop of 3% of 0.7 V, 21 mV, on each
+rail from the chip's supply to the cells. Sign-off read the block's own
+share, from the strap ends to the cells, as 11.5 mV on VDD and 11.7 mV on
+VSS (1.64% and 1.67%) at the workload's power, fed at both ends of every
+strap 0.5 um inside the north and south edges (the power grid run record
+and the second whole sign-off run, on the layout of commit 683916c).
+These are estimates, because the SRAMs' power is their stated figure.
+The drops add, so the chip's grid may lose at most 9.5 mV on VDD and
+9.3 mV on VSS (1.36% and 1.33%) up to the strap ends.
+
+At the workload the block draws 145.6 mW, of which the SRAMs take 106 mW
+(second whole sign-off run, estimate), about 210 mA on each rail.
 
 Clocks
 ------
@@ -64,25 +300,306 @@ the DAC at 1.4 GHz and enters on the east edge, ``mdm_clk`` (350 MHz) from
 the modem on the north edge and ``apb_clk`` (100 MHz) on the west edge. In
 scan shift every clock runs at 200 MHz.
 
-Port budgets count from the mean arrival of the port's clock at the
-block's registers, so the chip's budget for the outside part of each path
-is the share of the period that the interface specification gives for it.
-The registers on port paths arrive within 30 ps of their clock's mean.
+The port budgets count from the mean arrival of each clock at the block's
+registers, so the chip balances the registers on the other side of each
+port path to the block's clock pin plus the mean insertion below. The
+registers on port paths lie close to that mean. The insertion is
+measured from the clock pin, midway between early and late arrival, over
+the registers alone (SRAMs and clock gates left out), with the block's
+derates, in one session for each corner.
+
+.. figures: clocks
+.. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion (ps)
+     - range over registers (ps)
+     - registers
+     - port registers from the mean (ps)
+   * - core_clk
+     - SS
+     - 359.2
+     - 350.2 to 376.3
+     - 15250
+     - -3.8 to +14.1
+   * - core_clk
+     - TT
+     - 270.9
+     - 261.9 to 284.7
+     - 15250
+     - -2.7 to +10.6
+   * - core_clk
+     - FF
+     - 221.7
+     - 212.5 to 233.2
+     - 15250
+     - -2.0 to +8.2
+   * - mdm_clk
+     - SS
+     - 89.5
+     - 84.2 to 98.8
+     - 474
+     - -5.3 to +5.8
+   * - mdm_clk
+     - TT
+     - 67.6
+     - 63.2 to 76.1
+     - 474
+     - -4.4 to +4.7
+   * - mdm_clk
+     - FF
+     - 55.5
+     - 51.5 to 63.7
+     - 474
+     - -4.0 to +4.2
+   * - apb_clk
+     - SS
+     - 76.7
+     - 76.1 to 77.2
+     - 97
+     - -0.5 to +0.5
+   * - apb_clk
+     - TT
+     - 58.1
+     - 57.5 to 58.5
+     - 97
+     - -0.5 to +0.4
+   * - apb_clk
+     - FF
+     - 47.4
+     - 46.8 to 47.8
+     - 97
+     - -0.5 to +0.4
+
+.. end figures
+
+Port budgets
+------------
+
+Each budget is the share of the clock period that the chip may use
+outside the block, counted from the mean clock arrival. The minimum
+delay is 0 at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block
+   * - ``sym_*``, ``desc_*`` in and out
+     - mdm_clk
+     - 40%, 1,142.9 ps
+   * - ``net_time``
+     - core_clk
+     - 45%, 321.5 ps
+   * - ``lb_*``
+     - core_clk
+     - 50%, 357.2 ps
+   * - ``dac_*``
+     - core_clk
+     - 45%, 321.5 ps
+   * - ``apb_*`` in and out
+     - apb_clk
+     - 50%, 5,000 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - apb_clk
+     - 50%, 5,000 ps
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - mdm_clk
+     - 50%, 1,428.6 ps
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - core_clk
+     - 50%, 357.2 ps
+
+In shift mode every port keeps its share of the 5 ns shift period. The
+read-back times every port at each corner with these budgets against
+the Liberty views, and every path meets them. The last column is the
+spread of the views' slack less the slack of flat timing over all ports.
+
+.. figures: ports
+.. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - worst setup slack at a port (ps)
+     - worst hold slack at a port (ps)
+     - view less flat timing (ps)
+   * - SS
+     - +79.8 (``scan_out[*]``)
+     - +31.5 (``scan_in[*]``)
+     - -14.3 to +3.3
+   * - TT
+     - +157.9 (``scan_out[*]``)
+     - +17.7 (``sym_tdata``)
+     - -11.3 to +2.8
+   * - FF
+     - +200.6 (``scan_out[*]``)
+     - +8.5 (``sym_tdata``)
+     - -9.6 to +2.8
+
+.. end figures
 
 Resets
 ------
 
 Each reset port is asynchronous and active low, and each clock must run
 while its reset is asserted. The minimum lengths are 80 ns for
-``core_rst_n`` and ``apb_rst_n`` and 30 ns for ``mdm_rst_n``. After a core
-reset the modem links stay closed until the modem reset has been asserted
-too, and every coefficient set must be loaded again before a burst can
-use it.
+``core_rst_n`` and ``apb_rst_n`` and 30 ns for ``mdm_rst_n``. A reset
+closes the ports of its own domain at once, and the ports of the other
+domains within three edges of their clock. After a core reset the modem
+links stay closed until the modem reset has been asserted too, and every
+coefficient set must be loaded again before a burst can use it.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` are low in functional use. In shift mode both
-are high, each reset port acts directly on its domain, and there are 16
-chains: ``scan_in[15]``/``scan_out[15]`` on apb_clk, ``[14]`` on mdm_clk and
-``[0]`` to ``[13]`` on core_clk.
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - functional periods
+   * - ``shift``
+     - 1
+     - 1
+     - 5 ns on all three
+
+In shift mode the clock gates are open and each reset port acts directly
+on its domain. There are 16 chains, each on one clock, from ``scan_in[i]``
+to ``scan_out[i]`` on the west edge. A chain inverts when it holds an odd
+number of flops, since the scan flops have only an inverted output.
+
+.. figures: scan
+.. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - input
+     - output
+   * - 0
+     - core_clk
+     - 1087
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1
+     - core_clk
+     - 1086
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+   * - 2
+     - core_clk
+     - 1086
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+   * - 3
+     - core_clk
+     - 1087
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+   * - 4
+     - core_clk
+     - 1086
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+   * - 5
+     - core_clk
+     - 1087
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+   * - 6
+     - core_clk
+     - 1086
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - core_clk
+     - 1087
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+   * - 8
+     - core_clk
+     - 1086
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+   * - 9
+     - core_clk
+     - 1086
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+   * - 10
+     - core_clk
+     - 1086
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+   * - 11
+     - core_clk
+     - 1087
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+   * - 12
+     - core_clk
+     - 1086
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+   * - 13
+     - core_clk
+     - 1087
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+   * - 14
+     - mdm_clk
+     - 442
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+   * - 15
+     - apb_clk
+     - 89
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+
+.. end figures
+
+SRAMs and estimates
+-------------------
+
+The 16 SRAMs (eight fakeregfile_128x64, four fakeram_256x128 and four
+fakeram_256x64) have typical timing views only. The slow and fast
+views of the block time them from that view with 10% derates, and their
+power is the stated figure. Every figure that rests on them is an
+estimate: the power, the static drop, and timing inside the block through
+an SRAM.
+
+Not checked
+-----------
+
+* The views of the shift mode: the Liberty views are of the functional
+  mode only, and the shift SDC was read but not timed at a top.
+* The reset ports at a top. The views model them as setup arcs, but the
+  read-back gives them no budget. The views also leave out the bound from
+  the resets to ``sym_tready``, ``desc_ready`` and the APB outputs (a
+  ``set_max_delay -to``), so a timer reads those outputs tighter than the
+  block's SDC.
+* Why the views' hold arcs at the modem inputs read up to 14 ps worse than
+  flat timing at SS (11 at TT, 10 at FF). The extra hold only costs the
+  chip margin, and the 15 ps allowed for it was set from these figures.
+* The abstract has no antenna values, and the GDS was checked only for
+  layers above M7, not for DRC or LVS at a top.
+* The alignment of the chip's M7 with the straps, and the drop across the
+  chip's grid.
+
+.. end of notes

@@ -1,0 +1,69 @@
+# Hand-off views of the routed block, their read-back at a top level, and the integration figures
+
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_SOURCES := flow/common.tcl flow/abstract.tcl flow/handoff.tcl flow/handoff_sdc.tcl scripts/setup_platform.tcl \
+    $(SDC_FILES) /opt/signoff/sdc.tcl tools/tools.mk
+
+.PHONY: handoff check_handoff check_handoff_demo integration_figures
+
+# Views: GDS, netlist, LEF abstract with one extraction, Liberty per corner and SDC per mode, each corner and mode in
+# a session of its own, and the script that cuts the kit to the seven-layer stack
+$(STAMP_DIR)/handoff.sha: $(FLOW_DIR)/final.gds FORCE
+	$(call content_stamp,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds $(HANDOFF_SOURCES) \
+	    $(STAMP_DIR)/platform.sha,$(HANDOFF_CORNERS) $(HANDOFF_MODES))
+
+$(HANDOFF_DIR)/.built: $(STAMP_DIR)/handoff.sha
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/txf.gds
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/txf.v
+	cp scripts/setup_platform.tcl $(HANDOFF_DIR)/setup_platform.tcl
+	$(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN) flow/abstract.tcl > $(FLOW_DIR)/handoff_abstract.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/handoff_abstract.log; false; }
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CORNERS=$$corner $(LAYOUT_RUN) flow/handoff.tcl \
+	        > $(FLOW_DIR)/handoff_$$corner.log 2>&1 || { tail -30 $(FLOW_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	    $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODE=$$mode $(LAYOUT_RUN) \
+	        flow/handoff_sdc.tcl > $(FLOW_DIR)/handoff_sdc_$$mode.log 2>&1 \
+	        || { tail -30 $(FLOW_DIR)/handoff_sdc_$$mode.log; exit 1; }; \
+	done
+	touch $@
+
+handoff: $(HANDOFF_DIR)/.built
+
+# Read-back at a top level: the views against each other, the RTL and the routed block, and the Liberty views
+# against flat timing at every corner
+HANDOFF_CHECK_DIR := build/checks/handoff
+HANDOFF_STA = sta -threads $(CHECK_THREADS) -no_splash -exit
+HANDOFF_OPENROAD = openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit
+HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(FLOW_DIR)/final.def --rtl rtl/txf.sv --platform $(PLATFORM_DIR) \
+    --sta "$(HANDOFF_STA)" --openroad "$(HANDOFF_OPENROAD)"
+
+check_handoff: $(HANDOFF_DIR)/.built
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@rm -f $(HANDOFF_CHECK_DIR)/status
+	@{ $(HANDOFF_CHECK) --views $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR) --figures $(HANDOFF_CHECK_DIR)/figures.json; \
+	    echo $$? > $(HANDOFF_CHECK_DIR)/status; } 2>&1 | tee $(HANDOFF_CHECK_DIR)/check.log
+	@exit $$(cat $(HANDOFF_CHECK_DIR)/status 2>/dev/null || echo 1)
+
+# The read-back seen to fail: a copy of the views with one pin moved to M3 and one setup arc left out of the slow
+# view, read back at the slow corner. It passes when the read-back fails on exactly those two damages.
+HANDOFF_DEMO_DIR := build/checks/handoff_demo
+
+check_handoff_demo: $(HANDOFF_DIR)/.built
+	@rm -rf $(HANDOFF_DEMO_DIR)
+	@python3 scripts/damage_handoff.py copy $(HANDOFF_DIR) $(HANDOFF_DEMO_DIR)/views
+	@$(HANDOFF_CHECK) --views $(HANDOFF_DEMO_DIR)/views --work $(HANDOFF_DEMO_DIR) --corners slow \
+	    > $(HANDOFF_DEMO_DIR)/check.log 2>&1; echo "read-back of the damaged views: exit $$?"
+	@grep -E '^(FAIL|handoff check:)' $(HANDOFF_DEMO_DIR)/check.log
+	@python3 scripts/damage_handoff.py verify $(HANDOFF_DEMO_DIR)/check.log
+
+# The read-back's figures in the integration notes, from a read-back that passed
+integration_figures:
+	@test "$$(cat $(HANDOFF_CHECK_DIR)/status 2>/dev/null)" = 0 || { echo "integration_figures: no passing make check_handoff"; false; }
+	python3 scripts/integration_figures.py $(HANDOFF_CHECK_DIR)/figures.json $(FLOW_DIR)/reports/scan_chains.txt \
+	    doc/integration.rst
