@@ -254,6 +254,26 @@ edge and a register, less the setup uncertainty of 21.5 ps and 5% OCV.
 Every such port is registered next to its pin, and the registers on port
 paths of each clock must arrive within 30 ps of that clock's mean.
 
+Timing margins
+--------------
+
+Setup is met at SS with 5% OCV and the specification's uncertainty, and
+the SRAMs' typical-only views get 10% on top. Hold carries more than the
+8 ps uncertainty. When the chip times flat across its hierarchy, hold
+inside a block reads several ps worse than it does for the block alone,
+because the chip's clock arrives at the block's pins with its own slew
+and the port paths see the chip's wires. We therefore keep at least
+10 ps of hold at every corner and mode at sign-off.
+
+The flow repairs hold to 5 ps in its own two-corner sessions, which pick
+one reference register for each port budget at both corners. Sign-off
+times one corner a run and picks the register at that corner, so port
+paths can read about 6 ps apart between the two. The routed block is
+therefore timed once more as sign-off times it (OpenROAD's extraction and
+timer, one mode and corner a session), and every endpoint under 12 ps
+there gets a delay cell in the ECO. The final timing step then reads the
+block the same way, and its figures equal sign-off's to 0.1 ps.
+
 Floorplan
 ---------
 

@@ -1,4 +1,4 @@
-# Hand-off: LEF abstract and extracted wires of the routed block
+# Hand-off: LEF abstract of the routed block
 
 source flow/common.tcl
 read_db $::env(FLOW_DIR)/final.odb
@@ -7,7 +7,3 @@ set out $::env(HANDOFF_DIR)
 # The technology has no layer above M7, so neither has the abstract. The M7 straps are the supply pins, since
 # the floorplan made them the block's VDD and VSS pins, and the read-back holds them to the final DEF.
 write_abstract_lef -bloat_occupied_layers $out/txf.lef
-
-# The platform's extraction rules hold one model, so one extraction serves every corner and mode.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/txf.spef

@@ -8,10 +8,11 @@ HANDOFF_SOURCES := flow/common.tcl flow/abstract.tcl flow/handoff.tcl flow/hando
 
 .PHONY: handoff check_handoff check_handoff_demo integration_figures
 
-# Views: GDS, netlist, LEF abstract with one extraction, Liberty per corner and SDC per mode, each corner and mode in
-# a session of its own, and the script that cuts the kit to the seven-layer stack
+# Views: GDS, netlist, LEF abstract, the final extraction (the kit has one RC model, so it serves every corner),
+# Liberty per corner and SDC per mode, each corner and mode in a session of its own, and the script that cuts the
+# kit to the seven-layer stack
 $(STAMP_DIR)/handoff.sha: $(FLOW_DIR)/final.gds FORCE
-	$(call content_stamp,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds $(HANDOFF_SOURCES) \
+	$(call content_stamp,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds $(FLOW_DIR)/8_eco.spef $(HANDOFF_SOURCES) \
 	    $(STAMP_DIR)/platform.sha,$(HANDOFF_CORNERS) $(HANDOFF_MODES))
 
 $(HANDOFF_DIR)/.built: $(STAMP_DIR)/handoff.sha
@@ -20,6 +21,7 @@ $(HANDOFF_DIR)/.built: $(STAMP_DIR)/handoff.sha
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/txf.gds
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/txf.v
 	cp scripts/setup_platform.tcl $(HANDOFF_DIR)/setup_platform.tcl
+	cp $(FLOW_DIR)/8_eco.spef $(HANDOFF_DIR)/txf.spef
 	$(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN) flow/abstract.tcl > $(FLOW_DIR)/handoff_abstract.log 2>&1 \
 	    || { tail -30 $(FLOW_DIR)/handoff_abstract.log; false; }
 	for corner in $(HANDOFF_CORNERS); do \
