@@ -1,5 +1,7 @@
 # Sign-off of the committed design: layout, hand-off views, the whole sign-off run and the own checks
 
+# SIGNOFF_ARGS=--release applies the release bars, under which nothing may stay open.
+SIGNOFF_ARGS ?=
 SIGNOFF_OUT := build/signoff/txf
 SIGNOFF_LOG := build/signoff/txf.log
 OWN_CHECKS_LOG := build/signoff/own_checks.log
@@ -17,7 +19,7 @@ signoff:
 	$(MAKE) --no-print-directory layout handoff
 	@mkdir -p build/signoff
 	@rm -f $(SIGNOFF_LOG).status $(OWN_CHECKS_LOG).status
-	@{ signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 | tee $(SIGNOFF_LOG)
+	@{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 | tee $(SIGNOFF_LOG)
 	@{ $(OWN_CHECKS_RUN); echo $$? > $(OWN_CHECKS_LOG).status; } 2>&1 | tee $(OWN_CHECKS_LOG)
 	@signoff_status=$$(cat $(SIGNOFF_LOG).status 2>/dev/null || echo none); \
 	own_status=$$(cat $(OWN_CHECKS_LOG).status 2>/dev/null || echo none); \
