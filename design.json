@@ -90,7 +90,8 @@
       "+test=lms",
       "+test=longshort",
       "+test=saturation",
-      "+test=registers"
+      "+test=registers",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

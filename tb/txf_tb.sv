@@ -1854,6 +1854,68 @@ module txf_tb;
 
     // ------------------------------------------------------------------------------------------
 
+    // Queues rejected bursts of one symbol, zone 20, starting far ahead so that none is late
+    function automatic void queue_rejected(int count, longint release_edge);
+      logic [63:0] desc;
+      logic [63:0] beats[];
+      desc = make_desc(0, 1, 0, 20, 1024);
+      beats = new[1];
+      for (int i = 0; i < count; i++) begin
+        beats[0] = {random32(), random32()};
+        send_burst(desc, beats, release_edge, 0, null);
+      end
+    endfunction
+
+    task automatic wait_modem_idle(longint deadline, string what);
+      while (!modem_idle() && core_cycle < deadline)
+        @(posedge core_clk);
+      if (!modem_idle())
+        fail($sformatf("%s: the modem links still hold %0d descriptors and %0d beats at edge %0d", what,
+                       desc_queue.size(), beat_queue.size(), core_cycle));
+    endtask
+
+    // INVALID_COUNT stops at 65,535: rejected bursts of one beat each, sent as fast as the links
+    // take them, and the counter read over APB on the way, at the limit and past it
+    task automatic test_counters();
+      int sent;
+      int chunks[2];
+      longint release_edge;
+      logic [31:0] value;
+      bit matched;
+      Burst after;
+      expect_counters(0, 0, 0, "counters after reset");
+      release_edge = core_cycle + (longint'(1) << 30);
+      sent = 0;
+      chunks = '{1000, 64535};
+      foreach (chunks[i]) begin
+        queue_rejected(chunks[i], release_edge);
+        sent += chunks[i];
+        wait_modem_idle(core_cycle + 64 * longint'(chunks[i]) + 10000, $sformatf("%0d rejected bursts", sent));
+        reg_poll(REG_INVALID_COUNT, '1, 32'(sent), 20, matched, value);
+        if (!matched)
+          fail($sformatf("INVALID_COUNT reads %0d after %0d rejected bursts", value, sent));
+        note($sformatf("%0d rejected bursts counted by edge %0d", sent, core_cycle));
+      end
+      reg_expect(REG_SCHED_EVENTS, 32'h2, '1, "invalid event at the counter limit");
+      reg_write(REG_SCHED_EVENTS, 32'h2);
+
+      // past the limit the counter holds and the event is still set
+      queue_rejected(3, release_edge);
+      wait_modem_idle(core_cycle + 2000, "rejected bursts past the counter limit");
+      wait_core(200);
+      expect_counters(0, 65535, 0, "three rejected bursts past the counter limit");
+      reg_expect(REG_SCHED_EVENTS, 32'h2, '1, "invalid event past the counter limit");
+      reg_write(REG_SCHED_EVENTS, 32'h2);
+
+      // the scheduler still plays an exact burst
+      load_set(1, 1);
+      after = make_burst("after 65,538 rejected bursts", 12, 1, 4, 1024, 0);
+      send_and_check('{after}, core_cycle + 2500, -1, "burst after the counter limit");
+      expect_counters(0, 65535, 1, "burst after the counter limit");
+    endtask
+
+    // ------------------------------------------------------------------------------------------
+
     task automatic test_coefset();
       logic [31:0] regs[SET_VALUES];
       logic [31:0] values[4];
@@ -2779,6 +2841,7 @@ module txf_tb;
       "longshort": bench.test_longshort();
       "saturation": bench.test_saturation();
       "registers": bench.test_registers();
+      "counters": bench.test_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
