@@ -588,6 +588,10 @@ module txf_tb;
 
   int lms_capture_c0;
 
+  // Pairs of the last capture that completed, as CAP_DATA returns them
+  logic [31:0] kept_pairs[2][PAIRS];
+  bit kept_valid;
+
   // ------------------------------------------------------------------------------------------
   // Resets
 
@@ -1465,6 +1469,11 @@ module txf_tb;
 
         zone_expect(zone, entry, "entry after the LMS copy");
         zone_entry[zone] = entry;
+        for (int p = 0; p < PAIRS; p++) begin
+          kept_pairs[0][p] = case_pairs[variant][0][p];
+          kept_pairs[1][p] = case_pairs[variant][1][p];
+        end
+        kept_valid = 1;
 
         // pairs through CAP_ADDR and CAP_DATA
         for (int i = 0; i < 10; i++) begin
@@ -1476,11 +1485,37 @@ module txf_tb;
         end
       end else begin
         zone_expect(zone, zone_entry[zone], "entry after a failed capture");
+        pairs_not_reached(captured);
       end
       reg_write(REG_LMS_EVENTS, 32'h1);
       reg_expect(REG_LMS_EVENTS, 32'(expected_event & 2), 32'h3, "LMS_EVENTS after clearing done");
       reg_write(REG_LMS_EVENTS, 32'h2);
       reg_expect(REG_LMS_EVENTS, 32'h0, 32'h3, "LMS_EVENTS after clearing failed");
+    endtask
+
+    // A failed capture takes at most one reference every second sample of its burst. The pairs
+    // beyond that must still read as the last complete capture left them.
+    task automatic pairs_not_reached(Expect captured);
+      int reached;
+      int pair;
+      if (!kept_valid) begin
+        fail($sformatf("%s: no complete capture before the failed one", captured.name));
+        return;
+      end
+      reached = captured.samples / 2 + 4;
+      if (reached > PAIRS - 8) begin
+        fail($sformatf("%s: the failed capture may reach pair %0d", captured.name, reached));
+        return;
+      end
+      for (int i = 0; i < 8; i++) begin
+        pair = i < 2 ? PAIRS - 1 - i : i == 2 ? reached : random_range(reached, PAIRS - 1);
+        reg_write(REG_CAP_ADDR, 32'(pair));
+        reg_expect(REG_CAP_DATA, kept_pairs[0][pair], 32'h3FFF_3FFF,
+                   $sformatf("reference of pair %0d, not reached by the failed capture", pair));
+        reg_write(REG_CAP_ADDR, 32'(pair) | 32'h1_0000);
+        reg_expect(REG_CAP_DATA, kept_pairs[1][pair], 32'h3FFF_3FFF,
+                   $sformatf("loopback of pair %0d, not reached by the failed capture", pair));
+      end
     endtask
 
     // The file's pairs must be the captured burst's samples and their loopback
@@ -2129,6 +2164,7 @@ module txf_tb;
       lms_no_pass();
       run_case("lms_even", 1);
       run_case("lms_odd", 0);
+      lms_fixed_point();
       run_case("lms_short");
       run_case("lms_limits");
     endtask
@@ -2149,6 +2185,77 @@ module txf_tb;
       loop_value = {2'b0, 14'(distort(src_i, src_q, lb_matrix[2], lb_matrix[3], lb_offset[1])), 2'b0,
                     14'(distort(src_i, src_q, lb_matrix[0], lb_matrix[1], lb_offset[0]))};
     endfunction
+
+    // An adaptation that starts at its own fixed point: zero symbols, so the DAC gives the zone's
+    // offsets, and a constant loopback that the entry maps onto them with every error zero. The
+    // entry must come back unchanged. Its Q product 256 * 4095 * 4 ends 1,024 below 2^22, so the
+    // floor of the estimate sits just under a step.
+    task automatic lms_fixed_point();
+      Burst b;
+      Expect captured;
+      int zone;
+      int entry[6];
+      int result[6];
+      int variant;
+      int pair;
+      int ref_i[];
+      int ref_q[];
+      int loop_i[];
+      int loop_q[];
+      logic [31:0] ref_value;
+      logic [31:0] loop_value;
+      zone = 11;
+      entry = '{16384, 0, 0, 4095, 100, -200};
+      lb_path_delay = 7;
+      lb_matrix = '{0, 0, 0, 0};
+      lb_offset = '{0, 4};
+      zone_write(zone, entry, 1);
+      load_set(7, 7);
+      reg_write(REG_LMS_CTRL, (32'd1 << 16) | (32'd12 << 8) | 32'(zone));
+      reg_write(REG_CAP_DELAY, 32'd3);
+      reg_write(REG_LMS_CMD, 32'h1);
+      reg_expect(REG_LMS_STATUS, 32'h1, 32'hF, "armed at the fixed point");
+
+      b = make_burst("fixed point", 40, 7, zone, 1024, 0);
+      foreach (b.sym_i[j]) begin
+        b.sym_i[j] = 0;
+        b.sym_q[j] = 0;
+      end
+      pack_beats(b);
+      send_and_check('{b}, core_cycle + 2500, -1, "capture at the fixed point");
+      reg_wait(REG_LMS_EVENTS, 32'h3, 32'h1, 200, "adaptation at the fixed point");
+      reg_expect(REG_LMS_STATUS, 32'h0, 32'hF, "LMS idle after the fixed point");
+
+      // the testbench's adaptation over the same pairs must agree that nothing moves
+      captured = find_expect(b.name);
+      variant = (captured.start_edge + 3) % 2 == lb_parity ? 0 : 1;
+      ref_i = new[PAIRS];
+      ref_q = new[PAIRS];
+      loop_i = new[PAIRS];
+      loop_q = new[PAIRS];
+      for (int k = 0; k < PAIRS; k++) begin
+        capture_pair(captured, variant, 3, k, ref_value, loop_value);
+        kept_pairs[0][k] = ref_value;
+        kept_pairs[1][k] = loop_value;
+        ref_i[k] = sext(ref_value[13:0], 14);
+        ref_q[k] = sext(ref_value[29:16], 14);
+        loop_i[k] = sext(loop_value[13:0], 14);
+        loop_q[k] = sext(loop_value[29:16], 14);
+      end
+      kept_valid = 1;
+      lms_adapt(ref_i, ref_q, loop_i, loop_q, entry, 12, 1, result);
+      if (result != entry)
+        fail($sformatf("testbench LMS moves the fixed point %p to %p", entry, result));
+      zone_expect(zone, entry, "entry after an adaptation at its fixed point");
+      for (int i = 0; i < 4; i++) begin
+        pair = i == 0 ? 0 : i == 1 ? PAIRS - 1 : random_range(1, PAIRS - 2);
+        reg_write(REG_CAP_ADDR, 32'(pair));
+        reg_expect(REG_CAP_DATA, kept_pairs[0][pair], '1, $sformatf("reference of pair %0d at the fixed point", pair));
+        reg_write(REG_CAP_ADDR, 32'(pair) | 32'h1_0000);
+        reg_expect(REG_CAP_DATA, kept_pairs[1][pair], '1, $sformatf("loopback of pair %0d at the fixed point", pair));
+      end
+      reg_write(REG_LMS_EVENTS, 32'h1);
+    endtask
 
     // A capture armed with LMS_CTRL and CAP_DELAY still at their reset values: zone 0, no pass,
     // so the entry comes back unchanged, and the pairs are taken with no delay
