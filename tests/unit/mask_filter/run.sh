@@ -32,6 +32,19 @@ verilator $vopts --top-module tb_gain -Mdir "$out/obj_gain" rtl/txf_mf_gain.sv $
 "$out/obj_gain/Vtb_gain" > "$out/gain.log" 2>&1 || true
 check "$out/gain.log" tb_gain
 
+# Exhaustive over the gain and the low half of y, about a minute. Bit 3 in place of bit 2 must fail.
+verilator $vopts -MAKEFLAGS "OPT_FAST=-O2" --top-module tb_gain_sum_bit2 -Mdir "$out/obj_gain_sum_bit2" \
+  rtl/txf_mf_gain.sv $here/tb_gain_sum_bit2.sv > "$out/build_gain_sum_bit2.log" 2>&1
+"$out/obj_gain_sum_bit2/Vtb_gain_sum_bit2" > "$out/gain_sum_bit2.log" 2>&1 || true
+check "$out/gain_sum_bit2.log" tb_gain_sum_bit2
+"$out/obj_gain_sum_bit2/Vtb_gain_sum_bit2" +bit=3 > "$out/gain_sum_bit3.log" 2>&1 || true
+if grep -q "^FAIL tb_gain_sum_bit2" "$out/gain_sum_bit3.log"; then
+  echo "PASS tb_gain_sum_bit2 fails with bit 3 inverted"
+else
+  echo "FAIL tb_gain_sum_bit2 did not fail with bit 3 inverted"
+  status=1
+fi
+
 for lanes in 8 4 12; do
   verilator $vopts -MAKEFLAGS "$vmake" -GLANES=$lanes --top-module tb_mask_filter -Mdir "$out/obj_$lanes" \
     rtl/txf_pkg.sv $units $here/tb_mask_filter.sv > "$out/build_$lanes.log" 2>&1
