@@ -1,0 +1,81 @@
+#!/bin/sh
+# Proofs that surviving mutants change nothing that the block's ports can show. For each one the
+# mutant's proof must pass, a control that does change the checked signals must fail, and a
+# cover of the checked situation must be reached, so that the assumptions leave it reachable.
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${BUILD_DIR:-$root/build/formal}
+here=$root/tests/formal
+status=0
+mkdir -p "$out"
+
+mask_filter_files="rtl/txf_pkg.sv rtl/txf_slot_gen.sv rtl/txf_mask_filter.sv rtl/txf_mf_lane.sv rtl/txf_cmul.sv
+  rtl/txf_mf_gain.sv rtl/txf_coef_store.sv rtl/txf_sram_256x128.sv rtl/txf_clock_gate.sv
+  models/ICGx1_ASAP7_75t_L.sv models/fakeram_256x128.sv"
+
+# prove NAME TOP DEPTH "FILES" CONTROL_DEFINE: the harness tests/formal/NAME_miter.sv against
+# build/formal/NAME/mutant.sv, and against control.sv or with CONTROL_DEFINE for the control
+prove() {
+  name=$1; top=$2; depth=$3; files=$4; control_define=$5
+  dir=$out/$name
+  list=""
+  for f in $files; do list="$list $root/$f"; done
+  base_names=""
+  for f in $files; do base_names="$base_names $(basename "$f")"; done
+  for task in proof control reach; do
+    mutant=mutant.sv
+    defines=""
+    mode=prove
+    case $task in
+      control)
+        if [ -n "$control_define" ]; then defines="-D $control_define"; else mutant=control.sv; fi ;;
+      reach)
+        defines="-D COVER"; mode=cover ;;
+    esac
+    cat > "$dir/$task.sby" <<SBY
+[options]
+mode $mode
+depth $depth
+
+[engines]
+smtbmc z3
+
+[script]
+read_slang $defines $base_names $mutant ${name}_miter.sv
+prep -flatten -top $top
+opt_clean
+
+[files]
+$(for f in $list; do echo "$f"; done)
+$dir/$mutant
+$here/${name}_miter.sv
+SBY
+    rm -rf "$dir/$task"
+    timeout 3600 sby -f "$dir/$task.sby" > "$dir/$task.log" 2>&1
+    verdict=$(grep -o "DONE ([A-Z]*, rc=[0-9]*)" "$dir/$task.log" | tail -n 1)
+    case $task:$verdict in
+      "proof:DONE (PASS, rc=0)") echo "PASS $name: the mutant changes none of the checked signals" ;;
+      "control:DONE (FAIL, rc=2)") echo "PASS $name: the control fails, as it must" ;;
+      "reach:DONE (PASS, rc=0)") echo "PASS $name: the checked situation is reached" ;;
+      *) echo "FAIL $name $task: ${verdict:-no verdict} (see $dir/$task.log)"; status=1 ;;
+    esac
+  done
+}
+
+# Mask filter: mf_zone loaded in every cycle but a first one
+mkdir -p "$out/zone"
+python3 "$here/mutate.py" "$root/rtl/txf_mask_filter.sv" "$out/zone/mutant.sv" txf_mask_filter mutant_mask_filter \
+  "      if (out_first) begin" "      if (!out_first) begin" || status=1
+prove zone zone_miter 32 "$mask_filter_files" EVERY_CYCLE
+
+# Coefficient store: group 1 takes its slot base at every strobe; the control never takes it
+mkdir -p "$out/base"
+python3 "$here/mutate.py" "$root/rtl/txf_coef_store.sv" "$out/base/mutant.sv" txf_coef_store mutant_coef_store \
+  "        if (grp_pre[m] && grp_pre_first[m]) begin" \
+  "        if (grp_pre[m] && (grp_pre_first[m] || m == 1)) begin" || status=1
+python3 "$here/mutate.py" "$root/rtl/txf_coef_store.sv" "$out/base/control.sv" txf_coef_store mutant_coef_store \
+  "        if (grp_pre[m] && grp_pre_first[m]) begin" \
+  "        if (grp_pre[m] && grp_pre_first[m] && m != 1) begin" || status=1
+prove base base_miter 72 "$mask_filter_files" ""
+
+exit $status
