@@ -97,9 +97,9 @@ Runs
      - DR-15
      - 76,000
    * - ``lms``
-     - A capture armed while ``LMS_CTRL`` and ``CAP_DELAY`` still hold their reset values: zone 0, no pass, so the entry comes back unchanged, and the pairs read back are those of a zero delay. Capture and adaptation with an even and an odd ``CAP_DELAY`` equal to the loopback delay, each in the loopback phase the ``zones`` run does not take. Pairs read back through ``CAP_ADDR`` and ``CAP_DATA``, the adapted entry, the bursts after it, and a capture on a burst too short for 1,024 pairs. Last, the ``lms_limits`` case: zone 0, the shortest burst that gives 1,024 references, a delay of 257 so that loopback pairs are still taken after the burst has ended, and shift 1, at which errors, steps, weights and offsets all saturate.
+     - A capture armed while ``LMS_CTRL`` and ``CAP_DELAY`` still hold their reset values: zone 0, no pass, so the entry comes back unchanged, and the pairs read back are those of a zero delay. Capture and adaptation with an even and an odd ``CAP_DELAY`` equal to the loopback delay, each in the loopback phase the ``zones`` run does not take. Pairs read back through ``CAP_ADDR`` and ``CAP_DATA``, the adapted entry and the bursts after it. An adaptation started at its own fixed point: zero symbols, so the DAC gives the zone's offsets, and a constant loopback that the entry maps onto them with every error zero, so the entry must come back unchanged. A capture on a burst too short for 1,024 pairs, after which the pairs it cannot have reached must read back as the fixed point's capture left them. Last, the ``lms_limits`` case: zone 0, the shortest burst that gives 1,024 references, a delay of 257 so that loopback pairs are still taken after the burst has ended, and shift 1, at which errors, steps, weights and offsets all saturate.
      - DR-8, DR-16
-     - 125,000
+     - 134,000
    * - ``longshort``
      - Bursts of 1,024, 16 and 1,024 symbols back to back: none is dropped.
      - DR-9
@@ -112,10 +112,18 @@ Runs
      - ID, the state after reset, refused writes to read-only registers, reads of write-only registers, unmapped addresses, partial strobes, field ranges, unused bits, write-one-to-clear events, LMS registers while armed, and the link lock after a core reset.
      - DR-4
      - 22,000
+   * - ``counters``
+     - 65,538 rejected bursts of one beat each (zone 20, start times far ahead), sent as fast as the links take them, about eight core cycles each. ``INVALID_COUNT`` is read at 1,000, at 65,535 and after three more, where it must hold at 65,535 with ``SCHED_EVENTS.invalid`` set again. An exact burst follows.
+     - DR-15
+     - 547,000
 
-All runs together take about 23 s of Verilator time on the RTL. The
-design review table lists DR-2 and DR-10 against flow runs, not the
-bench.
+All runs together take 35 to 42 s of Verilator time on the RTL, 12 s of
+it the ``counters`` run, in the three bench checks run on branch mut at
+commit a5b0edb while other jobs shared the machine. The same check took
+25 s at commit 5cd3396, before that run was added. Above 40 s the
+sign-off command notes that gate simulation and the mutant check slow
+down. The design review table lists DR-2 and DR-10 against flow runs,
+not the bench.
 
 Directed cases
 --------------
@@ -151,6 +159,12 @@ Directed cases
      - ``lms``
    * - Every row of the gain stage, and the limit value of the last lane
      - ``saturation``
+   * - ``INVALID_COUNT`` saturates at 65,535 and does not wrap
+     - ``counters``
+   * - An adaptation at its fixed point returns the entry unchanged
+     - ``lms``
+   * - A failed capture leaves the pairs it did not reach as they were
+     - ``lms``
 
 Readings of the specification
 -----------------------------
@@ -175,47 +189,140 @@ Where the specification leaves room, the bench takes these readings:
   fail.
 * "Up to six descriptors" is the depth of the queue, so with no burst
   released exactly six are taken before ``desc_ready`` falls.
+* ``CAP_DATA`` returns the macros' contents, so a failed capture leaves
+  every pair it did not reach as the last complete capture wrote it. A
+  capture takes at most one reference every second sample of its burst,
+  and the bench checks pairs from half the burst's samples plus four on.
 
 Coverage and mutants
 --------------------
 
 The sign-off command measures coverage over all runs and draws mutants
-of the RTL. With the runs above, every line of the RTL is reached and 575
-of its 579 branches. The four left are the ``test_mode`` selections of
-the reset controller and the reset synchronizers. One clamp in the LMS
+of the RTL. With the runs above, all 1,874 lines of the RTL are reached
+and 574 of its 577 branches (``--only design,bench,coverage``, run on
+branch mut at commit a5b0edb). The three left are the ``test_mode``
+selections of the reset controller. One clamp in the LMS
 offset step is excluded with its reason in the sign-off settings,
 because no shift that ``LMS_CTRL`` accepts reaches it.
 
-In the default draw, 29 of 30 mutants over all modules and 19 of 20 in
-control logic are caught. The two that are left change nothing at the
-ports, as far as we can see:
+The command draws each mutant from its expression's text, but it sets a
+survivor aside or replaces it only when its own analysis finishes, and
+that depends on the machine's load. Two runs of one draw can therefore
+list different survivors and number the later ones differently. The
+figures below give caught of drawn, with the run that made them.
 
-* The read clock of one burst buffer macro inverted. The macro then
-  reads half a cycle early, but the word is taken two edges after the
-  read and the next read of that macro comes two slots later, so the
-  same word is taken.
-* The slot base of the first coefficient group reloaded from the set
-  map at every slot instead of at a burst's first slot only. The map
-  entry of a playing burst's set does not change before its drain ends,
-  and a commit in the release cycle reaches the map before the group
-  takes its first base, so every reload gives the same base.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
 
-A second draw (``--seed 2``) catches 26 of 30 and 16 of 20. None of its
-eight survivors is reached by a test at the ports. ``INVALID_COUNT``
-stopping at 65,535 would take too many bursts (see below). Bit 2 of the
-gain stage's carry-save sum never carries past bit 15, as far as a
-search over sampled products shows. A weight product in the LMS changes
-the error only through a carry into bit 22, which comes about once in
-2,000 pairs and is then mostly adapted away. The others change only
-when a clock gate closes, a capture macro that its own half of the
-capture overwrites, a zone register that holds the same value, and the
-second coefficient group's slot base, as above.
+   * - draw
+     - run
+     - all modules
+     - control logic
+   * - default
+     - as recorded before the ``counters`` run was added, run not named
+     - 29 of 30
+     - 19 of 20
+   * - default
+     - ``--only bench,mutants``, run on branch mut at commit a5b0edb
+     - 29 of 30
+     - 19 of 20
+   * - ``--seed 2``
+     - ``--only mutants``, run on branch mut at commit 5cd3396
+     - 26 of 30
+     - 16 of 20
+   * - ``--seed 2``
+     - ``--only bench,mutants``, run on branch mut at commit a5b0edb
+     - 28 of 30
+     - 17 of 20
+
+Each survivor has a test that catches it, a proof that it changes
+nothing the ports can show, or a reason why neither was done. A proof is
+either the exhaustive unit check named or an SBY proof of
+``tests/formal/run.sh`` (below). Where the table says "not proven", the
+reason is our reading of the RTL and nothing more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - mutant
+     - change
+     - outcome
+   * - default 27
+     - read clock of burst buffer macro 1 inverted
+     - Not proven. The macro reads half a cycle early, but the word is taken two edges after the read and the next read of that macro comes two slots later, so the same word is taken.
+   * - default 94
+     - group 0 of the coefficient store takes its slot base from the set map at every strobe
+     - Not proven. During a burst the map entry of its set does not change, because a commit of that set waits until the burst is no longer active, and a commit in the release cycle reaches the map before the group's first strobe. After the burst the map may change, but slots outside bursts read no word, and the next burst's first strobe takes the base again. An attempt with the store's harness below, comparing the macro ports alone, failed in induction. Its counterexample, which may start from a state the design cannot reach, was not examined, and that variant of the harness is not kept.
+   * - seed 2, 19
+     - bit 2 of the gain stage's first carry-save operand inverted
+     - Proven unreachable by ``tb_gain_sum_bit2`` in the mask filter's unit test. Over every gain and every value of the low 16 bits of ``y``, which fix that bit and the low half of the sum, the inversion never moves bits 34 to 16. Bit 3 inverted in its place fails at gain 6.
+   * - seed 2, 20
+     - the resampler's count of zero a-samples restarts at 1 after a live sample
+     - Not proven. The resampler's clock gate then closes after three zero a-samples and 127 cycles instead of four, six cycles earlier. By then every history register holds zero, and the Farrow stage's cadence, which stops at a different point, is set again by the next burst's first sample before any read that is not blanked.
+   * - seed 2, 27
+     - enable of LMS reference macro 1 held high
+     - Caught by ``lms``. The macro is also written while macro 0 is, so after a failed capture its pairs beyond the capture's reach hold the capture's first half instead of the last complete capture.
+   * - seed 2, 29
+     - bit 13 set in the weight product's zero partial product at Booth digit 0 (Q row)
+     - Caught by ``lms``. At the fixed point the Q estimate ends 1,024 below a step of 2^22, so the extra 2^13 turns the Q error to -1 until the offset has moved a few steps, and the entry comes back with its Q offset one lower.
+   * - seed 2, 90
+     - group 1 of the coefficient store takes its slot base at every strobe
+     - Proven unreachable (``base``): every macro port of every group agrees with the design's in every cycle.
+   * - seed 2, 94
+     - lane 4's handoff register loads in every cycle, not only at a shift
+     - Not proven. Lane 5 takes that register only at its own shift, one cycle after lane 4's, when both versions hold the same value. The two lanes leave that one-cycle step only after reset and around a stopped group clock, and their taps then hold zeros.
+   * - seed 2, 103 (102 in another run)
+     - ``INVALID_COUNT`` wraps instead of stopping at 65,535
+     - Caught by ``counters``.
+   * - seed 2, 104 (103 in another run)
+     - ``mf_zone`` loaded in every cycle but a first one
+     - Proven unreachable (``zone``): ``mf_zone`` agrees with the design's at every valid first sample, the only cycle in which the resampler takes it.
+   * - seed 2, 111 (another run)
+     - bit 6 of group 0's gate count inverted
+     - Not proven. Listed only in an earlier run of the second draw, before this change, whose report is not kept in this branch's build folder. The count runs 64, 127, 62, 125 and so on, so the group's clock stops about 64 cycles later than designed. In that time lanes 0 and 1 shift the drain's zeros and the group reads no word, and the next burst's strobes set their counters and sums again.
+
+Proofs
+~~~~~~
+
+``tests/formal/run.sh`` writes each mutant as a renamed copy of the RTL
+file with one line changed (``tests/formal/mutate.py``) into
+``build/formal/`` and runs SBY with smtbmc and z3 on a harness in which
+the design's module and the copy see the same inputs. The slot generator
+gives the strobes, and the scheduler's part is assumed: a release comes
+only when the previous drain allows it and the release pipeline is idle,
+with a length from 1 to 1,024 that is held until the slot generator takes
+it. These follow from the scheduler's release condition, which includes
+``drain_ok``, and from its promotion of the next head, which waits for
+``release_busy`` to fall. Each harness also asserts that the copies'
+untouched state agrees, which makes the induction hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - proof
+     - property, by k-induction
+     - control that must fail, and cover that must be reached
+   * - ``zone``
+     - ``mf_zone`` of the mask filter and its mutant agree whenever ``mf_valid`` and ``mf_first`` are high (depth 32, seconds)
+     - the same zones compared in every cycle; a first sample of zone 19 at the output
+   * - ``base``
+     - read pointer, macro enable, write enable and address of every group, and the base of groups 0, 2 and 3, agree in every cycle (depth 72, about 20 minutes)
+     - group 1 never taking its base; a later slot of a burst whose set lies in another slot than set 0's
+
+``mf_zone`` reaches the rest of the block only through the Farrow stage's
+zone register, which loads it with a valid first sample, and the macros
+hold and return the same words when their ports agree. The script takes
+about 21 minutes and is not part of ``make ci``.
 
 Not covered
 -----------
 
-Counter saturation at 65,535 and ``BURST_COUNT`` wrapping would take too
-many bursts, and the burst buffer's unit test covers them. A commit
+``LATE_COUNT`` saturating at 65,535 and ``BURST_COUNT`` wrapping would
+take as many bursts as the ``counters`` run, and the burst buffer's unit
+test covers them. A commit
 that waits for a word write still in progress is not provoked, because
 APB writes are far slower than the free macro cycles. Scan is not
 exercised, so the ``test_mode`` selections of the reset controller are

@@ -46,8 +46,9 @@ specification sets.
 Closed: the interface specification, the design plan, the integration
 notes and the review table (`doc/`); the bit-exact reference model with
 its coefficient design and test cases (`model/`, `tests/cases/`); the RTL
-(`rtl/`); the top-level testbench (`tb/`) and unit tests (`tests/unit/`);
-constraints for the `func` and `shift` modes (`constraints/`); the flow
+(`rtl/`); the top-level testbench (`tb/`), unit tests (`tests/unit/`) and
+proofs for surviving mutants (`tests/formal/`); constraints for the `func`
+and `shift` modes (`constraints/`); the flow
 from synthesis through scan, floorplan, power grid, clock trees, routing
 and ECO to GDS and the hand-off views (`flow/`, `make handoff`); the
 sign-off run and the own checks.
@@ -56,8 +57,9 @@ Open or thin: hold at the fast corner has 3.5 ps and core_clk's skew over
 all sinks 0.1 ps to spare; core_clk's insertion is 392 ps at SS, above the
 plan's aim of about 300 ps; no M6/M7 clock trunk is built, since M7 is all
 supply; the hand-off views have not been read back at a top level;
-`make signoff` has run only in its parts; two mutants survive that no
-port-level test can tell apart (`doc/testplan.rst`).
+`make signoff` has run only in its parts; two mutants of the default
+draw and three of the second survive with no test and no proof, for
+reasons given in `doc/testplan.rst`.
 
 ## Building and testing
 
