@@ -28,8 +28,8 @@ set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none {*}$tool_args
 
 # SRAM clock pins back on
-# Each SRAM clock pin gets a buffer of its own on the input net of the nearest leaf buffer of its tree,
-# so it sees one leaf stage, as the registers do, and adds no load to a leaf net.
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the input net of a leaf buffer of its
+# tree, so it sees one leaf stage, as the registers do, and adds no load to a leaf net.
 proc tree_cells {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -65,6 +65,11 @@ proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc distance {inst x y} {
+    lassign [$inst getLocation] inst_x inst_y
+    return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # A BUFx12f drives the 25 fF of an SRAM clock pin about as fast as a leaf buffer drives its registers. A
@@ -72,6 +77,7 @@ set dbu [$block getDbUnitsPerMicron]
 # mean, for 31 ps of skew over all sinks; a BUFx16f gave 31 ps too, and the BUFx12f 28 ps.
 set sram_buffer BUFx12f_ASAP7_75t_L
 set leaves_of {}
+set sram_buffers {}
 dict for {name entry} $sram_clocks {
     lassign $entry pin iterm root_name
     if {![dict exists $leaves_of $root_name]} {
@@ -83,21 +89,131 @@ dict for {name entry} $sram_clocks {
     if {![llength $leaves]} { error "$root_name has no leaf buffer for $name" }
 
     lassign [centre [$iterm getBBox]] x y
-    set nearest {}
-    set best inf
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $leaf
-        }
-    }
+    set nearest [lindex [lsort -integer -index 1 [lmap leaf $leaves { list $leaf [distance $leaf $x $y] }]] 0 0]
     set parent [[$nearest findITerm A] getNet]
     $iterm connect $parent
     insert_buffer -buffer_cell $sram_buffer -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clkbuf -net_name sram_clk
-    puts [format "%s on %s, beside %s (%.1f um)" $name [$parent getName] [$nearest getName] [expr {$best / $dbu}]]
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    dict set sram_buffers $name [list $pin $buffer $root_name $x $y]
+}
+
+# SRAM pins against the registers' mean
+# Offsets are taken at the slow corner on the placement's wires with the clock wires estimated as M5, which
+# came within 4 ps of the routed SRAM offsets.
+proc clock_of {pin} {
+    return [get_name [lindex [get_property $pin clocks] 0]]
+}
+
+proc register_mean {clock} {
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_memory]} { lappend pins $pin }
+    }
+    set times [dict values [clock_arrivals $clock slow $pins]]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc sram_offsets {} {
+    estimate_parasitics -placement
+    set offsets {}
+    set means {}
+    dict for {name entry} $::sram_buffers {
+        lassign $entry pin buffer root_name
+        set clock [clock_of $pin]
+        if {![dict exists $means $clock]} { dict set means $clock [register_mean $clock] }
+        set arrival [dict values [clock_arrivals $clock slow [list $pin]]]
+        set input [dict values [clock_arrivals $clock slow [list [get_pins [$buffer getName]/A]]]]
+        dict set offsets $name [list [expr {$arrival - [dict get $means $clock]}] $input]
+    }
+    return $offsets
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Drivers of nets that took SRAM buffers
+# Four SRAM buffers on one BUFx8 net gave it 61 ps of slew, which made those four SRAMs and the net's seven leaves
+# (about 135 registers) the latest sinks of the routed block, 13 to 21 ps behind the mean. Each such driver is
+# resized, from its own size up, to the one that brings the registers below it nearest their clock's mean.
+set sizes $clock_buffers
+set loaded {}
+dict for {name entry} $sram_buffers {
+    lassign $entry pin buffer
+    dict set loaded [[[$buffer findITerm A] getNet] getName] [clock_of $pin]
+}
+set means {}
+dict for {net_name clock} $loaded {
+    if {![dict exists $means $clock]} { dict set means $clock [register_mean $clock] }
+    set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+    set start [lsearch $sizes [[$driver getMaster] getName]]
+    if {$start < 0} continue
+    set registers {}
+    foreach leaf [leaf_buffers [$block findNet $net_name]] {
+        if {[string match sram_clkbuf* [$leaf getName]]} continue
+        lappend registers [lindex [get_pins -of_objects [get_nets [[[$leaf findITerm Y] getNet] getName]] \
+            -filter "direction == input"] 0]
+    }
+    if {![llength $registers]} continue
+    set best [$driver getMaster]
+    set miss inf
+    foreach size [lrange $sizes $start end] {
+        $driver swapMaster [[ord::get_db] findMaster $size]
+        set times [dict values [clock_arrivals $clock slow $registers]]
+        set error [expr {abs([tcl::mathop::+ {*}$times] / [llength $times] - [dict get $means $clock])}]
+        if {$error < $miss} {
+            set miss $error
+            set best [$driver getMaster]
+        }
+    }
+    $driver swapMaster $best
+    puts [format "%s drives %s as %s, %.1f ps from the registers' mean" [$driver getName] $net_name [$best getName] $miss]
+}
+
+# SRAM buffers to the registers' mean
+# The nearest leaf's net may still be a late one. The SRAMs furthest from the mean come first, and each moves to
+# the input net of the leaf within 40 um whose arrival brings it nearest the mean. A move stands only where it
+# brings that SRAM nearer and leaves no SRAM of the block further off.
+set reach [expr {40 * $dbu}]
+set offsets [sram_offsets]
+set first $offsets
+foreach name [lsort -command {apply {{a b} {
+    expr {abs([lindex [dict get $::offsets $b] 0]) > abs([lindex [dict get $::offsets $a] 0]) ? 1 : -1}
+}}} [dict keys $sram_buffers]] {
+    lassign [dict get $sram_buffers $name] pin buffer root_name x y
+    lassign [dict get $offsets $name] offset input
+    set clock [clock_of $pin]
+    set aim [expr {$input - $offset}]
+    set input_pin [$buffer findITerm A]
+    set before [$input_pin getNet]
+    set best $before
+    set miss [expr {abs($offset)}]
+    foreach leaf [dict get $leaves_of $root_name] {
+        if {[distance $leaf $x $y] > $reach} continue
+        set candidate [dict values [clock_arrivals $clock slow [list [get_pins [$leaf getName]/A]]]]
+        if {abs($candidate - $aim) < $miss} {
+            set miss [expr {abs($candidate - $aim)}]
+            set best [[$leaf findITerm A] getNet]
+        }
+    }
+    if {$best eq $before} continue
+    $input_pin disconnect
+    $input_pin connect $best
+    set trial [sram_offsets]
+    set worst_before [tcl::mathfunc::max {*}[lmap entry [dict values $offsets] { expr {abs([lindex $entry 0])} }]]
+    set worst_after [tcl::mathfunc::max {*}[lmap entry [dict values $trial] { expr {abs([lindex $entry 0])} }]]
+    if {abs([lindex [dict get $trial $name] 0]) < abs($offset) && $worst_after <= $worst_before} {
+        set offsets $trial
+    } else {
+        $input_pin disconnect
+        $input_pin connect $before
+    }
+}
+set settled [sram_offsets]
+dict for {name entry} $sram_buffers {
+    lassign $entry pin buffer
+    puts [format "%s from %s: %+.1f ps from the registers' mean, was %+.1f" $name \
+        [[[$buffer findITerm A] getNet] getName] [lindex [dict get $settled $name] 0] [lindex [dict get $first $name] 0]]
 }
 
 # Constraints against the built trees
