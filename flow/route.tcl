@@ -17,6 +17,7 @@ set_global_routing_layer_adjustment M2-M6 0.25
 global_route -congestion_report_file $::env(FLOW_DIR)/reports/7_route_congestion.rpt
 estimate_parasitics -global_routing
 report_timing_figures 7_route_global
+report_clock_tree 7_route_global
 
 # Repair on the global routes
 # Slew and load are repaired with a tenth of each limit in hand, and again after hold, since hold repair can
