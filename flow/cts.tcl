@@ -100,7 +100,7 @@ dict for {name entry} $sram_clocks {
 
 # SRAM pins against the registers' mean
 # Offsets are taken at the slow corner on the placement's wires with the clock wires estimated as M5, which
-# came within 4 ps of the routed SRAM offsets.
+# came within 6 ps of the routed SRAM offsets.
 proc clock_of {pin} {
     return [get_name [lindex [get_property $pin clocks] 0]]
 }
