@@ -393,16 +393,70 @@ In both grids the worst point is at the register file
 Clock structure
 ---------------
 
-core_clk enters at the east edge. The target is about 300 ps of insertion
-delay and 30 ps of skew over all sinks, SRAM clock pins included. The plan
-was a trunk along the middle of the strip on M6 and M7 at double width and
-spacing, feeding local trees. Once the grid took M7 for supply, the tree
-builder's own tree, with its wires estimated on M5 and its skew bounded at
-30 ps, met the targets without a trunk, so no trunk is built. The SRAMs'
-clock pins are taken off before the tree and hung on it afterwards, each
-through a BUFx12f from the input net of its nearest leaf buffer, so they
-see the same number of stages as the registers. mdm_clk and apb_clk have
-local trees in the west region.
+core_clk enters at the east edge and clocks 15,250 registers and 16 SRAM
+clock pins spread over the whole 436 um of the strip. Two thirds of the
+registers sit behind seven clock gates: one for each lane group, one for
+the resampler and two in the LMS engine (adaptation and capture). The
+target is about 300 ps of insertion delay and at most 25 ps of skew over
+all sinks, SRAM clock pins included.
+
+The tree is the tree builder's own, built from the clock port with its
+skew bounded at 30 ps and its wires estimated as M5. It runs from a
+BUFx16f at the clock pin through three BUFx12f repeaters, the last in the
+middle of the strip, and branches from there. A register sees eleven or
+twelve stages, a clock gate counted as one, and the builder balances the
+gated branches against the rest. The upper levels are routed on M4 to M6
+without a non-default rule.
+
+The SRAM clock pins are taken off before the tree, because the builder
+would clock them on a tree of their own, and hung on it afterwards. Each
+gets a BUFx12f beside its pin, fed from the input net of a leaf buffer, so
+it sees one leaf stage as the registers do. A net that takes SRAM buffers
+gets a driver resized for the added load, and each SRAM buffer then
+moves to the leaf net within 40 um that brings its pin nearest the
+registers' mean arrival at the slow corner. Hung on their nearest leaf,
+four burst buffer SRAMs had loaded one BUFx8 net to 61 ps of slew, which
+made them and that net's 135 registers the latest sinks of the block.
+
+.. list-table:: core_clk on the routed block (clock tree run of 2026-12-26)
+   :header-rows: 1
+
+   * - corner
+     - insertion, mean (ps)
+     - skew over registers (ps)
+     - skew over all sinks (ps)
+     - SRAM pins from the mean (ps)
+   * - slow
+     - 392.4
+     - 18.1
+     - 19.2
+     - up to +10.6
+   * - fast
+     - 237.5
+     - 17.6
+     - 18.3
+     - up to +9.8
+
+The insertion delay stays about 90 ps above the aim. A spine along the
+strip was tried in several forms, with pre-placed BUFx16f drivers on M6,
+taps for each region (burst buffer, the four lane groups with their
+coefficient SRAMs, resampler, corrector and LMS) and the builder's trees
+below them, and none beat the builder's tree. The gated registers set the
+limit. Below a gate the builder needs four or five levels (160 to 205 ps
+on placement estimates), because each gate's registers spread over 65 to
+174 um, and the gate of the westmost lane group lies 380 um from the
+clock pin, four or five spine stages of 35 to 50 ps at the slow corner.
+The builder also builds every tap below a spine as a tree of its own and
+does not balance them against each other. Their latencies ranged from 92
+to 205 ps, and pad buffers that evened them out on placement estimates
+left 98 ps of skew at global route, where the spine's wires came out
+faster than estimated. Estimating the builder's whole tree on M6 and M5
+and keeping its upper levels on those layers saved 30 ps of insertion but
+cost about 800 more hold buffers and 8 to 15 ps of setup slack, so it was
+not taken.
+
+mdm_clk and apb_clk have local trees in the west region, and their SRAM
+clock pins (the register files' write clocks) are hung in the same way.
 
 Budgets
 -------
