@@ -42,6 +42,15 @@ proc tree_cells {net} {
     return $found
 }
 
+# A buffer that drives only clock gates sits above the leaves, and its net arrives far too early for an SRAM.
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![$master isBlock] && ![string match ICG* [$master getName]]} { return 1 }
+    }
+    return 0
+}
+
 proc leaf_buffers {root} {
     set leaves {}
     set nets [list $root]
@@ -53,7 +62,7 @@ proc leaf_buffers {root} {
             if {$output eq "NULL"} continue
             if {[llength [tree_cells $output]]} {
                 lappend nets $output
-            } else {
+            } elseif {[drives_registers $output]} {
                 lappend leaves $inst
             }
         }
@@ -150,7 +159,6 @@ dict for {net_name clock} $loaded {
     if {$start < 0} continue
     set registers {}
     foreach leaf [leaf_buffers [$block findNet $net_name]] {
-        if {[string match sram_clkbuf* [$leaf getName]]} continue
         lappend registers [lindex [get_pins -of_objects [get_nets [[[$leaf findITerm Y] getNet] getName]] \
             -filter "direction == input"] 0]
     }
