@@ -22,10 +22,15 @@ puts "SRAM clock pins taken off: [dict size $sram_clocks]"
 # is sign-off's 60 ps, held here at the slow corner, where slews are longest.
 set_wire_rc -clock -layer M5
 set_max_transition 60 -clock_path [all_clocks]
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# The trees are built of SLVT buffers. A stage costs 30 to 40 ps in LVT at the slow corner, and core_clk needs
+# eleven or twelve of them to cover the strip, which put it 92 ps over the plan's 300 ps. SLVT brought the routed
+# tree from 392.4 to 304.6 ps with 110 buffers fewer, and repair then needed fewer hold buffers and less SLVT in
+# the logic.
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # A bound on skew that only the team's router takes comes from the tools' settings (CTS_TOOL_ARGS).
 set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : {}}]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none {*}$tool_args
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none {*}$tool_args
 
 # SRAM clock pins back on
 # Each SRAM clock pin gets a buffer of its own beside the pin, fed from the input net of a leaf buffer of its
@@ -84,7 +89,7 @@ set dbu [$block getDbUnitsPerMicron]
 # A BUFx12f drives the 25 fF of an SRAM clock pin about as fast as a leaf buffer drives its registers. A
 # BUFx4f left 62 ps of slew at the slow corner, and a BUFx8 put the SRAMs up to 22 ps behind the registers'
 # mean, for 31 ps of skew over all sinks; a BUFx16f gave 31 ps too, and the BUFx12f 28 ps.
-set sram_buffer BUFx12f_ASAP7_75t_L
+set sram_buffer BUFx12f_ASAP7_75t_SL
 set leaves_of {}
 set sram_buffers {}
 dict for {name entry} $sram_clocks {
