@@ -254,9 +254,9 @@ report_stage 6_cts
 report_timing_figures 6_cts
 
 # Clock report on the trees' own wire value
-# Repair above reads the clock wires at the platform's value, which put core_clk 117 ps later and twice as
-# skewed as the routed block. The clock report takes them as M5, as the trees were built, which came within
-# 2 ps of the routed skew over all sinks.
+# Repair above reads the clock wires at the platform's value, which put the LVT tree 117 ps later than routed
+# and its skew over all sinks at twice the routed figure. The clock report takes them as M5, as the trees are
+# built, which came within 3 ps of the routed skew.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_tree 6_cts
