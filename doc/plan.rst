@@ -400,13 +400,21 @@ the resampler and two in the LMS engine (adaptation and capture). The
 target is about 300 ps of insertion delay and at most 25 ps of skew over
 all sinks, SRAM clock pins included.
 
-The tree is the tree builder's own, built from the clock port with its
-skew bounded at 30 ps and its wires estimated as M5. It runs from a
-BUFx16f at the clock pin through three BUFx12f repeaters, the last in the
-middle of the strip, and branches from there. A register sees eleven or
-twelve stages, a clock gate counted as one, and the builder balances the
-gated branches against the rest. The upper levels are routed on M4 to M6
-without a non-default rule.
+The tree is the tree builder's own, built from the clock port of SLVT
+buffers (BUFx4f to BUFx16f), with its skew bounded at 30 ps and its wires
+estimated as M5. It runs from a BUFx16f at the clock pin through two
+BUFx12f repeaters, the second at about 276 um, and branches from there.
+The builder balances the gated branches against the rest. Most registers see ten or
+eleven stages, a clock gate counted as one. The upper levels are routed
+on M4 to M6 without a non-default rule.
+
+The buffers are SLVT because the insertion delay is a count of stages.
+At the slow corner an LVT stage costs 30 to 40 ps, mostly the buffer's own
+delay, and covering the strip took eleven or twelve of them, 392 ps in
+all. SLVT
+stages are faster, and the builder needs fewer of them, so the tree came
+to 305 ps with 110 buffers fewer. The 677 clock buffers are under 1% of
+the cells, against the limit of 32% in SLVT.
 
 The SRAM clock pins are taken off before the tree, because the builder
 would clock them on a tree of their own, and hung on it afterwards. Each
@@ -427,36 +435,35 @@ made them and that net's 135 registers the latest sinks of the block.
      - skew over all sinks (ps)
      - SRAM pins from the mean (ps)
    * - slow
-     - 392.4
-     - 18.1
-     - 19.2
-     - up to +10.6
+     - 304.6
+     - 17.8
+     - 17.8
+     - up to +4.0
    * - fast
-     - 237.5
-     - 17.6
-     - 18.3
-     - up to +9.8
+     - 199.4
+     - 19.1
+     - 19.1
+     - up to +8.8
 
-The insertion delay stays about 90 ps above the aim. A spine along the
-strip was tried in several forms, with pre-placed BUFx16f drivers on M6,
-taps for each region (burst buffer, the four lane groups with their
-coefficient SRAMs, resampler, corrector and LMS) and the builder's trees
-below them, and none beat the builder's tree. The gated registers set the
-limit. Below a gate the builder needs four or five levels (160 to 205 ps
-on placement estimates), because each gate's registers spread over 65 to
-174 um, and the gate of the westmost lane group lies 380 um from the
-clock pin, four or five spine stages of 35 to 50 ps at the slow corner.
-The builder also builds every tap below a spine as a tree of its own and
-does not balance them against each other. Their latencies ranged from 92
-to 205 ps, and pad buffers that evened them out on placement estimates
-left 98 ps of skew at global route, where the spine's wires came out
-faster than estimated. Estimating the builder's whole tree on M6 and M5
-and keeping its upper levels on those layers saved 30 ps of insertion but
-cost about 800 more hold buffers and 8 to 15 ps of setup slack, so it was
-not taken.
+A spine along the strip was tried in several forms, with pre-placed
+BUFx16f drivers on M6, taps for each region (burst buffer, the four lane
+groups with their coefficient SRAMs, resampler, corrector and LMS) and the
+builder's trees below them, and none beat the builder's tree. The gated
+registers set the limit. Below a gate the builder needs four or five
+levels (160 to 205 ps on placement estimates), because each gate's
+registers spread over 65 to 174 um, and the gate of the westmost lane
+group lies 380 um from the clock pin, four or five spine stages of 35 to
+50 ps at the slow corner. The builder also builds every tap below a spine
+as a tree of its own and does not balance them against each other. Their
+latencies ranged from 92 to 205 ps, and pad buffers that evened them out
+on placement estimates left 98 ps of skew at global route, where the
+spine's wires came out faster than estimated. Estimating the builder's
+whole tree on M6 and M5 and keeping its upper levels on those layers saved
+30 ps in LVT but cost about 800 more hold buffers, and nothing in SLVT.
 
-mdm_clk and apb_clk have local trees in the west region, and their SRAM
-clock pins (the register files' write clocks) are hung in the same way.
+mdm_clk and apb_clk have local trees of SLVT buffers in the west region,
+and their SRAM clock pins (the register files' write clocks) are hung in
+the same way.
 
 Budgets
 -------
