@@ -23,10 +23,9 @@ puts "SRAM clock pins taken off: [dict size $sram_clocks]"
 set_wire_rc -clock -layer M5
 set_max_transition 60 -clock_path [all_clocks]
 
-# The trees are built of SLVT buffers. A stage costs 30 to 40 ps in LVT at the slow corner, and core_clk needs
-# eleven or twelve of them to cover the strip, which put it 92 ps over the plan's 300 ps. SLVT brought the routed
-# tree from 392.4 to 304.6 ps with 110 buffers fewer, and repair then needed fewer hold buffers and less SLVT in
-# the logic.
+# The trees are built of SLVT buffers, because an LVT stage costs 30 to 40 ps at the slow corner and core_clk
+# needs eleven or twelve of them to cover the strip (392 ps). The SLVT tree routed at 305 ps with 110 buffers
+# fewer, and repair then took fewer hold buffers and less SLVT in the logic.
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # A bound on skew that only the team's router takes comes from the tools' settings (CTS_TOOL_ARGS).
 set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : {}}]
