@@ -12,3 +12,13 @@ date,run,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,area_um2
 2026-12-25,power grid,7_route,13.6,0.0,7.6,0,0,
 2026-12-25,power grid,8_eco,13.6,0.0,9.0,0,0,24501
 2026-12-25,power grid (sign-off reading),final,20.7,0.0,3.5,,,
+2026-12-26,clock tree: SRAM pins by arrival (LVT),6_cts,2.9,0.0,5.4,,,24421
+2026-12-26,clock tree: SRAM pins by arrival (LVT),7_route,31.0,0.0,8.2,0,0,
+2026-12-26,clock tree: SRAM pins by arrival (LVT),8_eco,31.0,0.0,9.0,0,0,24500
+2026-12-26,clock tree: SRAM pins by arrival (LVT) (sign-off reading),final,37.9,0.0,4.5,,,
+2026-12-26,clock spine: chain with pads (attempt 4),7_route global,-74.8,-0.69,-28.9,0,,
+2026-12-26,clock tree on M6 and M5 (attempt 8),8_eco,23.0,0.0,7.8,0,0,24552
+2026-12-26,clock tree: SLVT buffers,6_cts,4.3,0.0,5.9,,,24381
+2026-12-26,clock tree: SLVT buffers,7_route,27.1,0.0,8.3,0,0,
+2026-12-26,clock tree: SLVT buffers,8_eco,27.1,0.0,9.1,0,0,24452
+2026-12-26,clock tree: SLVT buffers (sign-off reading),final,35.8,0.0,6.3,,,
