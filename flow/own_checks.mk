@@ -66,11 +66,13 @@ check_layers:
 # OpenROAD refuses the router's database (a newer schema), so the check runs in the layout tool.
 CLOCK_DB ?= $(FLOW_DIR)/final.odb
 CLOCK_SPEF ?= $(FLOW_DIR)/8_eco.spef
+# The plan's clock structure keeps skew over all sinks, SRAM clock pins included, within 25 ps.
+CLOCK_SKEW_LIMIT ?= 25
 
 check_clocks: private THREADS = $(CHECK_THREADS)
 check_clocks: $(CLOCK_DB)
 	@mkdir -p $(CHECK_DIR)
-	@CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) \
+	@CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) \
 	    $(LAYOUT_RUN) scripts/check_clocks.tcl > $(CHECK_DIR)/clocks.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|NOTE|clock|core_clk|mdm_clk|apb_clk) ' $(CHECK_DIR)/clocks.log; \
 	grep -q '^clock check: ' $(CHECK_DIR)/clocks.log || tail -20 $(CHECK_DIR)/clocks.log; \

@@ -67,16 +67,19 @@ if {![regexp {^Found ([0-9]+) unannotated drivers\.$} [lindex $lines 0] -> count
 set listed 0
 set bare {}
 set unknown {}
+# A port is listed too where it drives nothing (apb_pprot); it lies on a clock network only as a clock's source.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 foreach line [lrange $lines 1 end] {
     set name [string trim $line]
     if {[regexp {^Found ([0-9]+) partially unannotated drivers\.$} $name -> partial]} break
     incr listed
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} { set pin [get_ports -quiet $name] }
-    if {![llength $pin]} {
+    if {[llength $pin]} {
+        if {[sta::is_clock $pin]} { lappend bare $name }
+    } elseif {[llength [get_ports -quiet $name]]} {
+        if {$name in $clock_ports} { lappend bare $name }
+    } else {
         lappend unknown $name
-    } elseif {[sta::is_clock $pin]} {
-        lappend bare $name
     }
 }
 set partial [expr {[info exists partial] ? $partial : "unread"}]
