@@ -151,16 +151,16 @@ the skew over all sinks. The registers on paths from or to a port are
 held to the mean over the registers alone, because the port budgets count
 from that mean.
 
-The check fails when the skew over all sinks exceeds 30 ps, when a
-port-path register lies more than 30 ps from the mean, when an SRAM clock
-pin carries no clock, when a driver on a clock net has no extracted wire,
-or when an arrival can't be read. ``CLOCK_SKEW_LIMIT`` and
-``CLOCK_PORT_LIMIT`` (ps) tighten the limits, and ``CLOCK_DB`` and
-``CLOCK_SPEF`` point the check at another database. The core_clk insertion
-is printed beside the design plan's aim of about 300 ps as a figure, not a limit.
+The check fails when the skew over all sinks exceeds 25 ps, the limit of
+the design plan's clock structure, when a port-path register lies more
+than 30 ps from the mean, when an SRAM clock pin carries no clock, when a
+driver on a clock net has no extracted wire, or when an arrival can't be
+read. ``CLOCK_SKEW_LIMIT`` and ``CLOCK_PORT_LIMIT`` (ps) change the
+limits, and ``CLOCK_DB`` and ``CLOCK_SPEF`` point the check at another
+database. The core_clk insertion is printed beside the design plan's aim
+of about 300 ps as a figure, not a limit.
 
-On the current layout the check fails at the slow corner, because the
-SRAM clock pins arrive late.
+On the layout of commit ba448fe the check passes 14 of 14:
 
 .. list-table::
    :header-rows: 1
@@ -173,47 +173,48 @@ SRAM clock pins arrive late.
      - worst port-path register
    * - core_clk
      - slow
-     - 351.0 ps (341.8 to 372.9)
-     - 31.0 ps (fails)
-     - up to +21.9 ps (16 pins)
-     - -7.9 ps (73 registers)
+     - 298.5 ps (290.2 to 308.4)
+     - 18.3 ps
+     - up to +5.5 ps (16 pins)
+     - -2.4 ps (71 registers)
    * - core_clk
      - fast
-     - 214.5 ps (208.9 to 228.5)
-     - 19.6 ps
-     - up to +14.0 ps
-     - +4.0 ps
+     - 196.9 ps (188.4 to 209.3)
+     - 20.9 ps
+     - up to +10.0 ps
+     - +5.2 ps
    * - mdm_clk
      - slow
-     - 155.3 ps (150.9 to 191.1)
-     - 40.2 ps (fails)
-     - up to +36.3 ps (8 pins)
-     - +11.2 ps (397 registers)
+     - 111.7 ps (107.6 to 124.6)
+     - 17.0 ps
+     - up to +13.1 ps (8 pins)
+     - +5.6 ps (397 registers)
    * - mdm_clk
      - fast
-     - 92.4 ps (89.8 to 111.2)
-     - 21.3 ps
-     - up to +19.0 ps
-     - +4.1 ps
+     - 68.6 ps (65.3 to 80.0)
+     - 14.6 ps
+     - up to +11.4 ps
+     - +4.6 ps
    * - apb_clk
      - slow
-     - 142.4 ps (141.4 to 144.7)
-     - 3.3 ps
+     - 94.3 ps (93.7 to 95.1)
+     - 1.3 ps
      - none
-     - -1.0 ps (89 registers)
+     - +0.8 ps (88 registers)
    * - apb_clk
      - fast
-     - 84.7 ps (83.8 to 86.4)
-     - 2.6 ps
+     - 58.5 ps (57.9 to 59.0)
+     - 1.1 ps
      - none
-     - -0.9 ps
+     - +0.6 ps
 
-Over the registers alone the skew is 21.6 ps for core_clk and 15.3 ps for
-mdm_clk at the slow corner, so the SRAM pins' own buffers make the
-difference. With the clock pin of ``u_lms.u_ram_lb0.u_macro`` taken off
-its net the check failed on that pin, and with ``CLOCK_SKEW_LIMIT=5`` it
-failed on four of the six skews. The SRAM figures rest on their
-typical-only Liberty, so they are estimates.
+On an earlier layout, with the clock pin of ``u_lms.u_ram_lb0.u_macro``
+taken off its net, the check failed on that pin, and with
+``CLOCK_SKEW_LIMIT=5`` it failed on four of the six skews. OpenROAD's
+extraction leaves the unread ``apb_pprot`` ports without wires, so the
+check takes a port among the unannotated drivers as on a clock only when
+it is a clock's source. The SRAM figures rest on their typical-only
+Liberty, so they are estimates.
 
 Hand-off views
 --------------
