@@ -446,7 +446,7 @@ registers' mean arrival at the slow corner. Hung on their nearest leaf,
 four burst buffer SRAMs had loaded one BUFx8 net to 61 ps of slew, which
 made them and that net's 135 registers the latest sinks of the block.
 
-.. list-table:: core_clk on the routed block (clock tree run of 2026-12-26)
+.. list-table:: core_clk on the final block (layout of commit ba448fe, ``make check_clocks``)
    :header-rows: 1
 
    * - corner
@@ -455,15 +455,15 @@ made them and that net's 135 registers the latest sinks of the block.
      - skew over all sinks (ps)
      - SRAM pins from the mean (ps)
    * - slow
-     - 304.6
-     - 17.8
-     - 17.8
-     - up to +4.0
+     - 298.5
+     - 18.3
+     - 18.3
+     - up to +5.5
    * - fast
-     - 199.4
-     - 19.1
-     - 19.1
-     - up to +8.8
+     - 196.9
+     - 20.9
+     - 20.9
+     - up to +10.0
 
 A spine along the strip was tried in several forms, with pre-placed
 BUFx16f drivers on M6, taps for each region (burst buffer, the four lane
