@@ -1,4 +1,4 @@
-# Read-back of the hand-off views: flat timing of the routed netlist and SPEF in the wrapper, one corner a session
+# Read-back of the hand-off views: flat timing of the routed netlist and SPEF, one corner a session
 
 set platform $::env(PLATFORM_DIR)
 set views $::env(HANDOFF_DIR)
@@ -15,10 +15,15 @@ foreach vt {LVT SLVT} {
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
+# The block is linked as the top, not inside the wrapper. Read with -path into the wrapper, the SPEF's port nodes
+# find no pin, so every net at a port (352 of them) lost its wire, and the outputs read up to 9 ps early.
 read_verilog $views/txf.v
-read_verilog $work/txf_top.v
-link_design txf_top
-read_spef -path u_txf $views/txf.spef
+link_design txf
+read_spef $views/txf.spef
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial} {
+    error "the SPEF leaves wires out: [string trim $annotation]"
+}
 
 # The top's clocks and ports, and the derates that the block's Liberty views were written with
 source $work/top.sdc
