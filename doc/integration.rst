@@ -72,7 +72,14 @@ netlist and SPEF under the same constraints: the block's drivers and
 loads on the data ports, ideal clock pins as the chip's tree would drive
 them, and the SDC's 5% derate standing for the chip's own. A view may
 read up to 5 ps better than flat timing (the error of a table lookup) and
-up to 15 ps worse. ``make check_handoff_demo`` runs it on a copy with one pin moved
+up to 14 ps worse. The worse side is the view writer's timing of a gate's
+inputs that carry one signal as switching together, where flat timing
+takes them one at a time. ``sym_tdata[14]``, for example, drives A2 and
+A3 of an AO32, which then falls 11.8 ps sooner at SS, so the views' hold
+and setup at the modem inputs read up to 12.9 ps worse than flat timing
+at SS (9.3 at TT, 7.2 at FF). That costs the chip margin only. Views
+written without the effect agree with flat timing within 1 ps at every
+port and corner. ``make check_handoff_demo`` runs it on a copy with one pin moved
 to M3 and one setup arc removed, and passes only if the read-back fails
 on exactly those two faults. Both run in ``make own_checks``, whose
 checks are described in the checks document.
@@ -594,9 +601,6 @@ Not checked
   the resets to ``sym_tready``, ``desc_ready`` and the APB outputs (a
   ``set_max_delay -to``), so a timer reads those outputs tighter than the
   block's SDC.
-* Why the views' hold arcs at the modem inputs read up to 14 ps worse than
-  flat timing at SS (11 at TT, 10 at FF). The extra hold only costs the
-  chip margin, and the 15 ps allowed for it was set from these figures.
 * The abstract has no antenna values, and the GDS was checked only for
   layers above M7, not for DRC or LVS at a top.
 * The alignment of the chip's M7 with the straps, and the drop across the
