@@ -100,10 +100,65 @@ read-back failed on exactly the four items that those touch::
 The whole read-back takes about 3 minutes on four threads, most of it in
 the three flat sessions.
 
+Both gaps explained
+-------------------
+
+On the layout of commit ba448fe the read-back failed on four scan_out
+holds at SS, two at TT and one at FF, all reading better in the view::
+
+    FAIL timing slow: scan_out[11] hold +116.5 in the view, +107.1 flat; scan_out[4] hold +118.8 in the view, +112.0 flat
+
+Read term by term, the two paths of ``scan_out[11]`` had the same clock
+latency, derates, uncertainty and budget (no reference pin, so no CRPR
+in either session), but the output buffer drove 8.35 fF through the view
+and 5.00 fF flat. The flat session linked the block inside the wrapper and
+read the SPEF with ``-path u_txf``. The SPEF's port nodes then find no pin,
+and ``report_parasitic_annotation`` gave 352 partially unannotated
+drivers, one on each port net, so flat timing lost the 3.35 fF of wire to
+the pin. With the block linked as the top, none is left unannotated,
+``scan_out[11]`` reads +116.3 flat against +116.5 in the view, and flat
+timing now stops if a port net loses its wire.
+
+What remained was the modem inputs (``sym_tdata[30]`` hold 12.9 ps worse
+in the view at SS) and a few setup checks at other ports. At
+``sym_tdata[14]`` the path reports differ only in the AO32 behind the input
+buffer, 20.4 ps in the writer's session and 32.3 ps flat at the same slew
+and load. The bit drives A2 and A3 of that gate, and the writer times
+inputs that carry one signal as switching together. With that turned off
+in a session of its own, the gate read 32.2 ps, and views written so into
+``build/checks/views_try`` agreed with flat timing within 1 ps at every
+port and corner. The shipped views keep the effect, because it is real
+and only makes the chip's reading of hold and setup more pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - view less flat timing, SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - before, flat in the wrapper
+     - -14.1 to +9.3
+     - up to +7.3 (fails)
+     - up to +6.3 (fails)
+   * - flat timing with the port wires
+     - -12.9 to +0.5
+     - -9.3 to +0.2
+     - -7.2 to +0.1
+   * - the same, views written with one input at a time
+     - -0.5 to +1.0
+     - -0.5 to +0.5
+     - -0.5 to +0.3
+
+The allowed band is now 5 ps better and 14 ps worse: the 12.9 ps of joint
+switching at SS and 1 ps of lookup error. The read-back of the current
+views passes all 27 items.
+
 Not run or not checked
 ----------------------
 
-The shift mode was read but not timed at a top, the reset ports were
-left out of the timing comparison, and the cause of the modem inputs'
-hold pessimism in the views is open. ``make own_checks`` was not run
-whole on this build, only ``check_handoff`` and ``check_handoff_demo``.
+The shift mode was read but not timed at a top, and the reset ports were
+left out of the timing comparison. ``make own_checks`` was not run
+whole on this build. The last read-backs ran ``scripts/check_handoff.py``
+and the demonstration's steps by hand on the shared views, and the
+figures in the integration notes were not written again.
