@@ -23,3 +23,4 @@ date,run,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,area_um2
 2026-12-26,clock tree: SLVT buffers,7_route,27.1,0.0,8.3,0,0,
 2026-12-26,clock tree: SLVT buffers,8_eco,27.1,0.0,9.1,0,0,24452
 2026-12-26,clock tree: SLVT buffers (sign-off reading),final,35.8,0.0,6.3,,,
+2026-12-26,whole sign-off with --record (sign-off reading),final,35.8,0.0,12.0,0,0,24288

@@ -1,17 +1,17 @@
 name,figure,value
 txf,bench_lanes,8
 txf,bench_symbol_cycles,24
-txf,cell_area_um2,13635.2
+txf,cell_area_um2,13613.9
 txf,core_area_um2,38027.9
 txf,die_area_um2,40307.1
 txf,excepted_endpoints,31206
 txf,exceptions,16
-txf,hold_slack_ns,0.003518
+txf,hold_slack_ns,0.011999
 txf,max_delays_ns,18.5715
 txf,period_ns,0.7143
-txf,power_mw,145.596
-txf,setup_slack_ns,0.020706
+txf,power_mw,145.428
+txf,setup_slack_ns,0.035827
 txf,symbol_cycles_x_lanes,192
 txf,synth_cells,78847
 txf,timed_endpoints,65724
-txf,wire_length_um,565545
+txf,wire_length_um,565602
