@@ -128,6 +128,50 @@ module tb_resampler;
     return clean;
   endfunction
 
+  // Gate rule: shut from the 128th cycle after the fourth zero a-sample without flags, and open
+  // again with the next live a-sample. The model takes the inputs a cycle late, as the input
+  // register does.
+  localparam int QUIET = 127;
+
+  logic model_valid = 1'b0;
+  logic model_live = 1'b0;
+  int   model_zeros = 4;
+  int   model_quiet = QUIET;
+  int   gate_errors = 0;
+
+  always @(posedge core_clk) begin
+    if (rst) begin
+      model_valid <= 1'b0;
+      model_live <= 1'b0;
+      model_zeros <= 4;
+      model_quiet <= QUIET;
+    end else begin
+      model_valid <= mf_valid;
+      model_live <= mf_valid && (mf_i != '0 || mf_q != '0 || mf_burst || mf_first);
+      if (model_live) begin
+        model_zeros <= 0;
+        model_quiet <= 0;
+      end else begin
+        if (model_valid && model_zeros < 4) begin
+          model_zeros <= model_zeros + 1;
+        end
+        if (model_zeros == 4 && model_quiet < QUIET) begin
+          model_quiet <= model_quiet + 1;
+        end
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (u_dut.gate_en !== (rst || model_live || model_quiet < QUIET)) begin
+      gate_errors++;
+      if (gate_errors <= 5) begin
+        $display("GATE ENABLE %0b at cycle %0d, %0d zero a-samples and %0d cycles after them",
+                 u_dut.gate_en, cycle, model_zeros, model_quiet);
+      end
+    end
+  end
+
   // Outputs of this cycle, read before the edge updates them
   always @(posedge core_clk) begin
     logic        check;
@@ -177,7 +221,8 @@ module tb_resampler;
                LANES, scan_en, checked, errors, gated_edges, state_errors);
       $display("LAT_RS measured %0d (mf_first cycle %0d, rs_first cycle %0d), stated %0d",
                first_out - first_in, first_in, first_out, LAT_RS);
-      if (errors != 0 || state_errors != 0 || first_out - first_in != LAT_RS) begin
+      $display("gate enable differs from the gate rule on %0d edges", gate_errors);
+      if (errors != 0 || state_errors != 0 || gate_errors != 0 || first_out - first_in != LAT_RS) begin
         $fatal(1, "FAIL");
       end
       if (scan_en == 1'b0 && gated_edges < 1000) begin
