@@ -326,6 +326,32 @@ module tb_mask_filter;
     end
   end
 
+  // A group's clock runs for exactly 2S + 16 cycles after the group's last burst strobe, counted
+  // from the edge that takes the strobe, so it also stops on time
+  localparam int TAIL = 2 * S + 16;
+
+  for (genvar m = 0; m < 4; m++) begin : g_gate_check
+    int since_burst = TAIL + 1;
+
+    always @(posedge clk) begin
+      if (rst) begin
+        since_burst <= TAIL + 1;
+      end else if (dut.grp_pre_burst[m]) begin
+        since_burst <= 1;
+      end else if (since_burst <= TAIL) begin
+        since_burst <= since_burst + 1;
+      end
+    end
+
+    // Read before the edge updates the count, since the inputs change at the falling edge
+    always @(posedge clk) begin
+      if (!rst && dut.g_gate[m].enable !== (since_burst <= TAIL)) begin
+        fail($sformatf("lane group %0d clock enable %0b at %0d cycles after its last burst strobe",
+                       m, dut.g_gate[m].enable, since_burst));
+      end
+    end
+  end
+
   // Register access, one at a time
   int acks_seen = 0;
 
