@@ -170,7 +170,7 @@ module base_miter (
 `ifdef COVER
   // a later slot of a burst whose set lies in another slot than set 0's
   always_comb begin
-    cover (u_design.grp_pre[1] && !u_design.grp_pre_first[1] && u_design.u_store.g_grp[1].burst
+    cover (started && u_design.grp_pre[1] && !u_design.grp_pre_first[1] && u_design.u_store.g_grp[1].burst
            && u_design.u_store.g_grp[0].base != 8'd0);
   end
 `endif
