@@ -3,10 +3,12 @@
 # mutant's proof must pass, a control that does change the checked signals must fail, and a
 # cover of the checked situation must be reached, so that the assumptions leave it reachable.
 set -u
+only="$*"
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${BUILD_DIR:-$root/build/formal}
 here=$root/tests/formal
 status=0
+ran=""
 mkdir -p "$out"
 
 mask_filter_files="rtl/txf_pkg.sv rtl/txf_slot_gen.sv rtl/txf_mask_filter.sv rtl/txf_mf_lane.sv rtl/txf_cmul.sv
@@ -14,9 +16,12 @@ mask_filter_files="rtl/txf_pkg.sv rtl/txf_slot_gen.sv rtl/txf_mask_filter.sv rtl
   models/ICGx1_ASAP7_75t_L.sv models/fakeram_256x128.sv"
 
 # prove NAME TOP DEPTH "FILES" CONTROL_DEFINE: the harness tests/formal/NAME_miter.sv against
-# build/formal/NAME/mutant.sv, and against control.sv or with CONTROL_DEFINE for the control
+# build/formal/NAME/mutant.sv, and for the control against control.sv, with CONTROL_DEFINE,
+# or both. Names given to the script select proofs; by default all run.
 prove() {
   name=$1; top=$2; depth=$3; files=$4; control_define=$5
+  case " ${only:-$name} " in *" $name "*) ;; *) return ;; esac
+  ran="$ran $name"
   dir=$out/$name
   list=""
   for f in $files; do list="$list $root/$f"; done
@@ -28,7 +33,8 @@ prove() {
     mode=prove
     case $task in
       control)
-        if [ -n "$control_define" ]; then defines="-D $control_define"; else mutant=control.sv; fi ;;
+        if [ -n "$control_define" ]; then defines="-D $control_define"; fi
+        if [ -z "$control_define" ] || [ -f "$dir/control.sv" ]; then mutant=control.sv; fi ;;
       reach)
         defines="-D COVER"; mode=cover ;;
     esac
@@ -77,5 +83,20 @@ python3 "$here/mutate.py" "$root/rtl/txf_coef_store.sv" "$out/base/control.sv" t
   "        if (grp_pre[m] && grp_pre_first[m]) begin" \
   "        if (grp_pre[m] && grp_pre_first[m] && m != 1) begin" || status=1
 prove base base_miter 72 "$mask_filter_files" ""
+
+# Mask filter: bit 6 of group 0's gate count inverted at every step down; the control inverts
+# bit 0, which stops the clock after 32 cycles
+mkdir -p "$out/count"
+python3 "$here/mutate.py" "$root/rtl/txf_mask_filter.sv" "$out/count/mutant.sv" txf_mask_filter mutant_mask_filter \
+  "        busy <= busy - 8'd1;" \
+  "        busy <= (busy - 8'd1) ^ ((m == 0) ? 8'h40 : 8'h00);" || status=1
+python3 "$here/mutate.py" "$root/rtl/txf_mask_filter.sv" "$out/count/control.sv" txf_mask_filter mutant_mask_filter \
+  "        busy <= busy - 8'd1;" \
+  "        busy <= (busy - 8'd1) ^ ((m == 0) ? 8'h01 : 8'h00);" || status=1
+prove count count_miter 70 "$mask_filter_files" CONTROL
+
+for name in $only; do
+  case " $ran " in *" $name "*) ;; *) echo "FAIL $name: no such proof"; status=1 ;; esac
+done
 
 exit $status
