@@ -84,6 +84,17 @@ python3 "$here/mutate.py" "$root/rtl/txf_coef_store.sv" "$out/base/control.sv" t
   "        if (grp_pre[m] && grp_pre_first[m] && m != 1) begin" || status=1
 prove base base_miter 72 "$mask_filter_files" ""
 
+# Mask filter: group 0's first-slot flag to the coefficient store stuck high; the control
+# never raises it
+mkdir -p "$out/reload"
+python3 "$here/mutate.py" "$root/rtl/txf_mask_filter.sv" "$out/reload/mutant.sv" txf_mask_filter mutant_mask_filter \
+  "    assign grp_pre_first[m] = ctl_first[m*G];" \
+  "    assign grp_pre_first[m] = ctl_first[m*G] || m == 0;" || status=1
+python3 "$here/mutate.py" "$root/rtl/txf_mask_filter.sv" "$out/reload/control.sv" txf_mask_filter mutant_mask_filter \
+  "    assign grp_pre_first[m] = ctl_first[m*G];" \
+  "    assign grp_pre_first[m] = ctl_first[m*G] && m != 0;" || status=1
+prove reload reload_miter 40 "$mask_filter_files" ""
+
 # Mask filter: bit 6 of group 0's gate count inverted at every step down; the control inverts
 # bit 0, which stops the clock after 32 cycles
 mkdir -p "$out/count"
