@@ -15,11 +15,12 @@ mask_filter_files="rtl/txf_pkg.sv rtl/txf_slot_gen.sv rtl/txf_mask_filter.sv rtl
   rtl/txf_mf_gain.sv rtl/txf_coef_store.sv rtl/txf_sram_256x128.sv rtl/txf_clock_gate.sv
   models/ICGx1_ASAP7_75t_L.sv models/fakeram_256x128.sv"
 
-# prove NAME TOP DEPTH "FILES" CONTROL_DEFINE: the harness tests/formal/NAME_miter.sv against
-# build/formal/NAME/mutant.sv, and for the control against control.sv, with CONTROL_DEFINE,
-# or both. Names given to the script select proofs; by default all run.
+# prove NAME TOP DEPTH "FILES" CONTROL_DEFINE [gated]: the harness tests/formal/NAME_miter.sv
+# against build/formal/NAME/mutant.sv, and for the control against control.sv, with
+# CONTROL_DEFINE, or both. With gated, the clock gates become register enables
+# (gate_enable.py) first. Names given to the script select proofs; by default all run.
 prove() {
-  name=$1; top=$2; depth=$3; files=$4; control_define=$5
+  name=$1; top=$2; depth=$3; files=$4; control_define=$5; gated=${6:-}
   case " ${only:-$name} " in *" $name "*) ;; *) return ;; esac
   ran="$ran $name"
   dir=$out/$name
@@ -38,6 +39,28 @@ prove() {
       reach)
         defines="-D COVER"; mode=cover ;;
     esac
+    if [ -n "$gated" ]; then
+      # Registers behind a clock gate take the main clock and the gate's enable, so that one
+      # step is one core cycle and no clock is derived
+      if ! yosys -q -l "$dir/$task.flat.log" -p "read_slang --blackboxed-module txf_clock_gate $defines $list \
+          $dir/$mutant $here/${name}_miter.sv; prep -flatten -top $top; opt_clean; write_json $dir/$task.flat.json" \
+          > /dev/null 2>&1 \
+        || ! python3 "$here/gate_enable.py" "$dir/$task.flat.json" "$dir/$task.json" > "$dir/$task.gates.log" 2>&1; then
+        echo "FAIL $name $task: no netlist with gate enables (see $dir/$task.flat.log, $dir/$task.gates.log)"
+        status=1
+        continue
+      fi
+      script="read_json $task.json
+prep -top $top"
+      sources="$dir/$task.json"
+    else
+      script="read_slang $defines $base_names $mutant ${name}_miter.sv
+prep -flatten -top $top
+opt_clean"
+      sources="$(for f in $list; do echo "$f"; done)
+$dir/$mutant
+$here/${name}_miter.sv"
+    fi
     cat > "$dir/$task.sby" <<SBY
 [options]
 mode $mode
@@ -47,14 +70,10 @@ depth $depth
 smtbmc z3
 
 [script]
-read_slang $defines $base_names $mutant ${name}_miter.sv
-prep -flatten -top $top
-opt_clean
+$script
 
 [files]
-$(for f in $list; do echo "$f"; done)
-$dir/$mutant
-$here/${name}_miter.sv
+$sources
 SBY
     rm -rf "$dir/$task"
     timeout 3600 sby -f "$dir/$task.sby" > "$dir/$task.log" 2>&1
@@ -105,6 +124,17 @@ python3 "$here/mutate.py" "$root/rtl/txf_mask_filter.sv" "$out/count/control.sv"
   "        busy <= busy - 8'd1;" \
   "        busy <= (busy - 8'd1) ^ ((m == 0) ? 8'h01 : 8'h00);" || status=1
 prove count count_miter 70 "$mask_filter_files" CONTROL
+
+# Mask filter: lane 4's handoff register loads in every cycle, not only at a shift; the control
+# loads the west symbol at a shift in place of the last tap
+mkdir -p "$out/handoff"
+python3 "$here/mutate.py" "$root/rtl/txf_mf_lane.sv" "$out/handoff/mutant.sv" txf_mf_lane mutant_mf_lane \
+  "    end else if (shift) begin" \
+  "    end else if (!shift) begin sym_out_i <= tap_i[T-1]; sym_out_q <= tap_q[T-1]; end else begin" || status=1
+python3 "$here/mutate.py" "$root/rtl/txf_mf_lane.sv" "$out/handoff/control.sv" txf_mf_lane mutant_mf_lane \
+  "      sym_out_i <= tap_i[T-1];" \
+  "      sym_out_i <= sym_in_i;" || status=1
+prove handoff handoff_miter 30 "$mask_filter_files" "" gated
 
 for name in $only; do
   case " $ran " in *" $name "*) ;; *) echo "FAIL $name: no such proof"; status=1 ;; esac
