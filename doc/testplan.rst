@@ -251,16 +251,16 @@ reason is our reading of the RTL and nothing more.
      - outcome
    * - default 27
      - read clock of burst buffer macro 1 inverted
-     - Not proven. The macro reads half a cycle early, but the word is taken two edges after the read and the next read of that macro comes two slots later, so the same word is taken.
+     - Not proven, and no port-level test can catch it. In the macro model (``fakeregfile_128x64``) the read register takes ``raddr_in`` at the rising edge of ``rclk``. Inverted, the macro reads at the falling edge in the middle of the cycle after the read engine sets ``mem_ren`` and ``mem_raddr``, half a cycle early, with the same address. It reads the same word, because the macro goes back to the modem side only at the edge at which the design's read is taken. ``read_word`` then holds the new word one cycle early, in the cycle before the slot edge, and the slot generator takes it only at that edge and again at the next slot edge, before the next read of any macro. In a zero-delay simulation the change is therefore one cycle of ``read_word`` that nothing samples. A copy of ``txf_burst_buf.sv`` with that clock inverted passes all eleven runs of the burst buffer's unit test at 8 lanes, which checks every symbol the slot generator takes, with 577 reads of that macro in the ``basic`` run and 640 in ``longshort``. What remains is a half-cycle path from the macro's falling-edge read to ``read_word``, which is a matter of timing. Static timing at sign-off does not stand in for it, because the mutant exists only in the RTL and the timing check sees the design's clock.
    * - default 94
      - group 0 of the coefficient store takes its slot base from the set map at every strobe
-     - Not proven. During a burst the map entry of its set does not change, because a commit of that set waits until the burst is no longer active, and a commit in the release cycle reaches the map before the group's first strobe. After the burst the map may change, but slots outside bursts read no word, and the next burst's first strobe takes the base again. An attempt with the store's harness below, comparing the macro ports alone, failed in induction. Its counterexample, which may start from a state the design cannot reach, was not examined, and that variant of the harness is not kept.
+     - Proven unreachable (``reload``): the macro ports of every group, the store's register side and the base and read pointer of groups 1 to 3 agree with the design's in every cycle, and group 0's base and read pointer agree while the group reads a burst. An earlier harness that compared the macro ports alone failed in induction. This one also holds the copies' untouched state equal, as the ``base`` harness does.
    * - seed 2, 19
      - bit 2 of the gain stage's first carry-save operand inverted
      - Proven unreachable by ``tb_gain_sum_bit2`` in the mask filter's unit test. Over every gain and every value of the low 16 bits of ``y``, which fix that bit and the low half of the sum, the inversion never moves bits 34 to 16. Bit 3 inverted in its place fails at gain 6.
    * - seed 2, 20
      - the resampler's count of zero a-samples restarts at 1 after a live sample
-     - Not proven. The resampler's clock gate then closes after three zero a-samples and 127 cycles instead of four, six cycles earlier. By then every history register holds zero, and the Farrow stage's cadence, which stops at a different point, is set again by the next burst's first sample before any read that is not blanked.
+     - Caught by the resampler's unit test, which now holds the gate enable to its closing rule on every edge (shut from the 128th cycle after the fourth zero a-sample without flags, open again with the next live one). With this mutant the gate shuts six cycles early and all eight runs fail, while every output sample stays exact (``RTL_DIR`` set to a copy of ``rtl/`` with the mutant: 0 of 8 passed; ``rtl/``: 8 of 8). The bench does not catch it, so the sign-off mutant check, which runs the bench alone, still counts it as a survivor. Every history register holds zero by then, and the Farrow stage's cadence, which stops at a different point, is set again by the next burst's first sample, so the ports show no difference (reasoned, not proven).
    * - seed 2, 27
      - enable of LMS reference macro 1 held high
      - Caught by ``lms``. The macro is also written while macro 0 is, so after a failed capture its pairs beyond the capture's reach hold the capture's first half instead of the last complete capture.
@@ -272,7 +272,7 @@ reason is our reading of the RTL and nothing more.
      - Proven unreachable (``base``): every macro port of every group agrees with the design's in every cycle.
    * - seed 2, 94
      - lane 4's handoff register loads in every cycle, not only at a shift
-     - Not proven. Lane 5 takes that register only at its own shift, one cycle after lane 4's, when both versions hold the same value. The two lanes leave that one-cycle step only after reset and around a stopped group clock, and their taps then hold zeros.
+     - Proven unreachable (``handoff``): lane 4 and its mutant, run on group 2's clock with any symbols from the west, hold the same handoff value at every shift of lane 5, the only cycle in which lane 5 takes it. Lane 5 shifts exactly one group clock edge after a shift of lane 4, also after reset and around a stopped group clock, where the earlier reasoning relied on zero taps. The group's clock stops 64 cycles after its last burst strobe, with lanes 4 and 5 at positions 13 and 12 of their slot, and opens again with lane 4's strobe.
    * - seed 2, 103 (102 in another run)
      - ``INVALID_COUNT`` wraps instead of stopping at 65,535
      - Caught by ``counters``.
@@ -281,7 +281,7 @@ reason is our reading of the RTL and nothing more.
      - Proven unreachable (``zone``): ``mf_zone`` agrees with the design's at every valid first sample, the only cycle in which the resampler takes it.
    * - seed 2, 111 (another run)
      - bit 6 of group 0's gate count inverted
-     - Not proven. Listed only in an earlier run of the second draw, before this change, whose report is not kept in this branch's build folder. The count runs 64, 127, 62, 125 and so on, so the group's clock stops about 64 cycles later than designed. In that time lanes 0 and 1 shift the drain's zeros and the group reads no word, and the next burst's strobes set their counters and sums again.
+     - Proven unreachable (``count``): every group's clock enable agrees with the design's in every cycle. The count runs 64, 127, 62, 125 and so on down to 2, 65 and 0, which is 64 steps like the design's, so the clock stops at the same edge. An odd count n of the design is n + 64 in the mutant and an even one is the same, and the count reaches nothing but the gate's enable. The mask filter's unit test, which now holds each group's enable to exactly 2S + 16 cycles after the group's last burst strobe, passes with this mutant as the proof says it must, and fails with a count that starts at 2S + 15.
 
 Proofs
 ~~~~~~
@@ -289,14 +289,36 @@ Proofs
 ``tests/formal/run.sh`` writes each mutant as a renamed copy of the RTL
 file with one line changed (``tests/formal/mutate.py``) into
 ``build/formal/`` and runs SBY with smtbmc and z3 on a harness in which
-the design's module and the copy see the same inputs. The slot generator
-gives the strobes, and the scheduler's part is assumed: a release comes
-only when the previous drain allows it and the release pipeline is idle,
-with a length from 1 to 1,024 that is held until the slot generator takes
-it. These follow from the scheduler's release condition, which includes
-``drain_ok``, and from its promotion of the next head, which waits for
-``release_busy`` to fall. Each harness also asserts that the copies'
-untouched state agrees, which makes the induction hold.
+the design's module and the copy see the same inputs. Names given to the
+script run those proofs alone. In the ``zone``, ``base``, ``reload``
+and ``handoff`` harnesses the slot generator gives the strobes, and the
+scheduler's part is assumed: a release comes only when the previous
+drain allows it and the release pipeline is idle, with a length from 1
+to 1,024 that is held until the slot generator takes it. These follow from the scheduler's
+release condition, which includes ``drain_ok``, and from its promotion
+of the next head, which waits for ``release_busy`` to fall. The
+``count`` harness needs no assumption, because its property holds for
+any strobes. Each harness also asserts that the copies' untouched state
+agrees, which makes the induction hold. The ``reload`` harness adds
+that, while group 0 reads a burst, its base equals the map entry of the
+burst's set, except from a release to the next burst's first strobe,
+when a commit may change that entry. The ``handoff`` harness adds that
+lane 5 runs one group clock edge behind lane 4, that the gate count
+stays at or below 64 and fixes lane 4's position in its slot, that
+strobes which reload nothing come at the slot pitch from the last one
+that did, and that lanes 4 and 5 stand at positions 13 and 12 while the
+gate is shut.
+
+The ``handoff`` harness keeps lanes 4 and 5, whose registers sit behind
+group 2's clock gate, and SBY stops at such a derived clock.
+``tests/formal/gate_enable.py`` therefore gives every register behind a
+gate the main clock and the gate's enable before SBY reads the netlist.
+That is what the gate does at each rising edge, because its latch holds
+the enable through the high phase. The script refuses a gate whose test
+input is not tied low or whose clock reaches anything but a register's
+clock, and was seen to refuse both. In the other harnesses none of the
+checked signals depends on a register behind a gate, so those registers
+drop out and the gates need no model.
 
 .. list-table::
    :header-rows: 1
@@ -306,16 +328,31 @@ untouched state agrees, which makes the induction hold.
      - property, by k-induction
      - control that must fail, and cover that must be reached
    * - ``zone``
-     - ``mf_zone`` of the mask filter and its mutant agree whenever ``mf_valid`` and ``mf_first`` are high (depth 32, seconds)
+     - ``mf_zone`` of the mask filter and its mutant agree whenever ``mf_valid`` and ``mf_first`` are high (depth 32, 3 s)
      - the same zones compared in every cycle; a first sample of zone 19 at the output
    * - ``base``
-     - read pointer, macro enable, write enable and address of every group, and the base of groups 0, 2 and 3, agree in every cycle (depth 72, about 20 minutes)
+     - read pointer, macro enable, write enable and address of every group, and the base of groups 0, 2 and 3, agree in every cycle (depth 72, 21 minutes)
      - group 1 never taking its base; a later slot of a burst whose set lies in another slot than set 0's
+   * - ``reload``
+     - macro enable, write enable and address of every group, the store's register side and the base and read pointer of groups 1 to 3 agree in every cycle, and group 0's base and read pointer while it reads a burst (depth 40, 4 minutes)
+     - group 0 never taking its base; a later slot of a burst whose set lies in another slot than set 0's
+   * - ``count``
+     - every lane group's clock enable agrees in every cycle, with the mutant's group 0 count equal to the design's for an even count and 64 above it for an odd one (depth 70, 9 s)
+     - bit 0 of the count inverted instead, which stops the clock after 32 cycles; the mutant's count at 65, a cycle before the clock stops
+   * - ``handoff``
+     - the handoff registers of lane 4 and its mutant agree at every shift of lane 5, with any symbols from the west (depth 30, 40 s)
+     - a handoff register that takes the west symbol at a shift; a shift of lane 5 while the group's clock runs
 
-``mf_zone`` reaches the rest of the block only through the Farrow stage's
-zone register, which loads it with a valid first sample, and the macros
-hold and return the same words when their ports agree. The script takes
-about 21 minutes and is not part of ``make ci``.
+The covers of ``base`` and ``reload`` count only from the first cycle
+after reset. Before that change the ``base`` cover was reached in the
+first step, from a state that reset had not yet set, so it showed
+nothing. ``mf_zone`` reaches the rest of the block only through the
+Farrow stage's zone register, which loads it with a valid first sample,
+and the macros hold and return the same words when their ports agree.
+The figures are the proofs' own times in the run of the whole script on
+branch mut2 at commit f967251, which passed all 15 checks in 1,608 s
+(27 minutes, 21 of them the ``base`` proof) while a sign-off run shared
+the machine. The script is not part of ``make ci``.
 
 Not covered
 -----------

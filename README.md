@@ -58,9 +58,11 @@ all sinks 0.1 ps to spare; core_clk's insertion is 392 ps at SS, above the
 plan's aim of about 300 ps; no M6/M7 clock trunk is built, since M7 is all
 supply; the hand-off timing views read the modem inputs' hold up to 14 ps
 worse than flat timing at SS (`make check_handoff`);
-`make signoff` has run only in its parts; two mutants of the default
-draw and three of the second survive with no test and no proof, for
-reasons given in `doc/testplan.rst`.
+`make signoff` has run only in its parts; one mutant of the default draw
+(an inverted read clock of a burst buffer macro, which only timing could
+show) survives with no test and no proof, and one of the second draw is
+caught only by the resampler's unit test, which the sign-off mutant check
+does not run, as `doc/testplan.rst` explains.
 
 ## Building and testing
 
