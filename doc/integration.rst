@@ -12,7 +12,7 @@ derived in the design plan.
 .. figures: run
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
 
-The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 9820589, 2026-12-26.
+The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit a3c7b4f, 2026-12-26.
 
 .. end figures
 
@@ -56,7 +56,8 @@ the ports' driving cell, and from the routed block's extracted wires. The
 setup and hold arcs at the inputs already hold the block's derates (5% on
 cells and wires, 10% on the SRAMs). The clock-to-output arcs do not, so
 the chip's own cell derate must apply to the ``txf`` instance. Without it
-the outputs read up to 32 ps better than flat timing at SS. Each view also
+the outputs read up to 32 ps better than flat timing at SS (read-back of
+the layout of commit 9820589). Each view also
 gives its clocks' insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. Time the block with propagated clocks once the
 chip's tree is built, because a timer that meets an ideal clock at the
@@ -288,16 +289,15 @@ the M5 over the SRAMs, with M6 straps across.
 
 The specification allows a static drop of 3% of 0.7 V, 21 mV, on each
 rail from the chip's supply to the cells. Sign-off read the block's own
-share, from the strap ends to the cells, as 11.5 mV on VDD and 11.7 mV on
-VSS (1.64% and 1.67%) at the workload's power, fed at both ends of every
-strap 0.5 um inside the north and south edges (the power grid run record
-and the second whole sign-off run, on the layout of commit 683916c).
-These are estimates, because the SRAMs' power is their stated figure.
-The drops add, so the chip's grid may lose at most 9.5 mV on VDD and
-9.3 mV on VSS (1.36% and 1.33%) up to the strap ends.
+share, from the strap ends to the cells, as 11.5 mV on VDD and 11.9 mV on
+VSS (1.64% and 1.70%) at the workload's power, fed at both ends of every
+strap 0.5 um inside the north and south edges (release run, layout of
+commit a3c7b4f). These are estimates, because the SRAMs' power is their
+stated figure. The drops add, so the chip's grid may lose at most 9.5 mV
+on VDD and 9.1 mV on VSS (1.36% and 1.30%) up to the strap ends.
 
-At the workload the block draws 145.6 mW, of which the SRAMs take 106 mW
-(second whole sign-off run, estimate), about 210 mA on each rail.
+At the workload the block draws 145.4 mW, of which the SRAMs take 106 mW
+(release run, estimate), about 208 mA on each rail.
 
 Clocks
 ------
@@ -329,58 +329,58 @@ derates, in one session for each corner.
      - port registers from the mean (ps)
    * - core_clk
      - SS
-     - 359.2
-     - 350.2 to 376.3
+     - 268.9
+     - 260.6 to 278.8
      - 15250
-     - -3.8 to +14.1
+     - -2.4 to +1.8
    * - core_clk
      - TT
-     - 270.9
-     - 261.9 to 284.7
+     - 212.5
+     - 204.5 to 224.0
      - 15250
-     - -2.7 to +10.6
+     - -2.9 to +3.5
    * - core_clk
      - FF
-     - 221.7
-     - 212.5 to 233.2
+     - 182.9
+     - 174.4 to 195.3
      - 15250
-     - -2.0 to +8.2
+     - -3.3 to +5.2
    * - mdm_clk
      - SS
-     - 89.5
-     - 84.2 to 98.8
+     - 74.9
+     - 71.0 to 81.9
      - 474
-     - -5.3 to +5.8
+     - -3.9 to +5.6
    * - mdm_clk
      - TT
-     - 67.6
-     - 63.2 to 76.1
+     - 59.4
+     - 56.1 to 66.2
      - 474
-     - -4.4 to +4.7
+     - -3.4 to +4.8
    * - mdm_clk
      - FF
-     - 55.5
-     - 51.5 to 63.7
+     - 51.6
+     - 48.4 to 58.4
      - 474
-     - -4.0 to +4.2
+     - -3.2 to +4.6
    * - apb_clk
      - SS
-     - 76.7
-     - 76.1 to 77.2
+     - 64.8
+     - 64.2 to 65.5
      - 97
-     - -0.5 to +0.5
+     - -0.6 to +0.8
    * - apb_clk
      - TT
-     - 58.1
-     - 57.5 to 58.5
+     - 51.4
+     - 50.9 to 52.0
      - 97
-     - -0.5 to +0.4
+     - -0.4 to +0.6
    * - apb_clk
      - FF
-     - 47.4
-     - 46.8 to 47.8
+     - 44.4
+     - 43.9 to 45.0
      - 97
-     - -0.5 to +0.4
+     - -0.5 to +0.6
 
 .. end figures
 
@@ -438,17 +438,17 @@ spread of the views' slack less the slack of flat timing over all ports.
      - worst hold slack at a port (ps)
      - view less flat timing (ps)
    * - SS
-     - +79.8 (``scan_out[*]``)
-     - +31.5 (``scan_in[*]``)
-     - -14.3 to +3.3
+     - +75.1 (``scan_in[*]``)
+     - +38.7 (``desc_data``)
+     - -12.9 to +0.5
    * - TT
-     - +157.9 (``scan_out[*]``)
-     - +17.7 (``sym_tdata``)
-     - -11.3 to +2.8
+     - +157.3 (``scan_in[*]``)
+     - +21.9 (``desc_data``)
+     - -9.3 to +0.2
    * - FF
-     - +200.6 (``scan_out[*]``)
-     - +8.5 (``sym_tdata``)
-     - -9.6 to +2.8
+     - +198.9 (``scan_in[*]``)
+     - +13.2 (``desc_data``)
+     - -7.2 to +0.1
 
 .. end figures
 
