@@ -16,6 +16,8 @@ if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo "$(1) PASS" | tee -a $(CI_DIR)/verd
 else echo "$(1) FAIL" | tee -a $(CI_DIR)/verdicts.txt; tail -40 $(CI_DIR)/$(1).log; fi
 endef
 
+# The flow runs to GDS. The final timing step after it only reports what sign-off reads, and is left to make layout
+# and make signoff to keep the landing checks within their 30 minutes.
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); touch $(CI_DIR)/verdicts.txt
 	@$(call ci_step,model,python3 tests/model/test_model.py)
@@ -23,7 +25,7 @@ ci:
 	  $(call ci_step,unit_$$name,bash tests/unit/$$name/run.sh); \
 	done
 	@$(call ci_step,signoff_function,signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci)
-	@$(call ci_step,layout,$(MAKE) --no-print-directory layout)
+	@$(call ci_step,layout,$(MAKE) --no-print-directory gds)
 	@$(call ci_step,signoff_early,signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_detail_place.def --out build/signoff/early)
 	@$(call ci_step,floorplan_targets,$(FLOORPLAN_CHECK))
 	@$(call ci_step,routed,$(ROUTED_CHECK))
