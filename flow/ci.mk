@@ -16,13 +16,21 @@ if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo "$(1) PASS" | tee -a $(CI_DIR)/verd
 else echo "$(1) FAIL" | tee -a $(CI_DIR)/verdicts.txt; tail -40 $(CI_DIR)/$(1).log; fi
 endef
 
-# The flow runs to GDS. The final timing step after it only reports what sign-off reads, and is left to make layout
+# The unit tests are independent, each in a folder of its own, and run side by side; a test that leaves no status
+# fails. The flow runs to GDS. The final timing step after it only reports what sign-off reads, and is left to make layout
 # and make signoff to keep the landing checks within their 30 minutes.
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); touch $(CI_DIR)/verdicts.txt
 	@$(call ci_step,model,python3 tests/model/test_model.py)
-	@for name in $(UNIT_NAMES); do \
-	  $(call ci_step,unit_$$name,bash tests/unit/$$name/run.sh); \
+	@pids=""; for name in $(UNIT_NAMES); do \
+	  { bash tests/unit/$$name/run.sh > $(CI_DIR)/unit_$$name.log 2>&1; echo $$? > $(CI_DIR)/unit_$$name.status; } & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	for name in $(UNIT_NAMES); do \
+	  echo "== unit_$$name"; \
+	  if [ "$$(cat $(CI_DIR)/unit_$$name.status 2>/dev/null)" = 0 ]; then echo "unit_$$name PASS" | tee -a $(CI_DIR)/verdicts.txt; \
+	  else echo "unit_$$name FAIL" | tee -a $(CI_DIR)/verdicts.txt; tail -40 $(CI_DIR)/unit_$$name.log; fi; \
 	done
 	@$(call ci_step,signoff_function,signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci)
 	@$(call ci_step,layout,$(MAKE) --no-print-directory gds)

@@ -17,7 +17,9 @@ Release 1.0 is signed off. `make signoff SIGNOFF_ARGS=--release` ran on a
 clean checkout of commit a3c7b4f with an empty `build/`: the whole
 sign-off run in release mode gave SIGNOFF PASS (29 checks) and the
 project's own checks passed 10 of 10 (`runs/2026-12-26_release.rst`). All
-figures below come from that run and the layout of that commit. RTL is
+figures below come from that run and the layout of that commit. The
+commits after it change only unit tests, proofs, documents and the
+landing checks, none of which the layout or the sign-off run reads. RTL is
 frozen at commit c0f433e, and the outline is fixed in
 `flow/floorplan.tcl`: a core of 436.050 x 87.210 um in a die of
 440.370 x 91.530 um (40,307 um2). After the freeze an RTL change needs a
@@ -98,6 +100,6 @@ signoff/txf.toml --only lock,design,bench,coverage,mutants`, the flow to
 GDS, `signoff run --early` on the placed DEF, the floorplan and scan
 target check, the routed-block check and the equivalence of the netlists
 with the RTL, and ends with a line `ci: N passed, N failed`. It takes
-about 28 minutes on this machine.
+about 26 minutes on this machine.
 
 `build/` holds everything built and is never committed.
