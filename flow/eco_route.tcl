@@ -30,9 +30,13 @@ foreach net [$block getNets] {
 puts "nets to route: [llength $listed]"
 if {![llength $listed]} { error "no listed net left to route in $work/eco_scratch.def" }
 
-# Layers as in the block's own route
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+# Layers
+# By default those of the block's own route. Each layer that gets a new shape is a mask to remake, so a patch
+# can keep its nets lower (ECO_SIGNAL_LAYERS, ECO_CLOCK_LAYERS).
+set signal_layers [expr {[info exists ::env(ECO_SIGNAL_LAYERS)] ? $::env(ECO_SIGNAL_LAYERS) : "M2-M6"}]
+set clock_layers [expr {[info exists ::env(ECO_CLOCK_LAYERS)] ? $::env(ECO_CLOCK_LAYERS) : "M4-M6"}]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
 
 # Route
 set_nets_to_route $listed

@@ -94,6 +94,7 @@ def splice(arguments):
     listed = set(read_net_list(arguments.nets))
     scratch_nets = {name: Net(statement) for name, statement in scratch.named("NETS").items()}
     scratch_vias = scratch.via_layers()
+    scratch_rules = scratch.rules()
     design_vias = design.via_layers()
 
     # New routes
@@ -112,7 +113,7 @@ def splice(arguments):
             raise DefError(f"net {net.name} joins other pins in {arguments.routed}")
         if len(net.connections) > 1 and not new.wiring:
             raise DefError(f"net {net.name} has no route in {arguments.routed}")
-        for shape in wire_shapes(new, technology, scratch_vias, scratch.rules()):
+        for shape in wire_shapes(new, technology, scratch_vias, scratch_rules):
             if shape[0] == "via" and shape[1] not in technology.vias:
                 used_vias.add(shape[1])
         body.append(net.header_text())
