@@ -4,7 +4,7 @@ Checks beside sign-off
 Sign-off runs the testbench, equivalence with the layout, crossings and
 timing, but it does not simulate the scan chains, look for unknown values
 after reset, measure the SLVT share and utilization or hold the clock
-trees to the design plan, nor read the hand-off views back. ``make own_checks`` covers these with ten
+trees to the design plan, nor read the hand-off views back. ``make own_checks`` covers these with eleven
 checks of our own, and each one fails when its input is missing or its
 run does not end with a verdict.
 
@@ -63,6 +63,10 @@ run takes about 30 minutes and 36 GB.
      - the read-back on a copy of the views with ``net_time[0]`` moved to M3 and the setup arc of ``lb_valid`` left out of the slow view, which must fail on exactly those
      - 1.5 min
      - (passes only when the read-back fails)
+   * - ``check_eco_wiring_demo``
+     - the metal ECO's wiring check on three small DEFs ("Metal ECO route", section "Wiring check")
+     - 1 s
+     - an unlisted net nudged by one track and a filler moved by one site, and a listed net left as it was
 
 Times are for one build on four threads (``CHECK_THREADS``), after
 synthesis, layout and the hand-off views. The tool behind each check is

@@ -58,7 +58,9 @@ its coefficient design and test cases (`model/`, `tests/cases/`); the RTL
 proofs for surviving mutants (`tests/formal/`); constraints for the `func`
 and `shift` modes (`constraints/`); the flow from synthesis through scan,
 floorplan, power grid, clock trees, routing and ECO to GDS, with the
-final timing read as sign-off reads it (`flow/`); the hand-off views and
+final timing read as sign-off reads it (`flow/`); a metal ECO route that
+routes only the changed nets and holds every other wire (`make eco_route`,
+see "Metal ECO route" in `doc/`); the hand-off views and
 their read-back (`make handoff`, `make check_handoff`); the sign-off run
 and the own checks.
 
@@ -94,6 +96,7 @@ versions, and holds every command line that uses them.
     make own_checks      # reset, scan, equivalence, targets, layers, floorplan, routing, clocks, hand-off read-back
     make signoff         # layout, hand-off, the whole sign-off run and the own checks (SIGNOFF_ARGS=--release)
     make ci              # the landing checks; .ci/run installs and runs it
+    make eco_route ECO_INPUT=patched.odb ECO_NETS=nets.txt   # metal ECO: route only the listed nets, hold every other wire
 
 `make ci` runs the model's self-check, the unit tests, `signoff run
 signoff/txf.toml --only lock,design,bench,coverage,mutants`, the flow to
