@@ -20,8 +20,8 @@ the base, and the listed nets carry their new connections and no wires
 
 ::
 
-    make eco_route ECO_INPUT=patched.odb ECO_NETS=changed_nets.txt ECO_DIR=build/eco_route
-    make eco_gds ECO_DIR=build/eco_route
+    make eco_route ECO_INPUT=patched.odb ECO_NETS=changed_nets.txt ECO_ROUTE_DIR=build/eco_route
+    make eco_gds ECO_ROUTE_DIR=build/eco_route
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ the base, and the listed nets carry their new connections and no wires
    * - ``ECO_NETS``
      - the changed nets, one name a line (``#`` starts a comment)
      - none
-   * - ``ECO_DIR``
+   * - ``ECO_ROUTE_DIR``
      - folder of the run; files named ``eco_*`` and ``reports/eco_*`` in it are replaced
      - ``build/eco_route``
    * - ``ECO_BASE``
@@ -49,7 +49,7 @@ The router runs on eight threads. The run stops with an error when the
 router leaves a rule or antenna violation on the changed nets, when the
 read-back finds one anywhere in the block, or when the wiring check fails.
 
-.. list-table:: Results in ``ECO_DIR``
+.. list-table:: Results in ``ECO_ROUTE_DIR``
    :header-rows: 1
 
    * - file

@@ -1,7 +1,9 @@
 # Final database, DEF and netlist of the routed block
 
 source flow/common.tcl
-read_db $::env(FLOW_DIR)/8_eco.odb
+# The routed stage before it: the hold ECO's, or the metal change's in release 1.1's flow
+set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "8_eco"}]
+read_db $::env(FLOW_DIR)/$source.odb
 
 # The netlist leaves out the cells that only the layout needs: taps, fillers and decaps have no logic.
 set physical_only {}

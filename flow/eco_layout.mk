@@ -1,0 +1,72 @@
+# Release 1.1 layout: the transmit inhibit made in metal and via layers on the base's routed database
+
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_BASE_RECORD := eco/base.txt
+ECO_NETS_SPEC := eco/inhibit_nets.json
+ECO_SCRIPT := eco/tx_inhibit.tcl
+ECO_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz)))
+
+# The changed nets are routed on M2 to M4, so that M5 and up change only where a changed net had wires before.
+ECO_SIGNAL_LAYERS := M2-M4
+
+.PHONY: eco_base_check eco_base_check_demo eco_layout eco_gds_final
+
+# The base under the change must be the signed-off one. Its final DEF's checksum is recorded with its commit,
+# so that a change to a shared flow file cannot quietly rebuild another base under the change.
+define check_base
+	expected=$$(awk '$$1 == "final_def_sha256" {print $$2}' $(ECO_BASE_RECORD)); \
+	commit=$$(awk '$$1 == "commit" {print $$2}' $(ECO_BASE_RECORD)); \
+	test -n "$$expected" -a -n "$$commit" || { echo "eco: $(ECO_BASE_RECORD) gives no commit or checksum"; exit 1; }; \
+	test -f $(1) || { echo "eco: no base DEF $(1)"; exit 1; }; \
+	actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
+	if [ "$$actual" != "$$expected" ]; then \
+	    echo "eco: $(1) is not the signed-off base of commit $$commit (sha256 $$actual, recorded $$expected)"; exit 1; \
+	fi; \
+	echo "eco: $(1) is the signed-off base of commit $$commit"
+endef
+
+eco_base_check: $(FLOW_DIR)/final.odb
+	@$(call check_base,$(FLOW_DIR)/final.def)
+
+# The same check on a copy of the base with one component nudged by a site must fail
+eco_base_check_demo: $(FLOW_DIR)/final.odb
+	@mkdir -p $(ECO_DIR)/demo
+	@awk 'done == 0 && /^- .* \+ PLACED \( [0-9]+ [0-9]+ \) [NSEW]+ ;$$/ { $$7 = $$7 + 54; done = 1 } { print }' \
+	    $(FLOW_DIR)/final.def > $(ECO_DIR)/demo/moved_base.def
+	@if cmp -s $(FLOW_DIR)/final.def $(ECO_DIR)/demo/moved_base.def; then echo "eco demo: the copy was not changed"; exit 1; fi
+	@if ( $(call check_base,$(ECO_DIR)/demo/moved_base.def) ); then \
+	    echo "eco demo: FAIL, a moved base passed the check"; exit 1; \
+	else echo "eco demo: PASS, the moved base was refused"; fi
+
+# Stamps: a stage runs again when the content of its inputs changes
+$(STAMP_DIR)/eco_edit.sha: $(FLOW_DIR)/final.odb $(ECO_BASE_RECORD) FORCE
+	$(call content_stamp,$(FLOW_DIR)/final.def $(ECO_BASE_RECORD) $(ECO_NETS_SPEC) $(ECO_SCRIPT) scripts/eco_map.py \
+	    flow/common.tcl $(STAMP_DIR)/platform.sha,)
+
+# Nets of the base that the change joins, found by their function, and the edit on the spare cells
+$(ECO_FLOW_DIR)/1_edit.odb: $(STAMP_DIR)/eco_edit.sha
+	@$(call check_base,$(FLOW_DIR)/final.def)
+	@rm -rf $(ECO_FLOW_DIR) && mkdir -p $(ECO_FLOW_DIR)/reports
+	python3 scripts/eco_map.py $(FLOW_DIR)/final.v $(ECO_NETS_SPEC) --liberty $(ECO_LIBERTY) \
+	    --tcl $(ECO_FLOW_DIR)/inhibit_nets.tcl > $(ECO_FLOW_DIR)/reports/inhibit_nets.json
+	$(LAYOUT_ENV) ECO_DIR=$(ECO_FLOW_DIR) ECO_BASE_DB=$(FLOW_DIR)/final.odb ECO_NETS_TCL=$(ECO_FLOW_DIR)/inhibit_nets.tcl \
+	    $(LAYOUT_RUN) $(ECO_SCRIPT) > $(ECO_FLOW_DIR)/1_edit.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/1_edit.log; false; }
+	@cat $(ECO_FLOW_DIR)/reports/tx_inhibit.txt
+
+# Only the changed nets are routed; the wiring check against the base runs inside
+$(ECO_FLOW_DIR)/eco_route.odb: $(ECO_FLOW_DIR)/1_edit.odb
+	$(MAKE) --no-print-directory eco_route ECO_INPUT=$(ECO_FLOW_DIR)/1_edit.odb ECO_NETS=$(ECO_FLOW_DIR)/changed_nets.txt \
+	    ECO_ROUTE_DIR=$(ECO_FLOW_DIR) ECO_BASE=$(FLOW_DIR)/final.def ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS)
+
+# Final views of the changed block
+$(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/eco_route.odb
+	$(LAYOUT_ENV) FLOW_DIR=$(ECO_FLOW_DIR) FINAL_SOURCE=eco_route $(LAYOUT_RUN) flow/final.tcl \
+	    > $(ECO_FLOW_DIR)/final.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/final.log; false; }
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb
+	klayout -zz -r flow/stream_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(ECO_FLOW_DIR)/final.def \
+	    -rd gds_file=$@ -rd top=txf -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd allow_empty='$(GDS_EMPTY)' \
+	    > $(ECO_FLOW_DIR)/gds.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/gds.log; false; }
+
+eco_layout: $(ECO_FLOW_DIR)/final.gds
