@@ -21,7 +21,7 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
 define equiv_reference
 	@echo "reference $(1): $(EQUIV_DIR)/in/$(1).v"
 	@gatesyn ref --top txf $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --threads $(CHECK_THREADS) $(2) \
-	    --findings $(EQUIV_DIR)/in/$(1).findings -o $(EQUIV_DIR)/in/$(1).v $(DESIGN_FILES) \
+	    --findings $(EQUIV_DIR)/in/$(1).findings -o $(EQUIV_DIR)/in/$(1).v $(BLOCK_DESIGN_FILES) \
 	    > $(EQUIV_DIR)/$(1).log 2>&1 || { tail -20 $(EQUIV_DIR)/$(1).log; false; }
 endef
 
@@ -38,18 +38,18 @@ endef
 
 .PHONY: check_equiv check_equiv_synth check_equiv_placed
 
-check_equiv_synth: $(NETLIST)
-	@test -n "$(strip $(DESIGN_FILES))" -a -n "$(strip $(EQUIV_LIBS))" || { echo "check_equiv: no sources or libraries"; false; }
+check_equiv_synth: $(BLOCK_NETLIST)
+	@test -n "$(strip $(BLOCK_DESIGN_FILES))" -a -n "$(strip $(EQUIV_LIBS))" || { echo "check_equiv: no sources or libraries"; false; }
 	@rm -rf $(EQUIV_DIR)/in/ref.* $(EQUIV_DIR)/in/synth.v $(EQUIV_DIR)/synth*
 	@mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_reference,ref,)
-	@cp $(NETLIST) $(EQUIV_DIR)/in/synth.v
+	@cp $(BLOCK_NETLIST) $(EQUIV_DIR)/in/synth.v
 	$(call equiv_job,synth)
 
 # The placed netlist in functional mode: scan_en held at 0 and scan_out, which the stitching rewired, taken
 # off both designs. The chains themselves are the scan simulation's concern.
 check_equiv_placed: $(PLACED_NETLIST)
-	@test -n "$(strip $(DESIGN_FILES))" -a -n "$(strip $(EQUIV_LIBS))" || { echo "check_equiv: no sources or libraries"; false; }
+	@test -n "$(strip $(BLOCK_DESIGN_FILES))" -a -n "$(strip $(EQUIV_LIBS))" || { echo "check_equiv: no sources or libraries"; false; }
 	@rm -rf $(EQUIV_DIR)/in/ref_func.* $(EQUIV_DIR)/in/placed_func.v $(EQUIV_DIR)/placed*
 	@mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_reference,ref_func,--remove-port scan_out)
