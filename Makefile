@@ -4,4 +4,7 @@
 all: layout
 
 include tools/tools.mk
-include $(sort $(wildcard flow/*.mk))
+# The platform and the flow's folders first, since the other files name them in their rules
+FLOW_INCLUDES := flow/asap7_m7.mk flow/flow.mk
+include $(FLOW_INCLUDES)
+include $(filter-out $(FLOW_INCLUDES),$(sort $(wildcard flow/*.mk)))

@@ -102,5 +102,14 @@ doc/txf_placement.png: $(STAMP_DIR)/image.sha
 
 image: doc/txf_placement.png
 
+# Routed block that the hand-off views and the own checks read: the base by default. Release 1.1's targets
+# point these at the changed block.
+BLOCK_DIR ?= $(FLOW_DIR)
+BLOCK_STAGE ?= 8_eco
+BLOCK_NETLIST ?= $(NETLIST)
+BLOCK_DESIGN_FILES ?= $(DESIGN_FILES)
+BLOCK_RTL_TOP ?= rtl/txf.sv
+BLOCK_TAG ?=
+
 clean_flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(HANDOFF_DIR)

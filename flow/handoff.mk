@@ -1,6 +1,6 @@
 # Hand-off views of the routed block, their read-back at a top level, and the integration figures
 
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SOURCES := flow/common.tcl flow/abstract.tcl flow/handoff.tcl flow/handoff_sdc.tcl scripts/setup_platform.tcl \
@@ -11,27 +11,27 @@ HANDOFF_SOURCES := flow/common.tcl flow/abstract.tcl flow/handoff.tcl flow/hando
 # Views: GDS, netlist, LEF abstract, the final extraction (the kit has one RC model, so it serves every corner),
 # Liberty per corner and SDC per mode, each corner and mode in a session of its own, and the script that cuts the
 # kit to the seven-layer stack
-$(STAMP_DIR)/handoff.sha: $(FLOW_DIR)/final.gds FORCE
-	$(call content_stamp,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds $(FLOW_DIR)/8_eco.spef $(HANDOFF_SOURCES) \
+$(STAMP_DIR)/handoff$(BLOCK_TAG).sha: $(BLOCK_DIR)/final.gds FORCE
+	$(call content_stamp,$(BLOCK_DIR)/final.def $(BLOCK_DIR)/final.v $(BLOCK_DIR)/final.gds $(BLOCK_DIR)/$(BLOCK_STAGE).spef $(HANDOFF_SOURCES) \
 	    $(STAMP_DIR)/platform.sha,$(HANDOFF_CORNERS) $(HANDOFF_MODES))
 
-$(HANDOFF_DIR)/.built: $(STAMP_DIR)/handoff.sha
+$(HANDOFF_DIR)/.built: $(STAMP_DIR)/handoff$(BLOCK_TAG).sha
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/txf.gds
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/txf.v
+	cp $(BLOCK_DIR)/final.gds $(HANDOFF_DIR)/txf.gds
+	cp $(BLOCK_DIR)/final.v $(HANDOFF_DIR)/txf.v
 	cp scripts/setup_platform.tcl $(HANDOFF_DIR)/setup_platform.tcl
-	cp $(FLOW_DIR)/8_eco.spef $(HANDOFF_DIR)/txf.spef
-	$(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN) flow/abstract.tcl > $(FLOW_DIR)/handoff_abstract.log 2>&1 \
-	    || { tail -30 $(FLOW_DIR)/handoff_abstract.log; false; }
+	cp $(BLOCK_DIR)/$(BLOCK_STAGE).spef $(HANDOFF_DIR)/txf.spef
+	$(LAYOUT_ENV) FLOW_DIR=$(BLOCK_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN) flow/abstract.tcl \
+	    > $(BLOCK_DIR)/handoff_abstract.log 2>&1 || { tail -30 $(BLOCK_DIR)/handoff_abstract.log; false; }
 	for corner in $(HANDOFF_CORNERS); do \
-	    $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CORNERS=$$corner $(LAYOUT_RUN) flow/handoff.tcl \
-	        > $(FLOW_DIR)/handoff_$$corner.log 2>&1 || { tail -30 $(FLOW_DIR)/handoff_$$corner.log; exit 1; }; \
+	    $(LAYOUT_ENV) FLOW_DIR=$(BLOCK_DIR) HANDOFF_DIR=$(HANDOFF_DIR) CORNERS=$$corner $(LAYOUT_RUN) flow/handoff.tcl \
+	        > $(BLOCK_DIR)/handoff_$$corner.log 2>&1 || { tail -30 $(BLOCK_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
 	for mode in $(HANDOFF_MODES); do \
-	    $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODE=$$mode $(LAYOUT_RUN) \
-	        flow/handoff_sdc.tcl > $(FLOW_DIR)/handoff_sdc_$$mode.log 2>&1 \
-	        || { tail -30 $(FLOW_DIR)/handoff_sdc_$$mode.log; exit 1; }; \
+	    $(LAYOUT_ENV) FLOW_DIR=$(BLOCK_DIR) HANDOFF_DIR=$(HANDOFF_DIR) CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODE=$$mode \
+	        $(LAYOUT_RUN) flow/handoff_sdc.tcl > $(BLOCK_DIR)/handoff_sdc_$$mode.log 2>&1 \
+	        || { tail -30 $(BLOCK_DIR)/handoff_sdc_$$mode.log; exit 1; }; \
 	done
 	touch $@
 
@@ -39,10 +39,10 @@ handoff: $(HANDOFF_DIR)/.built
 
 # Read-back at a top level: the views against each other, the RTL and the routed block, and the Liberty views
 # against flat timing at every corner
-HANDOFF_CHECK_DIR := build/checks/handoff
+HANDOFF_CHECK_DIR ?= $(CHECK_DIR)/handoff
 HANDOFF_STA = sta -threads $(CHECK_THREADS) -no_splash -exit
 HANDOFF_OPENROAD = openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit
-HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(FLOW_DIR)/final.def --rtl rtl/txf.sv --platform $(PLATFORM_DIR) \
+HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(BLOCK_DIR)/final.def --rtl $(BLOCK_RTL_TOP) --platform $(PLATFORM_DIR) \
     --sta "$(HANDOFF_STA)" --openroad "$(HANDOFF_OPENROAD)"
 
 check_handoff: $(HANDOFF_DIR)/.built
@@ -54,7 +54,7 @@ check_handoff: $(HANDOFF_DIR)/.built
 
 # The read-back seen to fail: a copy of the views with one pin moved to M3 and one setup arc left out of the slow
 # view, read back at the slow corner. It passes when the read-back fails on exactly those two damages.
-HANDOFF_DEMO_DIR := build/checks/handoff_demo
+HANDOFF_DEMO_DIR ?= $(CHECK_DIR)/handoff_demo
 
 check_handoff_demo: $(HANDOFF_DIR)/.built
 	@rm -rf $(HANDOFF_DEMO_DIR)

@@ -1,17 +1,16 @@
 # The project's own checks beside sign-off: make own_checks
 
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks
 CHECK_THREADS ?= 4
 CELL_MODEL_DIR := $(CHECK_DIR)/cells
 KIT_CELLS = $(PLATFORM_SOURCE)/verilog/stdcell
 
-# Layout under test: the last stage that the flow has, the final one once it has a routing stage. Its netlist
-# is written here (PLACED_NETLIST can name the flow's own final.v instead).
-PLACED_DB ?= $(if $(wildcard flow/final.tcl),$(FLOW_DIR)/final.odb,$(FLOW_DIR)/5_detail_place.odb)
+# Layout under test: the routed block's final database. Its netlist is written here (PLACED_NETLIST can name
+# the flow's own final.v instead).
+PLACED_DB ?= $(BLOCK_DIR)/final.odb
 PLACED_NETLIST ?= $(CHECK_DIR)/txf_placed.v
 TARGET_DEF ?= $(PLACED_DB:.odb=.def)
 STITCH_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
-HANDOFF_DIR ?= build/handoff
 
 include tools/checks.mk
 
@@ -38,8 +37,8 @@ $(CELL_MODEL_DIR)/cells.f $(CELL_MODEL_DIR)/cells_gate_shut.f &: scripts/cell_mo
 	python3 scripts/cell_models.py --leave-out ICGx1 $(KIT_CELLS) $(CELL_MODEL_DIR)/cells_gate_shut.v
 
 # Four-state reset
-check_reset4: $(NETLIST) $(CELL_MODEL_DIR)/cells.f $(CELL_MODEL_DIR)/cells_gate_shut.f
-	SIM="$(SIM_FOUR_STATE)" GATE_SIM="$(SIM_GATES)" NETLIST=$(NETLIST) CELL_MODELS=$(CELL_MODEL_DIR) \
+check_reset4: $(BLOCK_NETLIST) $(CELL_MODEL_DIR)/cells.f $(CELL_MODEL_DIR)/cells_gate_shut.f
+	SIM="$(SIM_FOUR_STATE)" GATE_SIM="$(SIM_GATES)" NETLIST=$(BLOCK_NETLIST) CELL_MODELS=$(CELL_MODEL_DIR) \
 	    sh tests/reset4/run.sh
 
 # Scan shift through every chain
@@ -64,8 +63,8 @@ check_layers:
 # Clock trees of the final block: insertion, skew over every sink with the SRAMs, port-path registers
 # The final stage writes the ECO's database again unchanged, so the ECO's extraction is the final block's.
 # OpenROAD refuses the router's database (a newer schema), so the check runs in the layout tool.
-CLOCK_DB ?= $(FLOW_DIR)/final.odb
-CLOCK_SPEF ?= $(FLOW_DIR)/8_eco.spef
+CLOCK_DB ?= $(BLOCK_DIR)/final.odb
+CLOCK_SPEF ?= $(BLOCK_DIR)/$(BLOCK_STAGE).spef
 # The plan's clock structure keeps skew over all sinks, SRAM clock pins included, within 25 ps.
 CLOCK_SKEW_LIMIT ?= 25
 

@@ -14,9 +14,9 @@ path_report: $(FLOW_DIR)/5_detail_place.odb
 
 # Routed block: router violations, slack, electrical counts, macros, supply pins and unrouted nets,
 # each allowed only where signoff/pending lists it
-ROUTED_CHECK = ROUTED_DEF=$(FLOW_DIR)/final.def REPORTS=$(FLOW_DIR)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
+ROUTED_CHECK = ROUTED_DEF=$(BLOCK_DIR)/final.def REPORTS=$(BLOCK_DIR)/reports ROUTED_STAGE=$(BLOCK_STAGE) PLATFORM_DIR=$(PLATFORM_DIR) \
     openroad -threads $(THREADS) -no_init -no_splash -exit scripts/check_routed.tcl
 
 .PHONY: check_routed
-check_routed: $(FLOW_DIR)/final.odb
+check_routed: $(BLOCK_DIR)/final.odb
 	$(ROUTED_CHECK)

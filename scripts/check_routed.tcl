@@ -46,12 +46,13 @@ foreach name {ROUTED_DEF REPORTS PLATFORM_DIR} {
 }
 set platform $::env(PLATFORM_DIR)
 set reports $::env(REPORTS)
+set stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "8_eco"}]
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
     lappend lefs $platform/lef/$macro.lef
 }
-set inputs [concat $lefs [list $::env(ROUTED_DEF) $reports/8_eco_checks.txt $reports/8_eco_timing.txt]]
+set inputs [concat $lefs [list $::env(ROUTED_DEF) $reports/${stage}_checks.txt $reports/${stage}_timing.txt]]
 foreach path $inputs {
     if {![file readable $path]} {
         verdict 0 inputs "can't read $path"
@@ -66,17 +67,17 @@ proc figures {path} {
     close $channel
     return $text
 }
-set checks [figures $reports/8_eco_checks.txt]
+set checks [figures $reports/${stage}_checks.txt]
 foreach name {drc_violations antenna_violations} {
     if {![regexp "(?n)^$name (\[0-9\]+)$" $checks -> count]} {
-        verdict 0 $name "no count in 8_eco_checks.txt"
+        verdict 0 $name "no count in ${stage}_checks.txt"
         continue
     }
     set check [expr {$name eq "drc_violations" ? "routing" : "antenna"}]
     verdict [expr {$count == 0 || [pending $check]}] $name "$count"
 }
 
-set timing [figures $reports/8_eco_timing.txt]
+set timing [figures $reports/${stage}_timing.txt]
 set corners 0
 foreach line [split $timing "\n"] {
     if {[llength $line] == 7 && [lindex $line 0] in {slow fast}} {
@@ -94,7 +95,7 @@ foreach line [split $timing "\n"] {
 verdict [expr {$corners == 2}] timing "$corners of 2 corners reported"
 foreach name {slew_violations capacitance_violations} {
     if {![regexp "(?n)^$name (\[0-9\]+)$" $timing -> count]} {
-        verdict 0 $name "no count in 8_eco_timing.txt"
+        verdict 0 $name "no count in ${stage}_timing.txt"
         continue
     }
     verdict [expr {$count == 0 || [pending electrical]}] $name "$count"
