@@ -150,11 +150,11 @@ set gates {
     err_next     NOR2  {A gate:err_old_n B gate:hit}
     hold_n       AO22  {A1 gate:write_hit A2 n:wdata0 B1 gate:write_n B2 inhibit_n}
     inhibit_next NOR2  {A rst B gate:hold_n}
-    release_open AO22  {A1 release_ok A2 inhibit_n}
+    release_open AND2  {A release_ok B inhibit_n}
 }
 
-# Each gate takes the free spare of its kind nearest to the cells it joins. Inputs leave the cluster's tie net;
-# inputs not listed (release_open's B1 and B2) stay tied low.
+# Each gate takes the free spare of its kind nearest to the cells it joins, and its inputs leave the cluster's
+# tie net.
 set release_ok_net [signal_net release_ok [center $rdata_flop]]
 set release_loads [lmap iterm [$release_ok_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 set gate_nets {}

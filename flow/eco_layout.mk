@@ -70,3 +70,21 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb
 	    > $(ECO_FLOW_DIR)/gds.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/gds.log; false; }
 
 eco_layout: $(ECO_FLOW_DIR)/final.gds
+
+# The changed block for the hand-off views and the own checks
+ECO_DESIGN_FILES = $(shell tclsh scripts/design_files.tcl files $(ECO_DESIGN_JSON))
+ECO_BLOCK = BLOCK_DIR=$(ECO_FLOW_DIR) BLOCK_STAGE=eco_route BLOCK_NETLIST=$(ECO_NETLIST) \
+    BLOCK_DESIGN_FILES="$(ECO_DESIGN_FILES)" BLOCK_RTL_TOP=$(ECO_SRC)/rtl/txf.sv BLOCK_TAG=_eco \
+    HANDOFF_DIR=$(ECO_DIR)/handoff CHECK_DIR=$(ECO_DIR)/checks
+
+.PHONY: eco_handoff eco_own_checks
+
+eco_handoff: $(ECO_FLOW_DIR)/final.gds
+	$(MAKE) --no-print-directory handoff $(ECO_BLOCK)
+
+# The base's own checks on the changed block, with the base's checksum and the change's wiring against the base
+eco_own_checks: $(ECO_FLOW_DIR)/final.gds $(ECO_NETLIST)
+	$(MAKE) --no-print-directory own_checks $(ECO_BLOCK) \
+	    OWN_CHECKS="$(OWN_CHECKS) eco_base_check eco_base_check_demo check_eco_wiring" \
+	    ECO_ROUTE_DIR=$(ECO_FLOW_DIR) ECO_NETS=$(ECO_FLOW_DIR)/changed_nets.txt ECO_BASE=$(FLOW_DIR)/final.def \
+	    ECO_RESULT_DEF=$(ECO_FLOW_DIR)/final.def

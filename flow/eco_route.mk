@@ -33,8 +33,10 @@ eco_route:
 	$(MAKE) --no-print-directory check_eco_wiring
 
 # Every change against the base, and the layers that the changed nets' old and new wiring occupy
+ECO_RESULT_DEF ?= $(ECO_ROUTE_DIR)/eco_route.def
+
 check_eco_wiring:
-	@python3 scripts/check_eco_wiring.py --lef $(ECO_TECH_LEF) $(ECO_BASE) $(ECO_ROUTE_DIR)/eco_route.def $(ECO_NETS) \
+	@python3 scripts/check_eco_wiring.py --lef $(ECO_TECH_LEF) $(ECO_BASE) $(ECO_RESULT_DEF) $(ECO_NETS) \
 	    > $(ECO_ROUTE_DIR)/reports/eco_wiring.txt; status=$$?; cat $(ECO_ROUTE_DIR)/reports/eco_wiring.txt; exit $$status
 
 # GDS of the ECO result, streamed as the flow's gds target streams the final DEF
