@@ -4,7 +4,8 @@ Vacaville-TXF interface specification
 This is what the block does as seen at its ports and registers. The
 reference model (``model/``) and the testbench are written from it, and
 every number that verification needs is given here once. Figures are for
-``LANES = 8`` unless a formula is given.
+``LANES = 8`` unless a formula is given. This is release 1.1, which adds
+the transmit inhibit (``TX_CTRL``) to release 1.0.
 
 Notation
 --------
@@ -134,10 +135,11 @@ Release
 
 The head burst is released at the edge at which ``net_time`` sampled at
 the port equals its start time, provided that its stream burst has fully
-arrived and the previous burst's drain has ended. If either is missing
-at that edge, or the start time is already past (``start - net_time``,
-as a signed 32-bit number, is negative) when the descriptor reaches the
-head, the burst is late. A late burst is dropped with its symbols,
+arrived, the previous burst's drain has ended and the transmit inhibit
+(``TX_CTRL.inhibit``) is 0 for that edge. If any of these is missing at
+that edge, or the start time is already past (``start - net_time``, as a
+signed 32-bit number, is negative) when the descriptor reaches the head,
+the burst is late. A late burst is dropped with its symbols,
 ``LATE_COUNT`` counts it and ``SCHED_EVENTS.late`` is set.
 
 A descriptor is judged in this order. It is late on arrival if its start
@@ -150,6 +152,76 @@ whose stream burst has arrived is replaced by the next descriptor in the
 following cycle. Up to six descriptors are taken before ``desc_ready``
 falls. An overlong stream burst ends at its ``sym_tlast``, and the next
 stream burst starts with the following beat.
+
+Transmit inhibit
+~~~~~~~~~~~~~~~~
+
+A VSAT terminal must stop transmitting when the hub tells it to, or when
+it loses the forward link. Software does this with ``TX_CTRL.inhibit``
+(added in release 1.1). While it is 1 no burst is released. A head burst
+whose release edge comes while inhibit is 1 is late, and it is dropped
+with its symbols, counted in ``LATE_COUNT`` and flagged in
+``SCHED_EVENTS.late`` like any other late burst. A burst released earlier
+runs to the end of its drain and is exact. Descriptors and stream bursts
+are still accepted, and every head is judged in the usual order. Once
+inhibit is cleared, the next head whose start time is still ahead is
+released as before.
+
+A write to ``TX_CTRL`` takes effect a fixed number of core_clk edges
+after its APB transfer, give or take one. Number the core_clk edges after
+the transfer's setup edge (the apb_clk edge that samples ``apb_psel``
+high and ``apb_penable`` low) from 1, and let ``k`` be a head's release
+edge as defined above. The release decided at edge ``k`` sees the new
+value for ``k >= 5`` and the old value for ``k <= 3``. At ``k = 4`` it
+can see either, depending on the phase of the two clocks.
+
+The window follows from the registers that the write passes through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - loaded at
+   * - APB side of the bridge: request toggle and write data
+     - the setup edge (apb_clk)
+   * - synchronizer, first flop
+     - core_clk edge ``j``, 1 or 2
+   * - synchronizer, second flop
+     - ``j + 1``
+   * - core side of the bridge: bus request and data
+     - ``j + 2``
+   * - register bus, first stage
+     - ``j + 3``
+   * - ``TX_CTRL.inhibit`` in the scheduler
+     - ``j + 4``
+   * - ``net_time`` port register
+     - ``k``
+   * - start time compare
+     - ``k + 1``
+   * - release (or late) from the compare and ``TX_CTRL``
+     - ``k + 2``
+
+``j`` is the first core_clk edge that samples the toggle. The crossing
+is constrained to one core_clk period, so this is edge 1 when the toggle
+settles before it and edge 2 when edge 1 comes too soon after the setup
+edge. Near the boundary the synchronizer can resolve either way. The
+release of edge ``k`` is decided in the cycle after edge ``k + 1``, so it
+sees the new value when ``j + 4 <= k + 1``, that is for ``k >= j + 3``.
+With ``j`` of 1 or 2 this gives the window above.
+
+The shortest inhibit that APB allows is a write of 1 followed at once by
+a write of 0. A transfer to the scheduler page completes at the fourth
+apb_clk edge after its setup edge (three wait states). Its response
+toggle leaves the core at edge ``j + 6``, at most 8 core_clk cycles
+(5.7 ns) after the setup edge, and is therefore sampled at the next
+apb_clk edge. Two synchronizer edges and the registered ``apb_pready``
+follow. The second setup edge is then five apb_clk cycles after the
+first, which is 70 core_clk cycles at the nominal ratio (10 ns / 0.7143
+ns = 14). With ``j1`` and ``j2`` the two writes' ``j``, inhibit is 1 for
+``70 + j2 - j1`` cycles, between 69 and 71 and exactly 70 when both
+writes cross alike. Counted from the first setup edge, the releases at
+edges 5 to 72 are inhibited in every case, those at 4 and 73 can be, and
+those at 3 and 74 are not.
 
 Slots and drain
 ~~~~~~~~~~~~~~~
@@ -393,6 +465,10 @@ core domain in reset, and the cases named for each register.
      - BURST_COUNT
      - RO
      - [15:0] released bursts, wrapping
+   * - 0x114
+     - TX_CTRL
+     - RW
+     - [0] inhibit, no burst is released while 1 (added in release 1.1)
    * - 0x200 to 0x20C
      - COEF_DATA0 to 3
      - RW
