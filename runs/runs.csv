@@ -25,3 +25,4 @@ date,run,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,area_um2
 2026-12-26,clock tree: SLVT buffers (sign-off reading),final,35.8,0.0,6.3,,,
 2026-12-26,whole sign-off with --record (sign-off reading),final,35.8,0.0,12.0,0,0,24288
 2026-12-26,release 1.0 make signoff (sign-off reading),final,35.8,0.0,12.0,0,0,24288
+2026-12-26,release 1.1 inhibit patch synthesis (count only),synth,,,,,,22164
