@@ -8,11 +8,12 @@
    localparam logic [15:0] REG_COEF_DATA0 = 16'h200;
    localparam logic [15:0] REG_COEF_WRITE = 16'h210;
    localparam logic [15:0] REG_COEF_COMMIT = 16'h214;
-@@ -201,6 +202,52 @@
+@@ -201,6 +202,51 @@
      return time_base + edge_index[31:0];
    endfunction
  
-+  // Rising edge times in ps, so that an APB setup edge can be placed against core_clk edges
++  // Rising edge times in ps, so that an APB setup edge can be placed against core_clk edges.
++  // The core_clk reference is taken when a plan is made.
 +  longint core_first_ps;
 +  longint core_rise_ps;
 +  longint core_rise_index;
@@ -27,11 +28,9 @@
 +    return longint'(now * 1000.0);
 +  endfunction
 +
-+  always @(posedge core_clk) begin
-+    if (core_cycle == 0)
-+      core_first_ps = now_ps();
-+    core_rise_ps = now_ps();
-+    core_rise_index = core_cycle;
++  initial begin
++    @(posedge core_clk);
++    core_first_ps = now_ps();
 +  end
 +
 +  always @(posedge apb_clk) begin
@@ -61,7 +60,7 @@
  
    // ------------------------------------------------------------------------------------------
    // APB master
-@@ -683,6 +730,7 @@
+@@ -683,6 +729,7 @@
          REG_LATE_COUNT: return "LATE_COUNT";
          REG_INVALID_COUNT: return "INVALID_COUNT";
          REG_BURST_COUNT: return "BURST_COUNT";
@@ -69,7 +68,7 @@
          16'h200, 16'h204, 16'h208, 16'h20C: return $sformatf("COEF_DATA%0d", (addr - 16'h200) / 4);
          REG_COEF_WRITE: return "COEF_WRITE";
          REG_COEF_COMMIT: return "COEF_COMMIT";
-@@ -775,6 +823,79 @@
+@@ -775,6 +822,79 @@
                         expected, mask));
      endtask
  
@@ -149,7 +148,7 @@
      function automatic void modem_flush();
        desc_queue.delete();
        desc_not_before.delete();
-@@ -1835,6 +1956,7 @@
+@@ -1835,6 +1955,7 @@
        reg_expect(REG_SCHED_STATUS, 32'h0, '1, "scheduler idle after the case");
        overlong_stream();
        descriptor_capacity();
@@ -157,7 +156,7 @@
      endtask
  
      // A stream burst of more than 512 beats ends at its sym_tlast: its descriptor is rejected
-@@ -1887,6 +2009,109 @@
+@@ -1887,6 +2008,112 @@
        expect_counters(late, invalid, count + 8, "eight queued descriptors");
      endtask
  
@@ -188,6 +187,9 @@
 +                "after the shortest pair"};
 +      lengths = '{3, 2, 4, 2, 3, 2, 5};
 +      dropped = '{0, 1, 0, 1, 1, 1, 0};
++      @(posedge core_clk);
++      core_rise_ps = now_ps();
++      core_rise_index = core_cycle;
 +      if (!periods_exact()) begin
 +        fail($sformatf("%s (core_clk %0d ps over %0d periods, apb_clk %0d ps over %0d)",
 +                       "clock periods are not a whole number of ps, so TX_CTRL writes cannot be placed",
@@ -267,7 +269,7 @@
      // ------------------------------------------------------------------------------------------
  
      // Queues rejected bursts of one symbol, zone 20, starting far ahead so that none is late
-@@ -2429,6 +2654,7 @@
+@@ -2429,6 +2656,7 @@
        reg_expect(REG_ZONE_STATUS, 32'h0, '1, "zones after reset");
        reg_expect(REG_LMS_STATUS, 32'h0, '1, "LMS after reset");
        reg_expect(REG_LMS_EVENTS, 32'h0, '1, "LMS events after reset");
@@ -275,7 +277,7 @@
        for (int z = 0; z < 20; z++)
          zone_expect(z, zone_entry[z], $sformatf("zone %0d after reset", z));
  
-@@ -2448,7 +2674,7 @@
+@@ -2448,7 +2676,7 @@
          reg_expect(write_only[i], 32'h0, '1, "write-only register");
  
        // Unmapped addresses
@@ -284,7 +286,7 @@
                     16'h500, 16'h800, 16'h1000, 16'h1104, 16'h8300, 16'hFFFC};
        foreach (unmapped[i]) begin
          reg_read_error(unmapped[i]);
-@@ -2498,6 +2724,18 @@
+@@ -2498,6 +2726,18 @@
          reg_write_error(REG_ZONE_M0, ~value, strobes[i]);
        reg_expect(REG_ZONE_M0, value, '1, "ZONE_M0 after partial-strobe writes");
  
@@ -303,7 +305,7 @@
        // Coefficient writes out of range
        reg_write_error(REG_COEF_WRITE, 32'h0000_000C);
        reg_write_error(REG_COEF_WRITE, 32'h0000_003F);
-@@ -2532,6 +2770,23 @@
+@@ -2532,6 +2772,23 @@
        reg_expect(REG_LMS_CTRL, 32'h0001_0900, '1, "LMS_CTRL while armed");
        reg_expect(REG_CAP_DELAY, 32'd6, '1, "CAP_DELAY while armed");
  
@@ -327,7 +329,7 @@
        // A core reset clears the core and locks the modem links until a modem reset
        pulse_resets(1, 0, 0, CORE_RESET_NS, 0, 0);
        wait_core(20);
-@@ -2643,6 +2898,10 @@
+@@ -2643,6 +2900,10 @@
          release_edge = burst_end(release_edge, order[i]);
        end
        reset_edge = core_cycle + 2500 + latency_guess() + random_range(5, 30) * slot + random_range(0, slot - 1);
@@ -338,7 +340,7 @@
        wait_until_cycle(reset_edge);
        pulse_resets(1, 0, 0, CORE_RESET_NS, 0, 0);
  
-@@ -2650,6 +2909,7 @@
+@@ -2650,6 +2911,7 @@
        accepted = desc_accepted + beats_accepted;
        wait_core(3000);
        reg_expect(REG_SCHED_STATUS, 32'h2, '1, "link locked after a core reset");
@@ -346,7 +348,7 @@
        reg_expect(REG_COEF_VALID, 32'h0, '1, "valid sets after a core reset");
        expect_counters(0, 0, 0, "counters after a core reset");
        if (modem_idle())
-@@ -2832,6 +3092,8 @@
+@@ -2832,6 +3094,8 @@
      apb_serving = 0;
      apb_completion_time = -1.0;
      apb_accesses = 0;
