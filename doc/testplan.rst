@@ -364,3 +364,126 @@ that waits for a word write still in progress is not provoked, because
 APB writes are far slower than the free macro cycles. Scan is not
 exercised, so the ``test_mode`` selections of the reset controller are
 never taken.
+
+Release 1.1: transmit inhibit
+-----------------------------
+
+Release 1.1 adds ``TX_CTRL.inhibit``. The release 1.0 bench above stays
+as it is, and the bench changes for the inhibit are a patch
+(``eco/30-inhibit-bench.patch``) that make applies, together with the
+RTL patch, to the copy of the sources in ``build/eco/src``. The patch
+adds no run, because the bench already has twelve. Its checks go into
+three existing runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - run
+     - added checks
+     - core_clk cycles, 1.0 and 1.1
+   * - ``registers``
+     - ``TX_CTRL`` reads zero after the power-up reset. Written with all ones it reads 0x1, and with all ones but bit 0 it reads zero. Each of the partial strobes (``0111``, ``1110``, ``0000``, ``1000``, ``0101``) ends with PSLVERR and leaves the register as it was, tried once with it at 1 and once at 0. A write of 1 and a read during a core reset of 320 ns end with PSLVERR, and the register reads zero after the reset. 0x114 leaves the list of unmapped addresses and 0x118 takes its place.
+     - 22,259 and 24,136
+   * - ``resets +seed=1``, ``resets +seed=2``
+     - Inhibit is set while the first burst of the mid-traffic core reset plays. After the reset ``TX_CTRL`` reads zero, and the four bursts sent after the modem reset are exact, so the core reset has cleared the inhibit in the scheduler too.
+     - 171,902 and 171,958 (seed 1)
+   * - ``late_invalid``
+     - Seven bursts against placed ``TX_CTRL`` writes, described below.
+     - 76,349 and 84,301
+
+The interface specification (Burst timing, Transmit inhibit) numbers the
+core_clk edges after a write's setup edge from 1. A release at edge
+``k <= 3`` sees the old value and one at ``k >= 5`` the new one. To put
+start times on exact edges, the bench measures both clock periods, which
+are whole picoseconds in simulation, and chooses the apb_clk edge of a
+write's setup phase before it sends the bursts. A monitor records edge 1
+of every transfer, and the run fails when a placed write does not get
+its planned edge 1. The bursts are two to five symbols long, go out
+together and are checked in turn:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - burst
+     - start time
+     - expected
+   * - 0
+     - ``k = 3`` of a write of 1
+     - released, and exact to the end of its drain
+   * - 1
+     - the earliest release after burst 0
+     - late
+   * - 2
+     - ``k = 5`` of a write of 0
+     - released and exact
+   * - 3
+     - ``k = 5`` of the first write of the shortest pair (1, then 0 at once)
+     - late
+   * - 4
+     - halfway between bursts 3 and 5
+     - late
+   * - 5
+     - ``k = 3`` of the pair's second write
+     - late
+   * - 6
+     - ``k = 41`` of the pair's second write
+     - released and exact
+
+After each of the three writes the bench reads ``LATE_COUNT``,
+``BURST_COUNT``, ``SCHED_EVENTS`` and ``TX_CTRL``. For a dropped burst,
+``dac_burst`` must stay low and ``dac_i``, ``dac_q`` zero from ``L``
+edges after its start time until the next exact burst begins, on top of
+the DAC checker's own rule that nothing plays unexpected. The pair's
+second setup edge must come five apb_clk cycles after the first, which
+is the shortest pair the specification gives (inhibit for 69 to 71
+cycles), so bursts 3 and 5 sit at its two ends.
+
+Readings of the specification for the inhibit:
+
+* Edge 1 is the first core_clk edge after the setup edge. The bench
+  never plans a setup edge that falls on a core_clk edge.
+* No start time is placed at ``k = 4``, where either value is allowed.
+  In the RTL simulation the toggle always crosses at edge 1, so the
+  scheduler sees the write from ``k = 4``. A scheduler that sees it one
+  edge later, from ``k = 5``, still meets the specification and passes
+  the bench: a local copy of the patched scheduler with one more
+  register on the inhibit passed ``late_invalid`` with seeds 1 to 3,
+  while one that sees it an edge early failed at burst 0 with all three.
+
+Results for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs were made on branch bench with the bench patch of commit
+cf1e093, applied with the RTL, unit test and model patches of release
+1.1 unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - outcome
+   * - ``--only design,bench``, all patches
+     - All 12 runs pass. They took 48 s together, which is over the 40 s that the sign-off command notes. The release 1.0 bench on the release 1.0 sources took 49 s in the same way a few minutes later on the shared machine, so the excess comes from the load, and the patch adds 0.6% to the simulated cycles.
+   * - ``--only design,bench``, bench patch alone
+     - ``registers``, ``late_invalid`` and both ``resets`` runs fail, the other eight pass. Besides the PSLVERR on every ``TX_CTRL`` access, ``late_invalid`` reports bursts 1 and 3 to 5 at the DAC, ``LATE_COUNT`` and ``SCHED_EVENTS.late`` short, and bursts 2 and 6 wrong.
+   * - ``--only coverage,mutants``
+     - 1,882 of 1,882 lines and 578 of 581 branches, the three left being the ``test_mode`` selections of the reset controller as in release 1.0. Mutants 29 of 30 and 19 of 20 control.
+   * - ``--only coverage,mutants --seed 2``
+     - The same coverage. Mutants 28 of 30 and 17 of 20 control.
+
+Every survivor of both draws is one of release 1.0's, listed above with
+its outcome, and under the same number: default 27 and 94, and seed 2,
+19, 20, 90, 94 and 104. No mutant of either draw falls in the inhibit's
+logic (the register, its read-back and the release condition), and the
+six in the scheduler's other logic are caught. Because of that, the
+inhibit's logic was also changed by hand in local copies of the patched
+scheduler and run with ``registers``, ``late_invalid`` and ``resets
++seed=1``. Each change failed at least one of them: inhibit left out of
+the release condition, inhibit seen one edge early, no reset of the
+inhibit, read-back of bit 0 stuck at zero, every write setting it, and
+a write to any scheduler register loading it. The only change that
+passed is inhibit seen one edge late, which the specification allows,
+as the readings above explain.
