@@ -478,7 +478,8 @@ Every survivor of both draws is one of release 1.0's, listed above with
 its outcome, and under the same number: default 27 and 94, and seed 2,
 19, 20, 90, 94 and 104. No mutant of either draw falls in the inhibit's
 logic (the register, its read-back and the release condition), and the
-six in the scheduler's other logic are caught. Because of that, the
+seven in the scheduler's other logic (one in the default draw, six with
+seed 2) are caught. Because of that, the
 inhibit's logic was also changed by hand in local copies of the patched
 scheduler and run with ``registers``, ``late_invalid`` and ``resets
 +seed=1``. Each change failed at least one of them: inhibit left out of
