@@ -5,8 +5,9 @@ The plan was reviewed before design work from the requirements and the
 plan alone, by reviewers who had no part in it. Concrete cases were worked
 through it step by step, and only faults that a failing case could show
 were reported. A second reading of the
-plan added DR-11 to DR-16. Every finding below held for the plan and was
-fixed in it. The last column names the bench run (``+test=NAME`` of the
+plan added DR-11 to DR-16, and the plan for release 1.1 (spare cells in
+the base layers and the transmit inhibit as a metal change) added DR-17 to
+DR-20. Every finding below held for the plan and was fixed in it. The last column names the bench run (``+test=NAME`` of the
 top-level testbench), unit test or flow run that covers it, and
 ``runs/`` records the flow runs.
 
@@ -99,3 +100,23 @@ top-level testbench), unit test or flow run that covers it, and
      - medium
      - The low bit of the capture delay selects the reference phase: references are taken on the cycles between ``lb_valid`` for odd delays.
      - bench ``lms``, unit test ``lms``
+   * - DR-17
+     - The base and the change share the flow's scripts, so an edit made for the change (a stage script, a common procedure) rebuilds a different base under it, and the metal change is then made and signed off on a database that no one signed off.
+     - high
+     - The base's RTL and scripts stay as they are, the change lives in ``eco/`` (patches applied to a copy, and the change's own script), and the base's final DEF checksum is recorded with its commit. The change's build refuses any other base.
+     - ``make eco_base_check`` in every release 1.1 build, ``make eco_base_check_demo`` (a base with one cell moved by a site is refused), ``runs/2026-12-26_base_signoff.rst``
+   * - DR-18
+     - A spare flop outside the project's scan rules breaks the own checks: as a plain flop it is a flop outside the synchronizers, off the chains it is an unscanned register, and on a gated clock or with its SE tied it can never be used without a clock or chain change.
+     - high
+     - Spare flops are scan flops made before stitching, clocked from the ungated tree of their domain, stitched into the chains with lengths kept balanced, SE on ``scan_en``, only D tied. The floorplan check and the stitch fail on each of the four faults.
+     - ``make check_floorplan``, ``make check_scan_rules_demo``, own check ``check_scan`` on the base and on the changed block
+   * - DR-19
+     - Rerouting on the routed base lets the router move neighbours and clock trunks, and the base has only 2 ps of hold above the change's 10 ps margin, so a disturbed clock or data wire can break hold where nothing was changed.
+     - high
+     - Every net but the changed ones is held as special wiring while the changed nets are routed alone, and the result is accepted only when the rerouted nets are exactly the changed ones. The base keeps at least 12 ps of hold at every corner and mode.
+     - wiring check in ``make eco_layout`` and ``check_eco_wiring`` among the own checks, sign-off ``frozen``, ``runs/2026-12-26_eco_signoff.rst``
+   * - DR-20
+     - The inhibit write crosses from apb_clk into the core through a two-flop synchronizer, the register bus and the scheduler, so the release edge at which it takes effect is uncertain by a core cycle, and back-to-back APB writes cannot make an inhibit shorter than five apb_clk cycles (70 core cycles, not the 56 first estimated).
+     - medium
+     - The interface specification gives the window (the release at core_clk edge ``k`` after the setup edge sees the new value for ``k >= 5`` and the old one for ``k <= 3``) and the shortest pair (69 to 71 cycles). The testbench places start times at ``k = 3`` and ``k = 5`` only.
+     - bench ``late_invalid`` and ``registers`` (patched copy), unit test ``burst_buf`` test ``inhibit`` (patched copy)

@@ -83,10 +83,12 @@ proc touch {net} {
     if {[$net getName] ni $changed} { lappend changed [$net getName] }
 }
 
+# A spare's tie net is dont_touch in the base, so that repair leaves it alone
 proc reconnect {iterm net} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         touch $old
+        $old setDoNotTouch 0
         $iterm disconnect
     }
     $iterm connect $net
@@ -173,8 +175,12 @@ foreach {name kind pins} $gates {
     }
     if {$name eq "release_open"} { lappend places [net_place $release_ok_net] }
     if {![llength $places]} { lappend places [center $inhibit_flop] }
-    set x [expr {([join [lmap place $places { lindex $place 0 }] +]) / [llength $places]}]
-    set y [expr {([join [lmap place $places { lindex $place 1 }] +]) / [llength $places]}]
+    set x 0
+    set y 0
+    foreach place $places {
+        set x [expr {$x + [lindex $place 0] / [llength $places]}]
+        set y [expr {$y + [lindex $place 1] / [llength $places]}]
+    }
 
     set spare [nearest_spare $kind [list $x $y]]
     $spare setDoNotTouch 0

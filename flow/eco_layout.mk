@@ -88,3 +88,44 @@ eco_own_checks: $(ECO_FLOW_DIR)/final.gds $(ECO_NETLIST)
 	    OWN_CHECKS="$(OWN_CHECKS) eco_base_check eco_base_check_demo check_eco_wiring" \
 	    ECO_ROUTE_DIR=$(ECO_FLOW_DIR) ECO_NETS=$(ECO_FLOW_DIR)/changed_nets.txt ECO_BASE=$(FLOW_DIR)/final.def \
 	    ECO_RESULT_DEF=$(ECO_FLOW_DIR)/final.def
+
+# Timing of the changed block as sign-off reads it, each mode and corner in a session of its own on one thread, with the
+# changed paths' own setup and hold
+ECO_TIMING := $(ECO_FLOW_DIR)/reports/final_timing.txt
+ECO_PATHS := $(ECO_FLOW_DIR)/reports/eco_paths.txt
+
+.PHONY: eco_timing
+
+$(ECO_TIMING) $(ECO_PATHS) &: private THREADS = 1
+$(ECO_TIMING) $(ECO_PATHS) &: $(ECO_FLOW_DIR)/final.odb flow/timing_view.tcl flow/eco_paths.tcl
+	@rm -f $(ECO_TIMING) $(ECO_PATHS)
+	@pids=""; \
+	for view in $(TIMING_VIEWS); do \
+	    mode=$${view%%_*}; corner=$${view#*_}; \
+	    $(LAYOUT_ENV) FLOW_DIR=$(ECO_FLOW_DIR) CORNERS=$$corner TIMING_MODE=$$mode TIMING_NAME=final \
+	        TIMING_DEF=$(ECO_FLOW_DIR)/final.def TIMING_SPEF=$(ECO_FLOW_DIR)/eco_route.spef \
+	        openroad -threads $(THREADS) -no_init -no_splash -exit flow/timing_view.tcl \
+	        > $(ECO_FLOW_DIR)/final_timing_$$view.log 2>&1 & pids="$$pids $$!"; \
+	    $(LAYOUT_ENV) CORNERS=$$corner TIMING_MODE=$$mode TIMING_DEF=$(ECO_FLOW_DIR)/final.def \
+	        TIMING_SPEF=$(ECO_FLOW_DIR)/eco_route.spef ECO_PATHS_REPORT=$(ECO_FLOW_DIR)/reports/eco_paths_$$view.txt \
+	        openroad -threads $(THREADS) -no_init -no_splash -exit flow/eco_paths.tcl \
+	        > $(ECO_FLOW_DIR)/eco_paths_$$view.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for view in $(TIMING_VIEWS); do \
+	    test -s $(ECO_FLOW_DIR)/reports/final_$${view}_timing.txt || { tail -20 $(ECO_FLOW_DIR)/final_timing_$$view.log; failed=1; }; \
+	    test -s $(ECO_FLOW_DIR)/reports/eco_paths_$$view.txt || { tail -20 $(ECO_FLOW_DIR)/eco_paths_$$view.log; failed=1; }; \
+	done; \
+	test $$failed = 0 || exit 1; \
+	for view in $(TIMING_VIEWS); do head -2 $(ECO_FLOW_DIR)/reports/final_$${view}_timing.txt; done \
+	    | awk 'NR == 1 || !/^mode /' > $(ECO_TIMING); \
+	for view in $(TIMING_VIEWS); do cat $(ECO_FLOW_DIR)/reports/eco_paths_$$view.txt; done \
+	    | awk 'NR == 1 || !/^mode /' > $(ECO_PATHS); \
+	cat $(ECO_TIMING); \
+	awk 'NR > 1 && $$4 != "-" && (min_setup == "" || $$4 < min_setup) { min_setup = $$4 } \
+	    NR > 1 && $$5 != "-" && (min_hold == "" || $$5 < min_hold) { min_hold = $$5 } \
+	    END { printf "changed paths: worst setup %s ps, worst hold %s ps\n", min_setup, min_hold }' $(ECO_PATHS)
+
+eco_timing: $(ECO_TIMING)
+
+eco_layout: $(ECO_TIMING)
