@@ -12,9 +12,11 @@ SDC_FILES := constraints/txf_func.sdc constraints/txf_shift.sdc constraints/txf_
 FLOW_SDC := constraints/txf_func.sdc
 SLVT_MAX_PCT := 32
 
-# Scan swap and stitch scripts, sourced before and after global placement when set
+# Scan swap and stitch scripts, sourced before and after global placement when set, and the spare cells between
 SCAN_SWAP_TCL ?= flow/scan_swap.tcl
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
+SCAN_RULES_TCL := flow/scan_rules.tcl
+SPARE_CELLS_TCL ?= flow/spare_cells.tcl
 
 .PHONY: synth floorplan power_grid tapcell global_place detail_place cts route eco final gds layout image clean_flow
 
@@ -44,12 +46,13 @@ HOLD_MARGIN := 12
 
 # Layout stages: database, script, input
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) NETLIST=$(NETLIST) \
-    SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) HOLD_MARGIN=$(HOLD_MARGIN)
+    SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) SPARE_CELLS_TCL=$(SPARE_CELLS_TCL) \
+    HOLD_MARGIN=$(HOLD_MARGIN)
 
 define layout_stage
 $(STAMP_DIR)/$(1).sha: $(3) FORCE
 	$$(call content_stamp,$(3) flow/common.tcl flow/extract.tcl flow/timing_view.tcl flow/$(2).tcl $(SDC_FILES) \
-	    $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL) tools/tools.mk $(STAMP_DIR)/platform.sha,$(HOLD_MARGIN))
+	    $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL) $(SCAN_RULES_TCL) $(SPARE_CELLS_TCL) tools/tools.mk $(STAMP_DIR)/platform.sha,$(HOLD_MARGIN))
 
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 	@mkdir -p $(FLOW_DIR)/reports

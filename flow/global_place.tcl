@@ -1,4 +1,4 @@
-# Global placement, with the scan hooks around it, then port buffers and electrical repair
+# Global placement, with the scan and spare hooks around it, then port buffers and electrical repair
 
 source flow/common.tcl
 read_db $::env(FLOW_DIR)/3_tapcell.odb
@@ -22,6 +22,9 @@ foreach row [$block getRows] {
 set density [expr {min(0.90, $cell_area / $row_area + 0.10)}]
 puts [format "free-row utilization %.3f, target density %.3f" [expr {$cell_area / $row_area}] $density]
 global_placement -timing_driven -density $density
+
+# Spare cells take their fixed sites now, so that the spare flops join the chains and the clock trees.
+if {$::env(SPARE_CELLS_TCL) ne ""} { source $::env(SPARE_CELLS_TCL) }
 
 # Chains are stitched by location once the flops have a place.
 if {$::env(SCAN_STITCH_TCL) ne ""} { source $::env(SCAN_STITCH_TCL) }

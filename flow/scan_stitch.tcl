@@ -145,3 +145,5 @@ foreach net [lsort -unique $tie_nets] {
 }
 close $report
 puts "scan stitch: [dict size $plan] chains"
+
+source flow/scan_rules.tcl
