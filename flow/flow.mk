@@ -41,8 +41,10 @@ $(NETLIST): $(STAMP_DIR)/synth.sha
 synth: $(NETLIST)
 
 # Hold slack (ps) that the routed block keeps at every corner and mode, as sign-off reads it. A chip's flat timing
-# reads hold inside a block several ps worse than the block alone.
-HOLD_MARGIN := 12
+# reads hold inside a block several ps worse than the block alone. The block must keep 12 ps. The ECO's hold cells
+# are sized from one reading before the reroute around them, which moves slacks by a little, and a margin of 12 left
+# 11.999 ps at the fast corner, so the flow aims 1 ps higher.
+HOLD_MARGIN := 13
 
 # Layout stages: database, script, input
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) NETLIST=$(NETLIST) \
