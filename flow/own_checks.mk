@@ -15,7 +15,7 @@ HANDOFF_DIR ?= build/handoff
 
 include tools/checks.mk
 
-OWN_CHECKS := check_reset4 check_scan check_equiv check_targets check_layers check_floorplan check_routed check_clocks \
+OWN_CHECKS := check_reset4 check_scan check_equiv check_targets check_layers check_floorplan check_scan_rules_demo check_routed check_clocks \
     check_handoff check_handoff_demo
 
 .PHONY: own_checks check_reset4 check_scan check_targets check_layers check_clocks

@@ -20,3 +20,10 @@ ROUTED_CHECK = ROUTED_DEF=$(FLOW_DIR)/final.def REPORTS=$(FLOW_DIR)/reports PLAT
 .PHONY: check_routed
 check_routed: $(FLOW_DIR)/final.odb
 	$(ROUTED_CHECK)
+
+# The scan rules seen to fail: damaged copies of the placed block (a plain flop, a scan flop off the chains, a
+# chain flop on another clock, an SE pin off scan_en), each of which must fail the floorplan check's item and the
+# stitch's rules, while the clean copy passes both
+.PHONY: check_scan_rules_demo
+check_scan_rules_demo: $(FLOW_DIR)/5_detail_place.odb
+	LAYOUT_RUN="$(LAYOUT_RUN)" FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) sh tests/scan_rules/run.sh

@@ -413,10 +413,7 @@ for {set index 0} {$index < 16} {incr index} {
         dict set scan_flops $flop [expr {$index + 1}]
         incr length
         set flop_clock [root_of [[$flop findITerm CLK] getNet]]
-        if {$flop_clock ne [list $clock 0]} {
-            set problem "[$flop getName] is clocked from $flop_clock"
-            break
-        }
+        if {$flop_clock ne [list $clock 0] && $problem eq ""} { set problem "[$flop getName] is clocked from $flop_clock" }
         set last $flop
         set net [[$flop findITerm QN] getNet]
         if {$net eq "NULL"} {
