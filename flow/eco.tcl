@@ -15,6 +15,52 @@ report_timing_figures 8_eco_before
 # global routes, and hold once more for what that took.
 remove_fillers
 global_route -start_incremental
+
+# Leaves of spare flops
+# A spare flop is an ungated register, and around most clusters every other register sits behind a clock gate,
+# so the tree builder gave spare flops leaves of their own with few registers and long wires. Routed, those wires
+# came out faster than the tree's estimate, and such a leaf arrived up to 12 ps ahead of the registers' mean,
+# which set the skew over all sinks. Each leaf that drives a spare flop and at most eight registers takes the
+# size and threshold that bring its registers nearest their clock's mean on the extracted wires.
+set leaf_sizes [concat {*}[lmap vt {SL L} {
+    lmap size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f} { [ord::get_db] findMaster ${size}_ASAP7_75t_$vt }
+}]]
+set clock_means {}
+set sized {}
+foreach pin [get_pins -quiet spare_c*/CLK] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set leaf [[$net getFirstOutput] getInst]
+    if {[dict exists $sized $leaf]} continue
+    dict set sized $leaf 1
+    set registers [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    if {![string match BUF* [[$leaf getMaster] getName]] || [llength $registers] > 8} continue
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    if {![dict exists $clock_means $clock]} {
+        set pins {}
+        foreach register [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            if {![get_property [get_cells -of_objects $register] is_memory]} { lappend pins $register }
+        }
+        set times [dict values [clock_arrivals $clock slow $pins]]
+        dict set clock_means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    set start [$leaf getMaster]
+    set best $start
+    set miss inf
+    foreach size [concat [list $start] $leaf_sizes] {
+        $leaf swapMaster $size
+        set times [dict values [clock_arrivals $clock slow $registers]]
+        set error [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [dict get $clock_means $clock]}]
+        if {abs($error) < $miss} {
+            set miss [expr {abs($error)}]
+            set best $size
+            set offset $error
+        }
+    }
+    $leaf swapMaster $best
+    puts [format "%s drives %d registers as %s (was %s), %+.1f ps from the registers' mean" [$leaf getName] \
+        [llength $registers] [$best getName] [$start getName] $offset]
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 restore_port_buffers

@@ -31,34 +31,6 @@ set grid_rows 4
 set pitch_x [expr {double([$spare_core dx]) / $columns}]
 set pitch_y [expr {double([$spare_core dy]) / $grid_rows}]
 
-# That pitch is half the coefficient SRAMs' pitch, so every second column fell on one of them, and its four
-# clusters all moved to the SRAM's west side, into the channel beside the burst buffer. The tree builder hung
-# two of those spare flops with three far registers on one sparse leaf across the SRAM, 3 ps ahead of the
-# others. The columns are therefore shifted as a whole to lie as far as possible from the SRAMs that stand
-# the whole height of the core.
-set tall {}
-foreach inst [$spare_block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && [$box dy] > 0.9 * [$spare_core dy]} { lappend tall [list [$box xMin] [$box xMax]] }
-}
-set site_width [[[lindex [$spare_block getRows] 0] getSite] getWidth]
-set shift [expr {$pitch_x / 2}]
-set clearance -inf
-for {set trial 0} {$trial < $pitch_x} {incr trial $site_width} {
-    set least inf
-    for {set column 0} {$column < $columns} {incr column} {
-        set x [expr {[$spare_core xMin] + $trial + $column * $pitch_x}]
-        foreach span $tall {
-            lassign $span left right
-            set least [expr {min($least, $x < $left ? $left - $x : $x > $right ? $x - $right : -min($x - $left, $right - $x))}]
-        }
-    }
-    if {$least > $clearance} {
-        set clearance $least
-        set shift $trial
-    }
-}
-
 # Row segments and what already holds their sites
 # Taps, end caps and SRAMs are fixed by now. Ordinary cells are only globally placed, and detailed placement
 # later moves them off the spares.
@@ -172,7 +144,7 @@ foreach inst [$spare_block getInsts] {
 set clusters {}
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $grid_rows} {incr row} {
-        set x [expr {round([$spare_core xMin] + $shift + $column * $pitch_x)}]
+        set x [expr {round([$spare_core xMin] + ($column + 0.5) * $pitch_x)}]
         set y [expr {round([$spare_core yMin] + ($row + 0.5) * $pitch_y)}]
         set name [format "spare_c%02d_r%d" $column $row]
         dict set clusters $name [concat [list $x $y] [cluster_centre $x $y]]
@@ -350,8 +322,6 @@ puts $report "spare_cells $placed_count"
 puts $report "tie_cells [dict size $clusters]"
 puts $report "clusters [dict size $clusters] ($columns columns, $grid_rows rows)"
 puts $report [format "pitch_um %.2f x %.2f" [expr {$pitch_x / $spare_dbu}] [expr {$pitch_y / $spare_dbu}]]
-puts $report [format "first_column_um %.2f (%.2f um clear of the full-height SRAMs)" \
-    [expr {double([$spare_core xMin] + $shift) / $spare_dbu}] [expr {double($clearance) / $spare_dbu}]]
 puts $report "\nkind      count"
 foreach {kind master count} $spare_mix {
     if {$kind eq "flop"} continue
