@@ -485,6 +485,159 @@ mdm_clk and apb_clk have local trees of SLVT buffers in the west region,
 and their SRAM clock pins (the register files' write clocks) are hung in
 the same way.
 
+Spare cells
+-----------
+
+The base carries spare cells for a later change in the metal and via
+layers alone. We sized them from three changes that such an ECO may have
+to make:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells it needs
+   * - transmit inhibit bit, read and written over the register bus
+     - one core_clk flop, an eight-bit address decode (four NAND2 or NOR2, two of the other kind and one AND2, with inverters for the bits that must be 0), a load mux (AO22), a read-back term into a read-data bit (AO22), an AND2 on the scheduler's release and an AO22 or NOR2 and inverter on its late count, and a buffer for the bus bits
+   * - one more status bit read over APB
+     - a read-back AO22, and a decode like the one above where no existing decode serves
+   * - a gate on a control path in a lane group
+     - one AND2, NAND2 or NOR2, sometimes with an inverter
+
+The first change takes one flop and about 13 gates near the scheduler,
+and all three together fewer than two clusters' worth. A new register path
+can come out short for hold, and a metal-only change has no other way to
+delay it, so every cluster also holds an HB1 delay cell. The spare flop's
+QN output drives the AND2 directly as the inverted inhibit.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+   * - scan flop
+     - SDFHx1
+     - 1
+   * - inverter
+     - INVx1
+     - 2
+   * - buffer
+     - BUFx4f
+     - 1
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 2 each
+   * - AOI22, OAI22
+     - AOI22x1, OAI22x1
+     - 1 each
+   * - XOR2
+     - XOR2x1
+     - 1
+   * - AO22 (read-back or 2:1 mux)
+     - AO22x1
+     - 1
+   * - AND2
+     - AND2x2
+     - 1
+   * - delay
+     - HB1xp67
+     - 1
+   * - tie
+     - TIELOx1
+     - 1
+
+The count follows from the spread, not from the changes, which need far
+less. ``flow/spare_cells.tcl`` places 64 clusters, 896 spare cells
+and 64 tie cells, about 1% of the block's instances. The clusters lie on a
+grid of 16 columns and 4 rows at 27.25 um by 21.80 um, so no point of the
+core lies more than 17.5 um from a grid point. A grid point on an SRAM or
+its halo moves to the nearest free rows at least 2.5 um inside a row's
+end. The pitch is half the coefficient SRAMs' pitch, so columns 2, 4, 6
+and 8 fall on those SRAMs and their clusters stand just west of them, and
+28 clusters move in all. In the layout of commit eaf1752, after global
+placement, the farthest standard cell lay 25.9 um from its nearest
+cluster. The farthest flop of each
+region lay 24.4 um away in the burst buffer, 15.5 to 25.9 um in the lane
+groups with their coefficient SRAMs (the first group, east of its SRAM,
+is the farthest), 17.4 um in the resampler, 17.2 um in the corrector,
+17.5 um in the LMS engine and 18.1 um in the register file.
+``build/flow/reports/spare_cells.txt`` lists every cluster.
+
+The spare cells are placed after global placement and before the scan
+stitch, on legal sites clear of the taps, the SRAMs, their halos and each
+other, and fixed, so that detailed placement moves the ordinary cells off
+them. Each one is named ``spare_c<column>_r<row>_<kind><n>`` (for example
+``spare_c05_r1_nand2``), and the tie net of a cluster
+``spare_c<column>_r<row>_tie``. Every input is tied to the cluster's
+TIELO and every output is left open. The gates, the ties and the tie nets
+are dont_touch, so that repair leaves them alone, and an ECO must lift it
+from a tie net before it moves a pin off it, because the database refuses
+a connection to a dont_touch net. The flops stay free of it, because the
+tree builder stops at a dont_touch register.
+
+The spare flops follow the scan rules of every other flop. Each is an
+SDFHx1 with SE on ``scan_en``, D tied low and CLK on the root net of its
+clock port, ungated. The clock is the one that most flops nearer to that
+cluster than to any other use after global placement. In the base that
+gives 61 on core_clk, 2 on mdm_clk and 1 on apb_clk. The stitch puts them
+on the chains of their clock like any other flop, so the core_clk chains
+hold 1,090 or 1,091 flops, the mdm_clk chain 444 and the apb_clk chain 90.
+The stitch stops the layout on a plain flop outside the synchronizers, a
+scan flop off the chains, a chain flop not clocked from its chain's port,
+an SE pin off ``scan_en`` or core_clk chains more than one flop apart. A
+spare flop serves only a change in its own domain. A
+synchronizer can't be built from spares, because its stages must stay
+plain flops, so a status bit from another clock needs an existing
+synchronizer.
+
+Around most clusters every other register sits behind a clock gate, so
+the tree builder gave spare flops leaves of their own with few registers
+and long wires. Routed, those wires came out faster than the builder's
+estimate. One BUFx12f that drove three spare flops, a lane control bit
+and a register bus bit across the first coefficient SRAM arrived up to
+11 ps ahead of the registers' mean, which set the skew over all sinks to
+22.4 ps at the slow corner. The timing ECO therefore sizes each leaf that
+drives a spare flop and at most eight registers, in size and threshold,
+to bring its registers nearest their clock's mean on the extracted wires.
+In the base that resized 12 leaves.
+
+.. list-table:: The base against release 1.0 (layout of commit eaf1752 with ``make layout THREADS=8``, ``make final_timing``, ``make check_clocks``, ``make check_floorplan`` and ``make check_targets``)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - base
+   * - setup at SS, func and shift (ps)
+     - +35.8, +1,948
+     - +33.9, +1,950.2
+   * - hold at SS, TT and FF, func (ps)
+     - 28.3, 18.6, 12.0
+     - 30.2, 19.3, 13.0
+   * - hold at SS, TT and FF, shift (ps)
+     - 30.5, 18.7, 12.0
+     - 30.9, 19.3, 13.0
+   * - core_clk insertion, mean at SS and FF (ps)
+     - 298.5, 196.9
+     - 293.4, 193.4
+   * - core_clk skew over all sinks at SS and FF (ps)
+     - 18.3, 20.9
+     - 19.1, 12.5
+   * - core_clk sinks
+     - 15,266
+     - 15,327
+   * - utilization, starting and routed
+     - 61.7%, 64.4%
+     - 62.0%, 64.3%
+   * - standard cells, routed
+     - 87,706
+     - 89,435
+
+The setup figures rest on the SRAMs' typical-only views and are
+estimates. The hold figures come from the flow's 13 ps margin, which sits
+1 ps above the 12 ps that the block must keep, because a margin of 12 left
+11.999 ps at the fast corner in release 1.0.
+
 Budgets
 -------
 
