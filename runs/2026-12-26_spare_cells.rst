@@ -97,7 +97,9 @@ On layout 4 ``make check_clocks`` (14 of 14), ``make check_floorplan``
 SLVT 5.1%, routed utilization 64.3%), ``make check_routed`` (12 of 12)
 and ``make check_scan_rules_demo`` passed. The demo's damaged copies each
 failed the floorplan check's matching item and the stitch's rules on one
-fault.
+fault. ``make check_scan`` traced 15,805 scan flops on the 16 chains,
+spare flops included (core_clk chains of 1,090 and 1,091 flops, mdm_clk
+444, apb_clk 90), and shifted them 2,846 times without a miss.
 
 Sign-off's equivalence, RTL comparison, structure and crossing checks ran
 on layout 4 (``signoff run signoff/txf.toml --only
@@ -119,6 +121,5 @@ structure check found 0 unlisted constant outputs and 0 undriven nets
 with the spare gates' outputs open and their inputs tied. We did not find
 out how the comparisons count the 64 spare flops among the registers.
 
-Not run: the whole sign-off, the scan shift simulation (``make
-check_scan``), the equivalence checks of our own, the four-state reset
-simulation, the hand-off views and the IR estimate.
+Not run: the whole sign-off, the equivalence checks of our own, the
+four-state reset simulation, the hand-off views and the IR estimate.
