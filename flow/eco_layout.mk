@@ -32,7 +32,8 @@ eco_base_check: $(FLOW_DIR)/final.odb
 # The same check on a copy of the base with one component nudged by a site must fail
 eco_base_check_demo: $(FLOW_DIR)/final.odb
 	@mkdir -p $(ECO_DIR)/demo
-	@awk 'done == 0 && /^- .* \+ PLACED \( [0-9]+ [0-9]+ \) [NSEW]+ ;$$/ { $$7 = $$7 + 54; done = 1 } { print }' \
+	@awk 'done == 0 && / \+ PLACED \( [0-9]+ [0-9]+ \) F?[NSEW] ;$$/ { \
+	        for (i = 1; i < NF; i++) if ($$i == "PLACED") { $$(i + 2) += 54; done = 1; break } } { print }' \
 	    $(FLOW_DIR)/final.def > $(ECO_DIR)/demo/moved_base.def
 	@if cmp -s $(FLOW_DIR)/final.def $(ECO_DIR)/demo/moved_base.def; then echo "eco demo: the copy was not changed"; exit 1; fi
 	@if ( $(call check_base,$(ECO_DIR)/demo/moved_base.def) ); then \
