@@ -108,7 +108,7 @@ puts $report "inhibit register: [$inhibit_flop getName] ([[$inhibit_flop getMast
 
 # Signal names used below
 #   n:REG     complement of a register (its flop's QN)
-#   rst       core reset, rst_n its complement: the copy of the reset tree nearest to the gate
+#   rst_n     complement of the core reset: the copy of the reset tree nearest to the gate
 #   gate:NAME output of a gate of this list
 proc signal_net {signal place} {
     global eco_nets inhibit_n gate_nets
@@ -118,10 +118,17 @@ proc signal_net {signal place} {
         inhibit_n { return $inhibit_n }
         d:* { return [net_named [dict get $eco_nets $signal]] }
         rst - rst_n - release_ok {
+            # The nearest copy, unless one wired on M4 and below lies within 50 um: rewiring that one leaves
+            # the upper masks as they are. The reset tree's root is such a copy, but far off, and a long load
+            # on it would slow every reset path.
+            set low [expr {[dict exists $eco_nets ${signal}_low] ? [dict get $eco_nets ${signal}_low] : {}}]
             set best {}
             foreach name [dict get $eco_nets $signal] {
                 lassign [net_place [net_named $name]] x y
                 set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+                if {$name in $low && $distance <= 50 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+                    set distance [expr {$distance - 1e9}]
+                }
                 if {$best eq "" || $distance < [lindex $best 1]} { set best [list $name $distance] }
             }
             if {$best eq ""} { error "eco: no net for $signal" }
@@ -150,8 +157,8 @@ set gates {
     rdata_next   AO22  {A1 gate:read_set A2 rst_n B1 d:u_burst_buf.u_sched.rb_rdata[0] B2 d:u_burst_buf.u_sched.rb_rdata[0]}
     err_old_n    INV   {A d:u_burst_buf.u_sched.rb_err}
     err_next     NOR2  {A gate:err_old_n B gate:hit}
-    hold_n       AO22  {A1 gate:write_hit A2 n:wdata0 B1 gate:write_n B2 inhibit_n}
-    inhibit_next NOR2  {A rst B gate:hold_n}
+    hold         AOI22 {A1 gate:write_hit A2 n:wdata0 B1 gate:write_n B2 inhibit_n}
+    inhibit_next AND2  {A gate:hold B rst_n}
     release_open AND2  {A release_ok B inhibit_n}
 }
 

@@ -50,7 +50,8 @@ $(ECO_FLOW_DIR)/1_edit.odb: $(STAMP_DIR)/eco_edit.sha
 	@$(call check_base,$(FLOW_DIR)/final.def)
 	@rm -rf $(ECO_FLOW_DIR) && mkdir -p $(ECO_FLOW_DIR)/reports
 	python3 scripts/eco_map.py $(FLOW_DIR)/final.v $(ECO_NETS_SPEC) --liberty $(ECO_LIBERTY) \
-	    --tcl $(ECO_FLOW_DIR)/inhibit_nets.tcl > $(ECO_FLOW_DIR)/reports/inhibit_nets.json
+	    --def $(FLOW_DIR)/final.def --low-top M4 --tcl $(ECO_FLOW_DIR)/inhibit_nets.tcl \
+	    > $(ECO_FLOW_DIR)/reports/inhibit_nets.json
 	$(LAYOUT_ENV) ECO_DIR=$(ECO_FLOW_DIR) ECO_BASE_DB=$(FLOW_DIR)/final.odb ECO_NETS_TCL=$(ECO_FLOW_DIR)/inhibit_nets.tcl \
 	    $(LAYOUT_RUN) $(ECO_SCRIPT) > $(ECO_FLOW_DIR)/1_edit.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/1_edit.log; false; }
 	@cat $(ECO_FLOW_DIR)/reports/tx_inhibit.txt

@@ -165,6 +165,8 @@ def main():
     parser.add_argument("spec", help="JSON: signals, wanted functions and where to search")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tcl", help="also write the nets as a Tcl dict, for the layout script")
+    parser.add_argument("--def", dest="def_path", help="the routed DEF, to tell which copies keep to the lower layers")
+    parser.add_argument("--low-top", default="M4", help="the highest metal layer of a low copy (default M4)")
     args = parser.parse_args()
 
     netlist = Netlist(read_netlist(args.netlist), read_liberty(args.liberty))
@@ -263,6 +265,38 @@ def main():
         flop = netlist.flop(register)
         found["d:" + register] = {"instance": flop, "net": netlist.cells[flop][1]["D"]}
 
+    # Copies wired on the lower layers alone: rewiring one of them leaves the upper masks as they are
+    if args.def_path:
+        wanted_nets = set()
+        for item in found.values():
+            if isinstance(item, dict) and "copies" in item:
+                wanted_nets |= set(item["copies"]) | set(item["inverted_copies"])
+        top = int(args.low_top.lstrip("M"))
+        highest = {}
+        current = None
+        in_nets = False
+        with open(args.def_path) as handle:
+            for line in handle:
+                if not in_nets:
+                    in_nets = line.startswith("NETS ")
+                    continue
+                if line.startswith("END NETS"):
+                    break
+                start = re.match(r"\s*- (\S+)", line)
+                if start:
+                    current = start.group(1)
+                if current in wanted_nets:
+                    for layer in re.findall(r"\bM([0-9])\b", line):
+                        highest[current] = max(highest.get(current, 0), int(layer))
+        missing = wanted_nets - set(highest)
+        if missing:
+            sys.exit(f"eco_map: no wiring in {args.def_path} for {sorted(missing)}")
+        for item in found.values():
+            if isinstance(item, dict) and "copies" in item:
+                item["low_copies"] = [net for net in item["copies"] if highest[net] <= top]
+                item["low_inverted_copies"] = [net for net in item["inverted_copies"] if highest[net] <= top]
+                item["highest_layer"] = {net: f"M{highest[net]}" for net in item["copies"] + item["inverted_copies"]}
+
     json.dump(found, sys.stdout, indent=2)
     print()
 
@@ -276,6 +310,9 @@ def main():
                 if "copies" in item:
                     handle.write(f"dict set eco_nets {key} {{{' '.join(item['copies'])}}}\n")
                     handle.write(f"dict set eco_nets {key}_n {{{' '.join(item['inverted_copies'])}}}\n")
+                    if "low_copies" in item:
+                        handle.write(f"dict set eco_nets {key}_low {{{' '.join(item['low_copies'])}}}\n")
+                        handle.write(f"dict set eco_nets {key}_n_low {{{' '.join(item['low_inverted_copies'])}}}\n")
                 else:
                     handle.write(f"dict set eco_nets {{{key}}} {{{item['net']}}}\n")
 
