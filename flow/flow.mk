@@ -18,7 +18,7 @@ SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 SCAN_RULES_TCL := flow/scan_rules.tcl
 SPARE_CELLS_TCL ?= flow/spare_cells.tcl
 
-.PHONY: synth floorplan power_grid tapcell global_place detail_place cts route eco final gds layout image clean_flow
+.PHONY: synth floorplan power_grid tapcell global_place detail_place cts route eco final gds layout clean_flow
 
 # Seconds a stage took, kept beside its log
 define timed
@@ -94,18 +94,6 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sha
 gds: $(FLOW_DIR)/final.gds
 
 layout: gds
-
-# Picture of the placed block, drawn by OpenROAD and scaled down for the documents
-$(STAMP_DIR)/image.sha: $(FLOW_DIR)/5_detail_place.odb FORCE
-	$(call content_stamp,$(FLOW_DIR)/5_detail_place.def flow/image.tcl,)
-
-doc/txf_placement.png: $(STAMP_DIR)/image.sha
-	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(FLOW_DIR)/5_detail_place.def IMAGE_PNG=$(CURDIR)/$(FLOW_DIR)/placement.png \
-	    QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit flow/image.tcl \
-	    > $(FLOW_DIR)/image.log 2>&1 || { tail -20 $(FLOW_DIR)/image.log; false; }
-	convert $(FLOW_DIR)/placement.png -resize 1200x -colors 32 -strip $@
-
-image: doc/txf_placement.png
 
 # Routed block that the hand-off views and the own checks read: the base by default. Release 1.1's targets
 # point these at the changed block.

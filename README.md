@@ -9,7 +9,11 @@ imbalance and carrier leak, which an LMS engine learns from a loopback.
 It is one flat block, `txf`, on ASAP7 with the metal stack cut to M1 to M7,
 with 16 SRAM macros.
 
-![Placed block: burst buffer SRAMs at the west end, the four coefficient SRAMs among the lanes, the LMS capture SRAMs at the east end](doc/txf_placement.png)
+![Routed block of release 1.1. Red and blue M7 VDD and VSS straps run north to south over the whole block as a fine stripe, and 15 pairs of M6 straps cross it east to west. The eight burst buffer SRAMs stand in two rows at the west end, the four coefficient SRAMs as tall columns among the lanes, and the four LMS capture SRAMs at the east end. The 64 spare clusters are ringed in green on a grid of 16 columns and 4 rows. The four clusters near the west end that the change used are ringed in orange and numbered, and four insets below magnify them with their 21 used cells in orange among the unused spares in green.](doc/txf_layout.png)
+
+The picture shows release 1.1's changed block as routed. `make image`
+draws it with KLayout from `build/eco/flow/final.def` and the change's
+edit report, which names the spare cells used. Signal wiring is left out.
 
 ## Status: release 1.0
 
@@ -97,6 +101,7 @@ versions, and holds every command line that uses them.
     make signoff         # layout, hand-off, the whole sign-off run and the own checks (SIGNOFF_ARGS=--release)
     make ci              # the landing checks; .ci/run installs and runs it
     make eco_route ECO_INPUT=patched.odb ECO_NETS=nets.txt   # metal ECO: route only the listed nets, hold every other wire
+    make image           # picture of release 1.1's routed block into doc/txf_layout.png
 
 `make ci` runs the model's self-check, the unit tests, `signoff run
 signoff/txf.toml --only lock,design,bench,coverage,mutants`, the flow to
