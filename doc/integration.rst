@@ -16,6 +16,35 @@ The figures in the tables below come from the layout and read-back (``make check
 
 .. end figures
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register, ``TX_CTRL`` at 0x114, whose ``inhibit``
+bit holds back every burst release (interface specification, "Transmit
+inhibit"). Software sees one more RW register. Nothing else at the ports
+changes: the pins, their layers and places, the LEF abstract, the set of
+Liberty arcs and the SDC are those of release 1.0, and the views are
+built again from the changed block by the same ``make handoff``.
+
+The change is made in metal on spare cells of the base, which release 1.1
+introduced with the change, so a chip that already holds the base's
+masks remakes only these layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - release 1.1 against the base
+   * - base layers (cells, fill and taps)
+     - unchanged
+   * - M1 to M6, V1 to V5
+     - changed (11 masks)
+   * - V6, M7
+     - unchanged
+
+The base itself differs from release 1.0 in its base layers (the spare
+cells), so a chip that holds release 1.0's masks remakes the full set.
+
 Views
 -----
 

@@ -12,4 +12,5 @@ gds = "build/eco/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the change is made in metal and via layers on the base's spare cells, so the base layers, the clock tree, the pins and the outline stay as the base has them"
+layers = ["M7", "V6"]
+reason = "the change is made in metal and via layers on the base's spare cells and routed on M2 to M4, so the base layers, the clock tree, the pins, the outline and the top metal and via masks stay as the base has them"
