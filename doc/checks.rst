@@ -130,6 +130,17 @@ value, and glitches and clock-domain crossings are not judged here. Only a
 proof passes; a difference, a time-out after 30 minutes or no answer
 fails.
 
+Spare flops that nothing uses are taken out of the placed netlist before
+the comparison by ``scripts/tie_idle_spares.py``. A spare flop counts as
+idle when its D is tied low, its SE follows ``scan_en`` and its QN reaches
+only scan inputs and ``scan_out``. It is replaced by a tie at the QN it
+holds from its first clock (high). With ``scan_en`` at 0 no idle spare can
+reach a functional register or an output, so the comparison loses nothing
+by this. Left in, the idle spares power up in any state and have no
+partner in the RTL, and equivalence ends without an answer. A spare flop
+that a metal change uses has a live D and stays in the netlist, where it
+is compared like every other register.
+
 Targets
 -------
 
@@ -252,6 +263,9 @@ What is not covered
   the shift timing are left to sign-off's shift mode.
 * Equivalence with free registers proves the outputs, not a one-to-one
   register map, and takes the RTL's unknown values as free.
+* The idle spare flops are not compared. The script's structural rule
+  (D tied low, SE on ``scan_en``, QN on scan inputs alone) stands in for
+  the proof there.
 * The clock check leaves out the typical corner and the SRAMs' internal
   clock paths. Its skew is the spread of arrivals over all sinks, not the
   skew between launching and capturing registers.
