@@ -48,12 +48,19 @@ check_equiv_synth: $(BLOCK_NETLIST)
 
 # The placed netlist in functional mode: scan_en held at 0 and scan_out, which the stitching rewired, taken
 # off both designs. The chains themselves are the scan simulation's concern.
+#
+# Idle spare flops (D tied low, SE on scan_en, QN on scan inputs and scan_out alone) are replaced by a tie
+# at the QN they hold from their first clock. eqcheck in mode replace finds no relation between the
+# registers while they power up free (exit 2), although nothing but a deselected SI reads them. A spare
+# flop that a metal change uses keeps its cell and is judged like any other register.
 check_equiv_placed: $(PLACED_NETLIST)
 	@test -n "$(strip $(BLOCK_DESIGN_FILES))" -a -n "$(strip $(EQUIV_LIBS))" || { echo "check_equiv: no sources or libraries"; false; }
-	@rm -rf $(EQUIV_DIR)/in/ref_func.* $(EQUIV_DIR)/in/placed_func.v $(EQUIV_DIR)/placed*
+	@rm -rf $(EQUIV_DIR)/in/ref_func.* $(EQUIV_DIR)/in/placed_*.v $(EQUIV_DIR)/placed*
 	@mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_reference,ref_func,--remove-port scan_out)
-	@python3 scripts/drop_output.py $(PLACED_NETLIST) scan_out $(EQUIV_DIR)/in/placed_func.v
+	@python3 scripts/drop_output.py $(PLACED_NETLIST) scan_out $(EQUIV_DIR)/in/placed_scan.v
+	@python3 scripts/tie_idle_spares.py $(EQUIV_DIR)/in/placed_scan.v scan_en $(EQUIV_DIR)/in/placed_func.v
+	@rm $(EQUIV_DIR)/in/placed_scan.v
 	$(call equiv_job,placed)
 
 check_equiv:
