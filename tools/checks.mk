@@ -53,14 +53,23 @@ check_equiv_synth: $(BLOCK_NETLIST)
 # at the QN they hold from their first clock. eqcheck in mode replace finds no relation between the
 # registers while they power up free (exit 2), although nothing but a deselected SI reads them. A spare
 # flop that a metal change uses keeps its cell and is judged like any other register.
+#
+# Spare flops that a metal change took are named after the registers they hold (EQUIV_REGISTER_MAP, written by
+# the change's script) in the copy that is compared: with their spare names eqcheck found no relation between
+# the registers (exit 2), and named it proved the changed block.
+EQUIV_REGISTER_MAP ?=
+
 check_equiv_placed: $(PLACED_NETLIST)
 	@test -n "$(strip $(BLOCK_DESIGN_FILES))" -a -n "$(strip $(EQUIV_LIBS))" || { echo "check_equiv: no sources or libraries"; false; }
 	@rm -rf $(EQUIV_DIR)/in/ref_func.* $(EQUIV_DIR)/in/placed_*.v $(EQUIV_DIR)/placed*
 	@mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_reference,ref_func,--remove-port scan_out)
 	@python3 scripts/drop_output.py $(PLACED_NETLIST) scan_out $(EQUIV_DIR)/in/placed_scan.v
-	@python3 scripts/tie_idle_spares.py $(EQUIV_DIR)/in/placed_scan.v scan_en $(EQUIV_DIR)/in/placed_func.v
-	@rm $(EQUIV_DIR)/in/placed_scan.v
+	@python3 scripts/tie_idle_spares.py $(EQUIV_DIR)/in/placed_scan.v scan_en $(EQUIV_DIR)/in/placed_tied.v
+	@if [ -n "$(EQUIV_REGISTER_MAP)" ]; then \
+	    python3 scripts/name_spare_registers.py $(EQUIV_DIR)/in/placed_tied.v $(EQUIV_REGISTER_MAP) $(EQUIV_DIR)/in/placed_func.v; \
+	else mv $(EQUIV_DIR)/in/placed_tied.v $(EQUIV_DIR)/in/placed_func.v; fi
+	@rm -f $(EQUIV_DIR)/in/placed_scan.v $(EQUIV_DIR)/in/placed_tied.v
 	$(call equiv_job,placed)
 
 check_equiv:
