@@ -4,17 +4,29 @@ Checks beside sign-off
 Sign-off runs the testbench, equivalence with the layout, crossings and
 timing, but it does not simulate the scan chains, look for unknown values
 after reset, measure the SLVT share and utilization or hold the clock
-trees to the design plan, nor read the hand-off views back. ``make own_checks`` covers these with eleven
+trees to the design plan, nor read the hand-off views back. ``make own_checks`` covers these with twelve
 checks of our own, and each one fails when its input is missing or its
 run does not end with a verdict.
 
-``make signoff`` is the full run for a commit. It refuses a working tree
-that differs from the commit, builds the layout and the hand-off views,
-runs the whole sign-off into ``build/signoff/txf`` and then
-``own_checks``. It fails when either part fails, and its last two lines
-are the sign-off verdict and the own checks' summary (the logs are
-``build/signoff/txf.log`` and ``build/signoff/own_checks.log``). A whole
-run takes about 30 minutes and 36 GB.
+``make signoff`` is the full run for a commit of release 1.1. It refuses
+a working tree that differs from the commit, builds the base, the
+patched copy's synthesis, the metal change on the base and the changed
+block's hand-off views, runs the whole sign-off of
+``signoff/txf_eco.toml`` into ``build/signoff/txf_eco`` and then the own
+checks on the changed block (``eco_own_checks``). It fails when either
+part fails, and its last two lines are the sign-off verdict and the own
+checks' summary (the logs are ``build/signoff/txf_eco.log`` and
+``build/signoff/txf_eco_own_checks.log``). ``make signoff_base`` does the
+same for the base alone, with ``signoff/txf.toml`` and ``own_checks``.
+A whole run takes about 45 minutes and 36 GB.
+
+On the changed block the own checks take the patched copy's RTL and
+netlist, and three more checks join them: ``eco_base_check`` (the base
+under the change is the signed-off one, by the SHA-256 of its final DEF
+in ``eco/base.txt``), ``eco_base_check_demo`` (the same check refuses a
+copy of the base with one cell moved by a site) and ``check_eco_wiring``
+(the rerouted nets are exactly the changed ones, and no cell, fill, pin or
+special net moved).
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +75,10 @@ run takes about 30 minutes and 36 GB.
      - the read-back on a copy of the views with ``net_time[0]`` moved to M3 and the setup arc of ``lb_valid`` left out of the slow view, which must fail on exactly those
      - 1.5 min
      - (passes only when the read-back fails)
+   * - ``check_scan_rules_demo``
+     - the floorplan check and the stitch's scan rules on damaged copies of the placed block
+     - 1 min
+     - a plain flop outside the synchronizers, a scan flop off the chains, a chain flop on another clock, an SE pin on ``test_mode``
    * - ``check_eco_wiring_demo``
      - the metal ECO's wiring check on three small DEFs ("Metal ECO route", section "Wiring check")
      - 1 s

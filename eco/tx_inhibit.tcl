@@ -106,6 +106,11 @@ set inhibit_n [[$inhibit_flop findITerm QN] getNet]
 set clock_net [[$inhibit_flop findITerm CLK] getNet]
 puts $report "inhibit register: [$inhibit_flop getName] ([[$inhibit_flop getMaster] getName]), clock net [$clock_net getName]"
 
+# The register that the spare flop now holds, by its name in the patched RTL's synthesis, for equivalence
+set channel [open $::env(ECO_DIR)/registers.txt w]
+puts $channel "[$inhibit_flop getName] u_burst_buf.u_sched.inhibit\$_DFFE_PP_"
+close $channel
+
 # Signal names used below
 #   n:REG     complement of a register (its flop's QN)
 #   rst_n     complement of the core reset: the copy of the reset tree nearest to the gate

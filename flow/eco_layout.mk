@@ -90,7 +90,7 @@ image: doc/txf_layout.png
 ECO_DESIGN_FILES = $(shell tclsh scripts/design_files.tcl files $(ECO_DESIGN_JSON))
 ECO_BLOCK = BLOCK_DIR=$(ECO_FLOW_DIR) BLOCK_STAGE=eco_route BLOCK_NETLIST=$(ECO_NETLIST) \
     BLOCK_DESIGN_FILES="$(ECO_DESIGN_FILES)" BLOCK_RTL_TOP=$(ECO_SRC)/rtl/txf.sv BLOCK_TAG=_eco \
-    HANDOFF_DIR=$(ECO_DIR)/handoff CHECK_DIR=$(ECO_DIR)/checks
+    HANDOFF_DIR=$(ECO_DIR)/handoff CHECK_DIR=$(ECO_DIR)/checks EQUIV_REGISTER_MAP=$(ECO_FLOW_DIR)/registers.txt
 
 .PHONY: eco_handoff eco_own_checks
 
