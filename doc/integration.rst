@@ -12,7 +12,7 @@ derived in the design plan.
 .. figures: run
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
 
-The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit a3c7b4f, 2026-12-26.
+The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 9c3a6b9, 2026-12-26.
 
 .. end figures
 
@@ -106,8 +106,10 @@ up to 14 ps worse. The worse side is the view writer's timing of a gate's
 inputs that carry one signal as switching together, where flat timing
 takes them one at a time. ``sym_tdata[14]``, for example, drives A2 and
 A3 of an AO32, which then falls 11.8 ps sooner at SS, so the views' hold
-and setup at the modem inputs read up to 12.9 ps worse than flat timing
-at SS (9.3 at TT, 7.2 at FF). That costs the chip margin only. Views
+and setup at the modem inputs read up to 13.5 ps worse than flat timing
+at SS (9.8 at TT, 7.5 at FF) in release 1.1's views, against 12.9 in
+release 1.0's. That costs the chip margin only, and leaves 0.5 ps under
+the read-back's bound. Views
 written without the effect agree with flat timing within 1 ps at every
 port and corner. ``make check_handoff_demo`` runs it on a copy with one pin moved
 to M3 and one setup arc removed, and passes only if the read-back fails
@@ -358,58 +360,58 @@ derates, in one session for each corner.
      - port registers from the mean (ps)
    * - core_clk
      - SS
-     - 268.9
-     - 260.6 to 278.8
-     - 15250
-     - -2.4 to +1.8
+     - 263.9
+     - 256.2 to 275.3
+     - 15311
+     - -6.0 to +4.4
    * - core_clk
      - TT
-     - 212.5
-     - 204.5 to 224.0
-     - 15250
-     - -2.9 to +3.5
+     - 208.4
+     - 202.0 to 216.1
+     - 15311
+     - -4.3 to +3.8
    * - core_clk
      - FF
-     - 182.9
-     - 174.4 to 195.3
-     - 15250
-     - -3.3 to +5.2
+     - 179.5
+     - 173.2 to 185.7
+     - 15311
+     - -5.4 to +5.2
    * - mdm_clk
      - SS
-     - 74.9
-     - 71.0 to 81.9
-     - 474
-     - -3.9 to +5.6
+     - 69.6
+     - 65.4 to 76.4
+     - 476
+     - -4.0 to +3.9
    * - mdm_clk
      - TT
-     - 59.4
-     - 56.1 to 66.2
-     - 474
-     - -3.4 to +4.8
+     - 54.6
+     - 50.2 to 62.2
+     - 476
+     - -4.4 to +4.4
    * - mdm_clk
      - FF
-     - 51.6
-     - 48.4 to 58.4
-     - 474
-     - -3.2 to +4.6
+     - 47.4
+     - 42.4 to 55.8
+     - 476
+     - -5.0 to +4.9
    * - apb_clk
      - SS
-     - 64.8
-     - 64.2 to 65.5
-     - 97
-     - -0.6 to +0.8
+     - 61.0
+     - 60.6 to 61.4
+     - 98
+     - -0.4 to +0.4
    * - apb_clk
      - TT
-     - 51.4
-     - 50.9 to 52.0
-     - 97
-     - -0.4 to +0.6
+     - 48.5
+     - 48.0 to 49.0
+     - 98
+     - -0.6 to +0.5
    * - apb_clk
      - FF
-     - 44.4
-     - 43.9 to 45.0
-     - 97
-     - -0.5 to +0.6
+     - 42.2
+     - 41.4 to 42.8
+     - 98
+     - -0.8 to +0.6
 
 .. end figures
 
@@ -467,17 +469,17 @@ spread of the views' slack less the slack of flat timing over all ports.
      - worst hold slack at a port (ps)
      - view less flat timing (ps)
    * - SS
-     - +75.1 (``scan_in[*]``)
-     - +38.7 (``desc_data``)
-     - -12.9 to +0.5
+     - +60.7 (``scan_in[*]``)
+     - +38.4 (``desc_data``)
+     - -13.5 to +0.4
    * - TT
-     - +157.3 (``scan_in[*]``)
-     - +21.9 (``desc_data``)
-     - -9.3 to +0.2
+     - +148.7 (``scan_in[*]``)
+     - +22.3 (``desc_data``)
+     - -9.8 to +0.1
    * - FF
-     - +198.9 (``scan_in[*]``)
-     - +13.2 (``desc_data``)
-     - -7.2 to +0.1
+     - +190.7 (``scan_in[*]``)
+     - +14.1 (``desc_data``)
+     - -7.5 to +0.1
 
 .. end figures
 
@@ -529,82 +531,82 @@ number of flops, since the scan flops have only an inverted output.
      - output
    * - 0
      - core_clk
-     - 1087
+     - 1091
      - ``scan_in[0]``
      - ``scan_out[0]``
    * - 1
      - core_clk
-     - 1086
+     - 1091
      - ``scan_in[1]``
      - ``scan_out[1]``
    * - 2
      - core_clk
-     - 1086
+     - 1091
      - ``scan_in[2]``
      - ``scan_out[2]``
    * - 3
      - core_clk
-     - 1087
+     - 1091
      - ``scan_in[3]``
      - ``scan_out[3]``
    * - 4
      - core_clk
-     - 1086
+     - 1091
      - ``scan_in[4]``
      - ``scan_out[4]``
    * - 5
      - core_clk
-     - 1087
+     - 1090
      - ``scan_in[5]``
      - ``scan_out[5]``
    * - 6
      - core_clk
-     - 1086
+     - 1091
      - ``scan_in[6]``
      - ``scan_out[6]``
    * - 7
      - core_clk
-     - 1087
+     - 1091
      - ``scan_in[7]``
      - ``scan_out[7]``
    * - 8
      - core_clk
-     - 1086
+     - 1091
      - ``scan_in[8]``
      - ``scan_out[8]``
    * - 9
      - core_clk
-     - 1086
+     - 1090
      - ``scan_in[9]``
      - ``scan_out[9]``
    * - 10
      - core_clk
-     - 1086
+     - 1091
      - ``scan_in[10]``
      - ``scan_out[10]``
    * - 11
      - core_clk
-     - 1087
+     - 1091
      - ``scan_in[11]``
      - ``scan_out[11]``
    * - 12
      - core_clk
-     - 1086
+     - 1091
      - ``scan_in[12]``
      - ``scan_out[12]``
    * - 13
      - core_clk
-     - 1087
+     - 1090
      - ``scan_in[13]``
      - ``scan_out[13]``
    * - 14
      - mdm_clk
-     - 442
+     - 444
      - ``scan_in[14]``
      - ``scan_out[14]``
    * - 15
      - apb_clk
-     - 89
+     - 90
      - ``scan_in[15]``
      - ``scan_out[15]``
 
