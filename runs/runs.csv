@@ -32,3 +32,4 @@ date,run,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,area_um2
 2026-12-26,base spare cells: spare flops moved after the tree (sign-off reading),final,35.7,0.0,12.6,,,
 2026-12-26,base spare cells: leaves of spare flops sized in the ECO (sign-off reading),final,33.9,0.0,13.0,,0,24451
 2026-12-26,base of release 1.1 make signoff_base (sign-off reading),final,33.9,0.0,13.0,0,0,24451
+2026-12-26,release 1.1 make signoff --release (sign-off reading),final,33.9,0.0,13.0,0,0,24451
