@@ -5,7 +5,8 @@ The change was built with ``make eco_layout`` on the base of commit
 5c9e471 (final DEF SHA-256 3b13d8f9...), first on a trial copy and then in
 the project's build, and judged with ``make eco_handoff eco_own_checks``
 and one whole ``signoff run signoff/txf_eco.toml``. The figures below are
-from the build of commit 9fc05be and its own checks.
+from the project's builds of commits 9c3a6b9 to 8fc7f3d, which give the
+same change and the same final DEF.
 
 Mapping
 -------
@@ -67,9 +68,10 @@ modes. The changed paths keep their margins without a delay cell:
 =========================  ==============  ============
 path through               setup at SS     hold at FF
 =========================  ==============  ============
-``eco_rdata_next``         88.1 ps         130.9 ps at SS, more at FF
-``eco_release_open``       108.9 ps        158.1 ps at SS
-``eco_hold``, next state   447 ps at FF    46.2 ps
+``eco_rdata_next``         88.1 ps         64.0 ps
+``eco_release_open``       108.9 ps        70.5 ps
+``eco_err_next``           168.7 ps        86.6 ps
+``eco_inhibit_next``       215.1 ps        46.2 ps
 =========================  ==============  ============
 
 The least hold of any changed path is 46.2 ps at FF (into the inhibit
