@@ -114,7 +114,7 @@ top-level testbench), unit test or flow run that covers it, and
      - Rerouting on the routed base lets the router move neighbours and clock trunks, and the base has only 2 ps of hold above the change's 10 ps margin, so a disturbed clock or data wire can break hold where nothing was changed.
      - high
      - Every net but the changed ones is held as special wiring while the changed nets are routed alone, and the result is accepted only when the rerouted nets are exactly the changed ones. The base keeps at least 12 ps of hold at every corner and mode.
-     - wiring check in ``make eco_layout`` and ``check_eco_wiring`` among the own checks, sign-off ``frozen``, ``runs/2026-12-26_eco_signoff.rst``
+     - wiring check in ``make eco_layout`` and ``check_eco_wiring`` among the own checks, sign-off ``frozen``, ``runs/2026-12-26_release_1_1.rst``
    * - DR-20
      - The inhibit write crosses from apb_clk into the core through a two-flop synchronizer, the register bus and the scheduler, so the release edge at which it takes effect is uncertain by a core cycle, and back-to-back APB writes cannot make an inhibit shorter than five apb_clk cycles (70 core cycles, not the 56 first estimated).
      - medium

@@ -13,6 +13,12 @@ platform = settings["platform"]
 
 # Layer map and DEF reader settings from the platform's technology file. The LEF files are named with their full
 # paths, since the technology file counts its own from the DEF's folder and vias would go missing.
+# KLayout ends with status 0 after sys.exit with a message, so a failure prints its reason and exits with 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 technology = pya.Technology()
 technology.load(f"{platform}/KLayout/asap7.lyt")
 options = technology.load_layout_options
@@ -23,7 +29,7 @@ layout = pya.Layout()
 layout.read(settings["def_file"], options)
 top = layout.cell(settings["top"])
 if top is None:
-    sys.exit(f"no cell {settings['top']} in {settings['def_file']}")
+    fail(f"no cell {settings['top']} in {settings['def_file']}")
 
 # Library cells drop their LEF abstracts and take their GDS layouts; the DEF's vias stay as drawn.
 for cell in layout.each_cell():
@@ -38,7 +44,7 @@ placed = {layout.cell(index).name for index in top.each_child_cell()}
 empty = sorted(name for name in placed
                if layout.cell(name).is_empty() and not name.startswith("VIA") and not allowed.match(name))
 if empty:
-    sys.exit(f"cells without a layout: {' '.join(empty)}")
+    fail(f"cells without a layout: {' '.join(empty)}")
 
 streamed = pya.Layout()
 streamed.dbu = layout.dbu
@@ -51,7 +57,7 @@ for index in streamed.layer_indexes():
     if info.layer in (75, 80, 85, 90, 95) and not streamed.top_cell().begin_shapes_rec(index).at_end():
         above.append(f"{info.layer}/{info.datatype}")
 if above:
-    sys.exit(f"shapes above M7 on layers {' '.join(above)}")
+    fail(f"shapes above M7 on layers {' '.join(above)}")
 
 streamed.write(settings["gds_file"])
 print(f"wrote {settings['gds_file']}: {len(placed)} kinds of cell placed in {settings['top']}")
