@@ -42,8 +42,9 @@ rerouted, with the base layers, the clock tree, the pins, the outline and
 the M7 and V6 shapes unchanged. The base's own `make signoff_base` of
 commit 9c3a6b9 gave SIGNOFF PASS (29 checks) with its own checks 12 of 12
 (`runs/2026-12-26_base_signoff.rst`). The figures below come from the
-release run; the commits after 8fc7f3d change only run records and
-documents, which neither the layout nor sign-off reads. RTL is frozen at
+release run. The commits after 8fc7f3d change run records, documents
+and the GDS stream's exit status on a failed check of its own, which
+leaves the streamed layout as it was. RTL is frozen at
 commit c0f433e and the patch adds the register, and the outline is fixed
 in `flow/floorplan.tcl`: a core of
 436.050 x 87.210 um in a die of 440.370 x 91.530 um (40,307 um2).
