@@ -17,6 +17,11 @@ LMS_DELAY = 8
 CAPTURE_PAIRS = 1024
 IDENTITY_ZONE = (16384, 0, 0, 16384, 0, 0)
 
+# TX_CTRL write window in core_clk edges after the APB setup edge: releases from the first
+# number on see the new value, releases up to the second still see the old one
+TX_CTRL_SEEN = 5
+TX_CTRL_UNSEEN = 3
+
 
 def slot_cycles(lanes):
     return 192 // lanes
@@ -461,6 +466,7 @@ class Session:
         self.lanes = lanes
         self.coef = CoefStore(lanes)
         self.zones = ZoneTable()
+        self.inhibit = False
         self.log = []
 
     def fields_valid(self, burst):
@@ -507,7 +513,7 @@ class Session:
             if head is not None and head.start == t:
                 arrived = head.stream_time is None or head.stream_time <= t
                 drained = drain_end is None or drain_end <= t
-                if arrived and drained:
+                if arrived and drained and not self.inhibit:
                     released = head
                     head.outcome = "transmitted"
                     head.release = t
@@ -588,6 +594,13 @@ class Capture:
         self.outcome = "done"
         capture_end = start + self.delay + 2 * CAPTURE_PAIRS + 1
         return capture_end
+
+
+def tx_ctrl_write(value):
+    """Event that writes TX_CTRL, placed at the first release edge that sees the new value."""
+    def write(session, t):
+        session.inhibit = bool(value & 1)
+    return write
 
 
 def run_with_capture(make_session, bursts_factory, events, capture):

@@ -106,3 +106,8 @@ max = 192
 [[goal]]
 figure = "die_area_um2"
 max = 40308
+
+# Power at the workload, from 145.6 mW at release 1.1
+[[goal]]
+figure = "power_mw"
+max = 80

@@ -288,6 +288,41 @@ def check_scheduler():
     assert np.array_equal(session.dac_i[10:10 + span], bursts[0].result.dac_i)
 
 
+def check_inhibit():
+    span = model.burst_samples(4, 8)
+    session = model.Session()
+    words = model.set_to_words(*model.polyphase(np.eye(1, 192, 96, dtype=np.int64)[0] * 16384,
+                                                np.zeros(192, np.int64)))
+    session.coef.load(0, words)
+    session.coef.try_apply(set())
+    sym = ([100, -200, 300, 400], [0, 50, 0, -60])
+    second = 100 + span
+    third = second + 100
+    bursts = [model.Burst(10, 4, 0, 0, 1024, *sym),
+              model.Burst(100, 4, 0, 0, 1024, *sym),
+              model.Burst(second, 4, 0, 0, 1024, *sym),
+              model.Burst(third, 4, 0, 0, 1024, *sym, desc_time=third - 10),
+              model.Burst(third + span, 4, 0, 0, 1024, *sym),
+              model.Burst(third + 2 * span, 4, 0, 0, 1024, *sym)]
+    events = {5: [model.tx_ctrl_write(1)],
+              100: [model.tx_ctrl_write(0)],
+              102: [model.tx_ctrl_write(1)],
+              third - 20: [model.tx_ctrl_write(0xFFFFFFFE)],
+              third + span + 1: [model.tx_ctrl_write(1)]}
+    session.run(bursts, events)
+    outcomes = [b.outcome for b in bursts]
+
+    # a set before a start drops the head, a clear at the start edge lets it go, and so does
+    # a set one edge after the start
+    assert outcomes == ["late", "transmitted", "late", "transmitted", "transmitted", "late"], outcomes
+    assert session.inhibit
+
+    # the burst released before the set plays out whole and exact
+    assert np.count_nonzero(session.dac_burst[100:second]) == span
+    assert np.array_equal(session.dac_i[100:second], bursts[1].result.dac_i)
+    assert [entry[1] for entry in session.log].count("late") == 3
+
+
 def reference_lms(ref, lb, entry, shift, passes):
     """Delayed LMS with an explicit table of the weights used by every sample."""
     weights = {0: [entry[0] << 8, entry[1] << 8, entry[2] << 8, entry[3] << 8, entry[4] << 10, entry[5] << 10]}
@@ -406,7 +441,7 @@ def read_sets():
 
 CHECKS = [check_scalar_match, check_lane_order, check_farrow_zero_phase, check_farrow_cubic, check_halfband_dc,
           check_convolution, check_lengths_and_drain, check_layout, check_beats, check_coef_store,
-          check_zone_table, check_scheduler, check_lms, check_capture, check_case_files]
+          check_zone_table, check_scheduler, check_inhibit, check_lms, check_capture, check_case_files]
 
 
 def main():

@@ -12,8 +12,8 @@ sources="$root/rtl/txf_pkg.sv $root/rtl/txf_sync.sv $root/rtl/txf_reset_sync.sv
   $root/rtl/txf_bank_read.sv $root/rtl/txf_scheduler.sv $root/rtl/txf_slot_gen.sv
   $root/rtl/txf_burst_buf.sv $here/tb_burst_buf.sv"
 
-tests8="basic offsets longshort late invalid regs backpressure mdm_reset core_reset reset_sweep saturate"
-tests12="basic offsets longshort late invalid mdm_reset reset_sweep"
+tests8="basic offsets longshort late invalid inhibit regs backpressure mdm_reset core_reset reset_sweep saturate"
+tests12="basic offsets longshort late invalid inhibit mdm_reset reset_sweep"
 status=0
 
 for lanes in 8 12; do
