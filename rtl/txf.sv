@@ -265,7 +265,8 @@ module txf #(
     .burst_set        (burst_set),
     .burst_zone       (burst_zone),
     .burst_gain       (burst_gain),
-    .burst_active     (burst_active)
+    .burst_active     (burst_active),
+    .scan_en          (scan_en)
   );
 
   // Mask filter
@@ -351,6 +352,7 @@ module txf #(
   txf_corrector u_corrector (
     .core_clk       (core_clk),
     .rst            (rst_core),
+    .scan_en        (scan_en),
     .rs_valid       (rs_valid),
     .rs_i           (rs_i),
     .rs_q           (rs_q),

@@ -41,7 +41,10 @@ module txf_burst_buf #(
   output logic [4:0]  burst_set,
   output logic [4:0]  burst_zone,
   output logic [10:0] burst_gain,
-  output logic        burst_active
+  output logic        burst_active,
+
+  // Scan
+  input  logic        scan_en
 );
 
   logic [7:0]   hand_tgl;
@@ -114,14 +117,15 @@ module txf_burst_buf #(
   // Two banks of four macros
   for (genvar m = 0; m < 8; m++) begin : g_mem
     txf_sram_rf128x64 u_ram (
-      .wclk  (mdm_clk),
-      .wen   (mem_wen[m]),
-      .waddr (mem_waddr),
-      .wdata (mem_wdata),
-      .rclk  (core_clk),
-      .ren   (mem_ren[m]),
-      .raddr (mem_raddr),
-      .rdata (mem_rdata[m*64 +: 64])
+      .wclk    (mdm_clk),
+      .wen     (mem_wen[m]),
+      .waddr   (mem_waddr),
+      .wdata   (mem_wdata),
+      .rclk    (core_clk),
+      .ren     (mem_ren[m]),
+      .raddr   (mem_raddr),
+      .rdata   (mem_rdata[m*64 +: 64]),
+      .test_en (scan_en)
     );
   end
 

@@ -12,6 +12,7 @@ module txf_coef_store #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic [3:0]             grp_clk,
   input  logic [3:0]             grp_pre,
   input  logic [3:0]             grp_pre_first,
@@ -298,12 +299,13 @@ module txf_coef_store #(
     end
 
     txf_sram_256x128 u_ram (
-      .clk   (clk),
-      .ce    (ram_ce),
-      .we    (ram_we),
-      .addr  (ram_addr),
-      .wdata (holding),
-      .rdata (ram_rdata)
+      .clk     (clk),
+      .ce      (ram_ce),
+      .we      (ram_we),
+      .addr    (ram_addr),
+      .wdata   (holding),
+      .rdata   (ram_rdata),
+      .test_en (scan_en)
     );
 
     // Read word, and the word before it where an operation spans two

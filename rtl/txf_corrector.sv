@@ -11,6 +11,7 @@ module txf_corrector
 (
   input  logic        core_clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // resampler output
   input  logic        rs_valid,
@@ -131,15 +132,32 @@ module txf_corrector
   end
 
   // Zone table
+  // Each entry has its own clock gate, opened by a copy into it or by the
+  // reset, because the table is written rarely and would otherwise take its
+  // clock power in every cycle.
   logic [95:0] zone_entry [NUM_ZONES];
 
-  always_ff @(posedge core_clk) begin
-    for (int z = 0; z < NUM_ZONES; z++) begin
+  for (genvar z = 0; z < NUM_ZONES; z++) begin : g_zone
+    logic apb_hit;
+    logic lms_hit;
+    logic zone_clk;
+
+    assign apb_hit = apb_apply && zone_sel == 5'(z);
+    assign lms_hit = lms_apply && lms_copy_zone == 5'(z);
+
+    txf_clock_gate u_gate (
+      .clk     (core_clk),
+      .en      (rst || apb_hit || lms_hit),
+      .test_en (scan_en),
+      .gclk    (zone_clk)
+    );
+
+    always_ff @(posedge zone_clk) begin
       if (rst) begin
         zone_entry[z] <= IDENTITY;
-      end else if (apb_apply && zone_sel == 5'(z)) begin
+      end else if (apb_hit) begin
         zone_entry[z] <= {stage_dc, stage_m1, stage_m0};
-      end else if (lms_apply && lms_copy_zone == 5'(z)) begin
+      end else if (lms_hit) begin
         zone_entry[z] <= lms_copy_entry;
       end
     end

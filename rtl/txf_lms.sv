@@ -225,39 +225,43 @@ module txf_lms
   end
 
   txf_sram_256x64 u_ram_ref0 (
-    .clk   (core_clk),
-    .ce    (ram_ce[0]),
-    .we    (ref_we),
-    .addr  (ref_addr),
-    .wdata (ref_word),
-    .rdata (ram_rdata[0])
+    .clk     (core_clk),
+    .ce      (ram_ce[0]),
+    .we      (ref_we),
+    .addr    (ref_addr),
+    .wdata   (ref_word),
+    .rdata   (ram_rdata[0]),
+    .test_en (scan_en)
   );
 
   txf_sram_256x64 u_ram_ref1 (
-    .clk   (core_clk),
-    .ce    (ram_ce[1]),
-    .we    (ref_we),
-    .addr  (ref_addr),
-    .wdata (ref_word),
-    .rdata (ram_rdata[1])
+    .clk     (core_clk),
+    .ce      (ram_ce[1]),
+    .we      (ref_we),
+    .addr    (ref_addr),
+    .wdata   (ref_word),
+    .rdata   (ram_rdata[1]),
+    .test_en (scan_en)
   );
 
   txf_sram_256x64 u_ram_lb0 (
-    .clk   (core_clk),
-    .ce    (ram_ce[2]),
-    .we    (lb_we),
-    .addr  (lb_addr),
-    .wdata (lb_word),
-    .rdata (ram_rdata[2])
+    .clk     (core_clk),
+    .ce      (ram_ce[2]),
+    .we      (lb_we),
+    .addr    (lb_addr),
+    .wdata   (lb_word),
+    .rdata   (ram_rdata[2]),
+    .test_en (scan_en)
   );
 
   txf_sram_256x64 u_ram_lb1 (
-    .clk   (core_clk),
-    .ce    (ram_ce[3]),
-    .we    (lb_we),
-    .addr  (lb_addr),
-    .wdata (lb_word),
-    .rdata (ram_rdata[3])
+    .clk     (core_clk),
+    .ce      (ram_ce[3]),
+    .we      (lb_we),
+    .addr    (lb_addr),
+    .wdata   (lb_word),
+    .rdata   (ram_rdata[3]),
+    .test_en (scan_en)
   );
 
   // Sequence

@@ -147,6 +147,7 @@ module txf_mask_filter #(
   ) u_store (
     .clk           (core_clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .grp_clk       (grp_clk),
     .grp_pre       (grp_pre),
     .grp_pre_first (grp_pre_first),

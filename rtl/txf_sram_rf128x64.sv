@@ -7,13 +7,33 @@ module txf_sram_rf128x64 (
   input  logic        rclk,
   input  logic        ren,
   input  logic [6:0]  raddr,
-  output logic [63:0] rdata
+  output logic [63:0] rdata,
+  input  logic        test_en
 );
+
+  // Each port's clock runs only in cycles that the port is enabled, because
+  // the macro's views charge every clock edge
+  logic gwclk;
+  logic grclk;
+
+  txf_clock_gate u_write_gate (
+    .clk     (wclk),
+    .en      (wen),
+    .test_en (test_en),
+    .gclk    (gwclk)
+  );
+
+  txf_clock_gate u_read_gate (
+    .clk     (rclk),
+    .en      (ren),
+    .test_en (test_en),
+    .gclk    (grclk)
+  );
 
   // Every write is a whole beat, so the mask is tied high
   fakeregfile_128x64 u_macro (
-    .rclk      (rclk),
-    .wclk      (wclk),
+    .rclk      (grclk),
+    .wclk      (gwclk),
     .ren_in    (ren),
     .wen_in    (wen),
     .raddr_in  (raddr),

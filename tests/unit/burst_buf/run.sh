@@ -7,7 +7,7 @@ here=$root/tests/unit/burst_buf
 mkdir -p "$out"
 
 sources="$root/rtl/txf_pkg.sv $root/rtl/txf_sync.sv $root/rtl/txf_reset_sync.sv
-  $root/models/DFFASRHQNx1_ASAP7_75t_L.sv $root/models/AO22x1_ASAP7_75t_L.sv $root/rtl/txf_reset_ctrl.sv $root/rtl/txf_sram_rf128x64.sv
+  $root/models/DFFASRHQNx1_ASAP7_75t_L.sv $root/models/AO22x1_ASAP7_75t_L.sv $root/rtl/txf_reset_ctrl.sv $root/rtl/txf_clock_gate.sv $root/models/ICGx1_ASAP7_75t_L.sv $root/rtl/txf_sram_rf128x64.sv
   $root/models/fakeregfile_128x64.sv $root/rtl/txf_desc_fifo.sv $root/rtl/txf_bank_write.sv
   $root/rtl/txf_bank_read.sv $root/rtl/txf_scheduler.sv $root/rtl/txf_slot_gen.sv
   $root/rtl/txf_burst_buf.sv $here/tb_burst_buf.sv"

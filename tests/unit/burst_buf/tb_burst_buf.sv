@@ -155,7 +155,8 @@ module tb_burst_buf;
     .burst_set        (burst_set),
     .burst_zone       (burst_zone),
     .burst_gain       (burst_gain),
-    .burst_active     (burst_active)
+    .burst_active     (burst_active),
+    .scan_en          (1'b0)
   );
 
   // The crossing resets come from the reset controller itself

@@ -45,6 +45,7 @@ module tb_corrector;
   txf_corrector dut (
     .core_clk       (clk),
     .rst            (rst),
+    .scan_en        (1'b0),
     .rs_valid       (rs_valid),
     .rs_i           (rs_i),
     .rs_q           (rs_q),
