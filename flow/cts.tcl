@@ -3,18 +3,40 @@
 source flow/common.tcl
 read_db $::env(FLOW_DIR)/5_detail_place.odb
 read_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins off
-# The tree builder would put the SRAMs on a tree of their own and clock them apart from the registers.
-# They come off their clock nets here and are hung on the register trees once those are built.
-set sram_clocks {}
+# SRAM clock gates
+# Every SRAM clock pin is driven by the clock gate of its own wrapper, which runs the pin only in the cycles that
+# the SRAM is enabled. An ICGx1 can't drive the 25 fF of the pin within the clock slew limit, so each gate drives
+# a buffer of its own beside the pin. Gate and buffer go in before the trees, so that the builder balances each
+# gate with what it drives as a gated branch, as it does for the other gates, and hangs it early by their delay.
+# Hung by hand after the trees, on the nets that suited a lone buffer, gates came 25 to 45 ps late.
+#
+# A BUFx12f drives the 25 fF of an SRAM clock pin about as fast as a leaf buffer drives its registers. A
+# BUFx4f left 62 ps of slew at the slow corner, and a BUFx8 put the SRAMs up to 22 ps behind the registers'
+# mean, for 31 ps of skew over all sinks; a BUFx16f gave 31 ps too, and the BUFx12f 28 ps.
+set sram_buffer BUFx12f_ASAP7_75t_SL
+set sram_buffers {}
 foreach pin [get_pins -of_objects [get_cells -hier -filter "is_memory == 1"] -filter "direction == input"] {
     if {![get_property $pin is_clock]} continue
     set iterm [sta::sta_to_db_pin $pin]
-    dict set sram_clocks [get_full_name $pin] [list $pin $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "[get_full_name $pin] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set root_name [[[$gate findITerm CLK] getNet] getName]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate setLocation $x $y
+    insert_buffer -buffer_cell $sram_buffer -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clkbuf -net_name sram_clk
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    dict set sram_buffers [get_full_name $pin] [list $pin $buffer $root_name $x $y $gate]
 }
-puts "SRAM clock pins taken off: [dict size $sram_clocks]"
+puts "SRAM clock pins behind their gates and buffers: [dict size $sram_buffers]"
 
 # Trees
 # Clock wires are estimated as M5 rather than by the platform's clock value, which has 2.7 times M5's resistance
@@ -31,9 +53,7 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BU
 set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : {}}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none {*}$tool_args
 
-# SRAM clock pins back on
-# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the input net of a leaf buffer of its
-# tree, so it sees one leaf stage, as the registers do, and adds no load to a leaf net.
+# Clock tree buffers
 proc tree_cells {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -74,8 +94,20 @@ proc leaf_buffers {root} {
     return $leaves
 }
 
-proc centre {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+# Every buffer of a tree, leaves and the stages above them
+proc tree_buffers {root} {
+    set found {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach inst [tree_cells $net] {
+            lappend found $inst
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} { lappend nets $output }
+        }
+    }
+    return $found
 }
 
 proc distance {inst x y} {
@@ -83,32 +115,13 @@ proc distance {inst x y} {
     return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
 }
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-# A BUFx12f drives the 25 fF of an SRAM clock pin about as fast as a leaf buffer drives its registers. A
-# BUFx4f left 62 ps of slew at the slow corner, and a BUFx8 put the SRAMs up to 22 ps behind the registers'
-# mean, for 31 ps of skew over all sinks; a BUFx16f gave 31 ps too, and the BUFx12f 28 ps.
-set sram_buffer BUFx12f_ASAP7_75t_SL
-set leaves_of {}
-set sram_buffers {}
-dict for {name entry} $sram_clocks {
-    lassign $entry pin iterm root_name
-    if {![dict exists $leaves_of $root_name]} {
-        set root [$block findNet $root_name]
-        if {$root eq "NULL"} { error "no clock net $root_name after the tree" }
-        dict set leaves_of $root_name [leaf_buffers $root]
-    }
-    set leaves [dict get $leaves_of $root_name]
-    if {![llength $leaves]} { error "$root_name has no leaf buffer for $name" }
-
-    lassign [centre [$iterm getBBox]] x y
-    set nearest [lindex [lsort -integer -index 1 [lmap leaf $leaves { list $leaf [distance $leaf $x $y] }]] 0 0]
-    set parent [[$nearest findITerm A] getNet]
-    $iterm connect $parent
-    insert_buffer -buffer_cell $sram_buffer -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clkbuf -net_name sram_clk
-    set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    dict set sram_buffers $name [list $pin $buffer $root_name $x $y]
+set buffers_of {}
+dict for {name entry} $sram_buffers {
+    lassign $entry pin buffer root_name
+    if {[dict exists $buffers_of $root_name]} continue
+    set root [$block findNet $root_name]
+    if {$root eq "NULL"} { error "no clock net $root_name after the tree" }
+    dict set buffers_of $root_name [tree_buffers $root]
 }
 
 # SRAM pins against the registers' mean
@@ -132,11 +145,11 @@ proc sram_offsets {} {
     set offsets {}
     set means {}
     dict for {name entry} $::sram_buffers {
-        lassign $entry pin buffer root_name
+        lassign $entry pin buffer root_name x y gate
         set clock [clock_of $pin]
         if {![dict exists $means $clock]} { dict set means $clock [register_mean $clock] }
         set arrival [dict values [clock_arrivals $clock slow [list $pin]]]
-        set input [dict values [clock_arrivals $clock slow [list [get_pins [$buffer getName]/A]]]]
+        set input [dict values [clock_arrivals $clock slow [list [get_pins [$gate getName]/CLK]]]]
         dict set offsets $name [list [expr {$arrival - [dict get $means $clock]}] $input]
     }
     return $offsets
@@ -145,15 +158,15 @@ proc sram_offsets {} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Drivers of nets that took SRAM buffers
+# Drivers of nets that took SRAM clock gates
 # Four SRAM buffers on one BUFx8 net gave it 61 ps of slew, which made those four SRAMs and the net's seven leaves
 # (about 135 registers) the latest sinks of the routed block, 13 to 21 ps behind the mean. Each such driver is
 # resized, from its own size up, to the one that brings the registers below it nearest their clock's mean.
 set sizes $clock_buffers
 set loaded {}
 dict for {name entry} $sram_buffers {
-    lassign $entry pin buffer
-    dict set loaded [[[$buffer findITerm A] getNet] getName] [clock_of $pin]
+    lassign $entry pin buffer root_name x y gate
+    dict set loaded [[[$gate findITerm CLK] getNet] getName] [clock_of $pin]
 }
 set means {}
 dict for {net_name clock} $loaded {
@@ -182,50 +195,105 @@ dict for {net_name clock} $loaded {
     puts [format "%s drives %s as %s, %.1f ps from the registers' mean" [$driver getName] $net_name [$best getName] $miss]
 }
 
-# SRAM buffers to the registers' mean
-# The nearest leaf's net may still be a late one. The SRAMs furthest from the mean come first, and each moves to
-# the input net of the leaf within 40 um whose arrival brings it nearest the mean. A move stands only where it
-# brings that SRAM nearer and leaves no SRAM of the block further off.
-set reach [expr {40 * $dbu}]
+# SRAM clock gates to the registers' mean
+# The builder balances a gated branch only roughly. The SRAMs furthest from the mean come first. Each tries the
+# input nets of the tree buffers near it, leaf or not, nearest the arrival that it needs first, and a move stands
+# only where it brings that SRAM nearer the mean and leaves no other SRAM more than 1 ps further off. The reach is
+# short on core_clk, since a long stub on a net high in its tree delays every register below. The mdm_clk tree is
+# one root buffer and its leaves in the west region, so its SRAMs may reach the root's input. An SRAM left early
+# is padded below.
+proc worst_other {offsets name} {
+    set worst 0.0
+    dict for {other entry} $offsets {
+        if {$other ne $name} { set worst [expr {max($worst, abs([lindex $entry 0]))}] }
+    }
+    return $worst
+}
+
 set offsets [sram_offsets]
 set first $offsets
 foreach name [lsort -command {apply {{a b} {
     expr {abs([lindex [dict get $::offsets $b] 0]) > abs([lindex [dict get $::offsets $a] 0]) ? 1 : -1}
 }}} [dict keys $sram_buffers]] {
-    lassign [dict get $sram_buffers $name] pin buffer root_name x y
+    lassign [dict get $sram_buffers $name] pin buffer root_name x y gate
     lassign [dict get $offsets $name] offset input
     set clock [clock_of $pin]
+    set reach [expr {($clock eq "core_clk" ? 30 : 100) * $dbu}]
     set aim [expr {$input - $offset}]
-    set input_pin [$buffer findITerm A]
-    set before [$input_pin getNet]
-    set best $before
-    set miss [expr {abs($offset)}]
-    foreach leaf [dict get $leaves_of $root_name] {
-        if {[distance $leaf $x $y] > $reach} continue
-        set candidate [dict values [clock_arrivals $clock slow [list [get_pins [$leaf getName]/A]]]]
-        if {abs($candidate - $aim) < $miss} {
-            set miss [expr {abs($candidate - $aim)}]
-            set best [[$leaf findITerm A] getNet]
+    set input_pin [$gate findITerm CLK]
+    set candidates {}
+    foreach tree_buffer [dict get $buffers_of $root_name] {
+        if {[distance $tree_buffer $x $y] > $reach} continue
+        set net [[$tree_buffer findITerm A] getNet]
+        if {$net eq [$input_pin getNet]} continue
+        set arrival [dict values [clock_arrivals $clock slow [list [get_pins [$tree_buffer getName]/A]]]]
+        lappend candidates [list $net [expr {abs($arrival - $aim)}]]
+    }
+    set tried 0
+    foreach candidate [lsort -real -index 1 [lsort -unique -index 0 $candidates]] {
+        lassign $candidate net miss
+        if {$miss >= abs($offset) || $tried == 3} break
+        incr tried
+        set before [$input_pin getNet]
+        $input_pin disconnect
+        $input_pin connect $net
+        set trial [sram_offsets]
+        set new_offset [lindex [dict get $trial $name] 0]
+        if {abs($new_offset) < abs($offset) && [worst_other $trial $name] <= [worst_other $offsets $name] + 1.0} {
+            set offsets $trial
+            set offset $new_offset
+        } else {
+            $input_pin disconnect
+            $input_pin connect $before
         }
     }
-    if {$best eq $before} continue
-    $input_pin disconnect
-    $input_pin connect $best
-    set trial [sram_offsets]
-    set worst_before [tcl::mathfunc::max {*}[lmap entry [dict values $offsets] { expr {abs([lindex $entry 0])} }]]
-    set worst_after [tcl::mathfunc::max {*}[lmap entry [dict values $trial] { expr {abs([lindex $entry 0])} }]]
-    if {abs([lindex [dict get $trial $name] 0]) < abs($offset) && $worst_after <= $worst_before} {
-        set offsets $trial
-    } else {
-        $input_pin disconnect
-        $input_pin connect $before
+}
+set offsets [sram_offsets]
+
+# Early SRAMs padded
+# Where even the latest net within reach leaves an SRAM early, a buffer ahead of its gate makes up the
+# difference. Each size is tried, and the best stands only if it beats no buffer.
+set pads {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L}
+foreach round {1 2} {
+    dict for {name entry} $sram_buffers {
+        set offset [lindex [dict get $offsets $name] 0]
+        if {$offset > -4.0} continue
+        lassign $entry pin buffer root_name x y gate
+        set gate_clock [$gate findITerm CLK]
+        set feed [$gate_clock getNet]
+        lassign [$gate getLocation] gate_x gate_y
+        insert_buffer -buffer_cell [lindex $pads 0] -load_pins [get_pins [$gate getName]/CLK] \
+            -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+            -buffer_name sram_clkpad -net_name sram_clkpad
+        set pad [[[$gate_clock getNet] getFirstOutput] getInst]
+        set best ""
+        set miss [expr {abs($offset)}]
+        foreach size $pads {
+            $pad swapMaster [[ord::get_db] findMaster $size]
+            set trial [lindex [dict get [sram_offsets] $name] 0]
+            if {abs($trial) < $miss} {
+                set miss [expr {abs($trial)}]
+                set best $size
+            }
+        }
+        if {$best eq ""} {
+            set padded [$gate_clock getNet]
+            foreach iterm [$pad getITerms] { $iterm disconnect }
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $padded
+            $gate_clock connect $feed
+        } else {
+            $pad swapMaster [[ord::get_db] findMaster $best]
+            puts [format "%s padded with %s" $name $best]
+        }
+        set offsets [sram_offsets]
     }
 }
 set settled [sram_offsets]
 dict for {name entry} $sram_buffers {
-    lassign $entry pin buffer
+    lassign $entry pin buffer root_name x y gate
     puts [format "%s from %s: %+.1f ps from the registers' mean, was %+.1f" $name \
-        [[[$buffer findITerm A] getNet] getName] [lindex [dict get $settled $name] 0] [lindex [dict get $first $name] 0]]
+        [[[$gate findITerm CLK] getNet] getName] [lindex [dict get $settled $name] 0] [lindex [dict get $first $name] 0]]
 }
 
 # Constraints against the built trees
