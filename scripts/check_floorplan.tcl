@@ -159,6 +159,12 @@ dict for {master count} $planned_macros {
     verdict [expr {$placed_count == $count}] macro_count "$master: $placed_count of $count"
 }
 
+# SRAM clock gates: every SRAM clock pin runs through the gate of its own wrapper
+source scripts/sram_gates.tcl
+lassign [sram_gate_problems $block] gated_pins gate_problems
+verdict [expr {$gated_pins == 24 && ![llength $gate_problems]}] sram_gates \
+    "$gated_pins SRAM clock pins (24 planned)[expr {[llength $gate_problems] ? ", [llength $gate_problems] not through their own gate: [join [lrange $gate_problems 0 5] {; }]" : " each through its own wrapper's gate"}]"
+
 # Halos: 1.08 um beside the pin edges and one row beyond the short edges stay free of cells, taps included.
 set halo_x [expr {round(1.08 * $dbu)}]
 set halo_y [expr {round(0.27 * $dbu)}]

@@ -125,6 +125,12 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$macros == 16 && [llength $bad_macros] == 0}] macros "$macros placed, outside or unplaced: $bad_macros"
 
+# SRAM clock gates: every SRAM clock pin runs through the gate of its own wrapper
+source scripts/sram_gates.tcl
+lassign [sram_gate_problems $block] gated_pins gate_problems
+verdict [expr {$gated_pins == 24 && ![llength $gate_problems]}] sram_gates \
+    "$gated_pins SRAM clock pins (24 planned)[expr {[llength $gate_problems] ? ", [llength $gate_problems] not through their own gate: [join [lrange $gate_problems 0 5] {; }]" : " each through its own wrapper's gate"}]"
+
 # Every supply pin on its net
 set loose {}
 foreach inst [$block getInsts] {
