@@ -3,7 +3,6 @@
 CI_DIR := build/ci
 UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))
 UNIT_NAMES := $(foreach test,$(UNIT_TESTS),$(notdir $(patsubst %/run.sh,%,$(test))))
-SIGNOFF_CONFIG := signoff/txf.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 CI_STEPS := model $(addprefix unit_,$(UNIT_NAMES)) signoff_function layout signoff_early floorplan_targets routed \

@@ -1,12 +1,12 @@
 # Sign-off of the committed design: layout, hand-off views, the whole sign-off run and the own checks
 #
-# make signoff signs off release 1.1: the base is built, the patch and the metal change are applied to it, and
-# the changed block is judged. make signoff_base judges the base alone.
+# make signoff signs off the block with signoff/txf.toml.
 
 # SIGNOFF_ARGS=--release applies the release bars, under which nothing may stay open.
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIG := signoff/txf.toml
 
-.PHONY: signoff signoff_base
+.PHONY: signoff
 
 # A verdict stands for a commit, so a source that differs from it stops the run before anything is built.
 # Sign-off empties its own folder, so the logs stay beside it. The own checks run whatever sign-off gives,
@@ -35,7 +35,4 @@ endef
 OWN_CHECKS_RUN = $(MAKE) --no-print-directory
 
 signoff:
-	$(call signoff_run,txf_eco,signoff/txf_eco.toml,layout handoff eco_synth eco_layout eco_handoff,eco_own_checks)
-
-signoff_base:
-	$(call signoff_run,txf,signoff/txf.toml,layout handoff,own_checks)
+	$(call signoff_run,txf,$(SIGNOFF_CONFIG),layout handoff,own_checks)
