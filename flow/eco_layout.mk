@@ -40,6 +40,12 @@ eco_base_check_demo: $(FLOW_DIR)/final.odb
 	    echo "eco demo: FAIL, a moved base passed the check"; exit 1; \
 	else echo "eco demo: PASS, the moved base was refused"; fi
 
+# The search for nets by function on a small netlist: one description that passes, and an absent function, a flop
+# that stores its register's complement and a description without a reset check, which must fail
+.PHONY: check_eco_map_demo
+check_eco_map_demo:
+	@python3 tests/eco_map/demo.py $(CHECK_DIR)/eco_map_demo
+
 # Stamps: a stage runs again when the content of its inputs changes
 $(STAMP_DIR)/eco_edit.sha: $(FLOW_DIR)/final.odb $(ECO_BASE_RECORD) FORCE
 	$(call content_stamp,$(FLOW_DIR)/final.def $(ECO_BASE_RECORD) $(ECO_NETS_SPEC) $(ECO_SCRIPT) scripts/eco_map.py \

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Finds the nets of a routed netlist that the transmit-inhibit ECO joins, by their logic function.
-
-Net names inside synthesized logic are arbitrary, so a net is identified by what it computes: each candidate
-in the fan-in of a given register is evaluated over every value of the registers and ports that it depends on,
-using the cells' Liberty functions, and compared with the wanted function. A register's value is its flop's
-flop's inverted QN, since synthesis keeps every register's polarity (the flop stores the register and QN
-is its complement); this is checked on the reset of the registers named under reset_check. Writes one JSON object: wanted name -> net name."""
+"""Nets of a routed netlist found by their logic function, as a description file asks for them."""
 
 import argparse
 import gzip
@@ -159,21 +153,54 @@ def truth_table(variables):
     return values, mask
 
 
+# The description file, checked before the netlist is read
+def read_description(path):
+    try:
+        spec = json.load(open(path))
+    except (OSError, ValueError) as error:
+        sys.exit(f"eco_map: cannot read the description {path}: {error}")
+    if not isinstance(spec.get("signals"), dict) or not isinstance(spec.get("functions"), list) or not spec["functions"]:
+        sys.exit(f"eco_map: {path} needs a signals table and a list of functions")
+    for alias, where in spec["signals"].items():
+        if len(set(where) & {"register", "port", "pin"}) != 1:
+            sys.exit(f"eco_map: signal {alias} must name exactly one register, port or pin")
+    names = set()
+    for wanted in spec["functions"]:
+        missing = {"name", "signals", "function", "search_from"} - set(wanted)
+        if missing:
+            sys.exit(f"eco_map: function {wanted.get('name', '?')} lacks {', '.join(sorted(missing))}")
+        unknown = set(wanted["signals"]) - set(spec["signals"])
+        if unknown:
+            sys.exit(f"eco_map: function {wanted['name']} reads unknown signals {', '.join(sorted(unknown))}")
+        names.add(wanted["name"])
+
+    # Registers are read through their QN, so a description that reads one must say how to prove the polarity
+    registers = sorted(alias for alias, where in spec["signals"].items() if "register" in where)
+    if registers and not (spec.get("reset") and spec.get("reset_check")):
+        sys.exit(f"eco_map: {path} reads registers ({', '.join(registers)}) but names no reset function and "
+                 "reset_check registers to prove their polarity")
+    if spec.get("reset") and spec["reset"] not in names:
+        sys.exit(f"eco_map: the reset {spec['reset']} is not among the functions of {path}")
+    return spec
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("spec", help="JSON: signals, wanted functions and where to search")
+    parser.add_argument("spec", help="description file (JSON): signals, wanted functions and where to search")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--tcl", help="also write the nets as a Tcl dict, for the layout script")
+    parser.add_argument("--tcl", help="also write the nets as a Tcl dict, for the change's script")
     parser.add_argument("--def", dest="def_path", help="the routed DEF, to tell which copies keep to the lower layers")
     parser.add_argument("--low-top", default="M4", help="the highest metal layer of a low copy (default M4)")
     args = parser.parse_args()
 
+    spec = read_description(args.spec)
     netlist = Netlist(read_netlist(args.netlist), read_liberty(args.liberty))
-    spec = json.load(open(args.spec))
     found = {}
 
-    # Signals: a register's QN net, a port's net, or the net on an instance's output pin
+    # Signals: a register's QN net, a port's net, or the net on an instance's output pin. A register's value is
+    # taken as its flop's inverted QN, because synthesis keeps every register's polarity. The reset check below
+    # proves that on the registers that the description names.
     signal_net = {}
     for alias, where in spec["signals"].items():
         if "register" in where:
@@ -238,27 +265,28 @@ def main():
                        "copies": [m for m, i in roots if not i], "inverted_copies": [m for m, i in roots if i]}
 
     # Polarity: a register that resets to 0 has D = 0 wherever the reset function is 1
-    reset = next(wanted for wanted in spec["functions"] if wanted["name"] == spec["reset"])
-    for register in spec["reset_check"]:
-        flop = netlist.flop(register)
-        d_net = netlist.cells[flop][1]["D"]
-        support = netlist.support(d_net)
-        reset_nets = set(signal_net[alias] for alias in reset["signals"])
-        if not reset_nets <= support:
-            sys.exit(f"eco_map: {register}'s D does not depend on every signal of the reset")
-        others = sorted(support - reset_nets)
-        if len(support) > 20:
-            sys.exit(f"eco_map: {register}'s D depends on {len(support)} nets, too many to enumerate")
-        values, mask = truth_table([signal_net[alias] for alias in reset["signals"]] + others)
-        by_alias = {}
-        for alias in reset["signals"]:
-            inverted = "register" in spec["signals"][alias]
-            by_alias[alias] = values[signal_net[alias]] ^ (mask if inverted else 0)
-        asserted = eval(reset["function"], {}, {"r": by_alias, "mask": mask}) & mask
-        if netlist.evaluate(d_net, values, mask, {}) & asserted:
-            sys.exit(f"eco_map: {register}'s D is not 0 under reset, so the flop does not store the register")
-    found["polarity"] = "the flops store their registers, QN is the complement: checked on the reset of " + \
-        ", ".join(spec["reset_check"])
+    if spec.get("reset"):
+        reset = next(wanted for wanted in spec["functions"] if wanted["name"] == spec["reset"])
+        for register in spec["reset_check"]:
+            flop = netlist.flop(register)
+            d_net = netlist.cells[flop][1]["D"]
+            support = netlist.support(d_net)
+            reset_nets = set(signal_net[alias] for alias in reset["signals"])
+            if not reset_nets <= support:
+                sys.exit(f"eco_map: {register}'s D does not depend on every signal of the reset")
+            others = sorted(support - reset_nets)
+            if len(support) > 20:
+                sys.exit(f"eco_map: {register}'s D depends on {len(support)} nets, too many to enumerate")
+            values, mask = truth_table([signal_net[alias] for alias in reset["signals"]] + others)
+            by_alias = {}
+            for alias in reset["signals"]:
+                inverted = "register" in spec["signals"][alias]
+                by_alias[alias] = values[signal_net[alias]] ^ (mask if inverted else 0)
+            asserted = eval(reset["function"], {}, {"r": by_alias, "mask": mask}) & mask
+            if netlist.evaluate(d_net, values, mask, {}) & asserted:
+                sys.exit(f"eco_map: {register}'s D is not 0 under reset, so the flop does not store the register")
+        found["polarity"] = "the flops store their registers, QN is the complement: checked on the reset of " + \
+            ", ".join(spec["reset_check"])
 
     # D nets of the registers whose next state the change extends
     for register in spec.get("d_nets", []):
