@@ -10,7 +10,7 @@ ECO_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
 # The changed nets are routed on M2 to M4, so that M5 and up change only where a changed net had wires before.
 ECO_SIGNAL_LAYERS := M2-M4
 
-.PHONY: eco_base_check eco_base_check_demo eco_layout eco_gds_final image
+.PHONY: eco_base_check eco_base_check_demo eco_layout
 
 # The base under the change must be the signed-off one. Its final DEF's checksum is recorded with its commit,
 # so that a change to a shared flow file cannot quietly rebuild another base under the change.
@@ -78,19 +78,6 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb
 	    > $(ECO_FLOW_DIR)/gds.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/gds.log; false; }
 
 eco_layout: $(ECO_FLOW_DIR)/final.gds
-
-# Picture of the changed block for the documents, drawn by KLayout from the final DEF and scaled down
-$(STAMP_DIR)/image.sha: $(ECO_FLOW_DIR)/final.odb FORCE
-	$(call content_stamp,$(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/reports/tx_inhibit.txt flow/image.py,$(GDS_LEFS))
-
-doc/txf_layout.png: $(STAMP_DIR)/image.sha
-	@rm -f $(ECO_FLOW_DIR)/layout.png
-	klayout -zz -r flow/image.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(ECO_FLOW_DIR)/final.def \
-	    -rd report=$(ECO_FLOW_DIR)/reports/tx_inhibit.txt -rd png=$(ECO_FLOW_DIR)/layout.png -rd lef_files="$(GDS_LEFS)" \
-	    > $(ECO_FLOW_DIR)/image.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/image.log; false; }
-	convert $(ECO_FLOW_DIR)/layout.png -resize 1200x -colors 32 -strip $@
-
-image: doc/txf_layout.png
 
 # The changed block for the hand-off views and the own checks
 ECO_DESIGN_FILES = $(shell tclsh scripts/design_files.tcl files $(ECO_DESIGN_JSON))

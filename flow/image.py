@@ -1,6 +1,6 @@
-# Picture of the routed block for the documents: supply straps, SRAMs and spare cells, with the change's spares
-# marked. make runs it as: klayout -zz -r flow/image.py -rd platform=DIR -rd def_file=IN.def -rd report=EDIT.txt
-#   -rd png=OUT.png -rd lef_files="..."
+# Picture of the routed block for the documents: supply straps, SRAMs and spare cells, with a metal change's
+# spares marked when its edit report is given. make runs it as: klayout -zz -r flow/image.py -rd platform=DIR
+#   -rd def_file=IN.def -rd report=EDIT.txt (or empty) -rd title=TEXT -rd png=OUT.png -rd lef_files="..."
 
 import re
 import sys
@@ -70,15 +70,17 @@ for inst in block.each_inst():
 if not spares or not srams:
     fail(f"{len(spares)} spare cells and {len(srams)} SRAMs found in {def_file}")
 
-# Spare cells that the change used, as its edit report names them
-with open(globals()["report"]) as handle:
-    report = handle.read()
-counted = re.search(r"^spares used (\d+),", report, re.MULTILINE)
-if not counted:
-    fail("the edit report has no line 'spares used N'")
-used = sorted(set(re.findall(r"\bspare_c\d+_r\d+_\w+", report)) & spares.keys())
-if len(used) != int(counted.group(1)):
-    fail(f"the edit report counts {counted.group(1)} spares used, and {len(used)} of its names are spare cells")
+# Spare cells that a metal change used, as its edit report names them
+used = []
+if globals().get("report"):
+    with open(globals()["report"]) as handle:
+        report = handle.read()
+    counted = re.search(r"^spares used (\d+),", report, re.MULTILINE)
+    if not counted:
+        fail("the edit report has no line 'spares used N'")
+    used = sorted(set(re.findall(r"\bspare_c\d+_r\d+_\w+", report)) & spares.keys())
+    if len(used) != int(counted.group(1)) or not used:
+        fail(f"the edit report counts {counted.group(1)} spares used, and {len(used)} of its names are spare cells")
 used_clusters = sorted({spare_name.match(name).group(1) for name in used},
                        key=lambda cluster: (-clusters[cluster].center().y, clusters[cluster].center().x))
 
@@ -154,7 +156,7 @@ for cluster, box in clusters.items():
 side = 5.0
 gap = 9.0
 spacing = 8.0
-inset_width = (die.width() - spacing * (len(used_clusters) - 1)) / len(used_clusters)
+inset_width = (die.width() - spacing * (len(used_clusters) - 1)) / len(used_clusters) if used_clusters else 0.0
 scale = inset_width / side
 text_height = 3.0
 font = pya.TextGenerator.default_generator()
@@ -166,7 +168,7 @@ def write(text, x, y, height=text_height):
     top.shapes(layer["text"]).insert(glyphs)
 
 
-inset_top = die.bottom - gap
+inset_top = die.bottom - gap if used_clusters else die.bottom
 for position, cluster in enumerate(used_clusters):
     centre = clusters[cluster].center()
     area = pya.DBox(centre.x - side / 2, centre.y - side / 2, centre.x + side / 2, centre.y + side / 2)
@@ -204,9 +206,11 @@ legend = [
     ("sram", f"SRAM ({len(srams)})"),
     ("logic", "Logic cell (insets only)"),
     ("spare", f"Spare cell, {len(clusters)} clusters of {len(spares) // len(clusters)}"),
-    ("used", f"Spare cell used by the change ({len(used)})"),
-    ("used_cluster", "Cluster used by the change"),
 ]
+if used:
+    legend += [("used", f"Spare cell used by the change ({len(used)})"), ("used_cluster", "Cluster used by the change")]
+else:
+    legend = [item for item in legend if item[0] != "logic"]
 rows = (len(legend) + 2) // 3
 legend_top = inset_top - inset_width - text_height - 9.0
 for position, (name, text) in enumerate(legend):
@@ -217,7 +221,7 @@ for position, (name, text) in enumerate(legend):
     if name.startswith("m7") or name == "logic":
         add("frame", ring(swatch, 0.15))
     write(text, x + 12.0, y)
-write(f"txf release 1.1, routed block of {die.width():.3f} x {die.height():.3f} um, signal wiring not shown",
+write(f"{globals()['title']} of {die.width():.3f} x {die.height():.3f} um, signal wiring not shown",
       die.left, legend_top - rows * 6.0 - text_height - 1.0)
 
 # Drawing. The image is drawn at twice the documents' width and scaled down after.
