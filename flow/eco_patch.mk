@@ -1,4 +1,4 @@
-# Release 1.1 change of function: the patches in eco/ applied to a copy of the sources, and its synthesis
+# Change of function for a metal change: the patches in eco/ applied to a copy of the sources, and its synthesis
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -15,9 +15,10 @@ ECO_COPIED = $(shell git ls-files rtl tb model models tests design.json)
 $(STAMP_DIR)/eco_src.sha: FORCE
 	$(call content_stamp,$(ECO_COPIED) $(ECO_PATCHES) scripts/eco_design_json.py,)
 
-# A patch that doesn't apply cleanly stops the build
+# A patch that doesn't apply cleanly stops the build, and so does a missing one, since a copy without a patch
+# would only repeat the sources.
 $(ECO_DESIGN_JSON): $(STAMP_DIR)/eco_src.sha
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/ (eco/*.patch), so there is no changed copy to build"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SRC)

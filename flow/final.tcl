@@ -1,7 +1,7 @@
 # Final database, DEF and netlist of the routed block
 
 source flow/common.tcl
-# The routed stage before it: the hold ECO's, or the metal change's in release 1.1's flow
+# The routed stage before it: the hold ECO's, or a metal change's route
 set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "8_eco"}]
 read_db $::env(FLOW_DIR)/$source.odb
 

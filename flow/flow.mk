@@ -95,7 +95,7 @@ gds: $(FLOW_DIR)/final.gds
 
 layout: gds
 
-# Routed block that the hand-off views and the own checks read: the base by default. Release 1.1's targets
+# Routed block that the hand-off views and the own checks read: the base by default. A metal change's targets
 # point these at the changed block.
 BLOCK_DIR ?= $(FLOW_DIR)
 BLOCK_STAGE ?= 8_eco

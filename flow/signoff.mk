@@ -1,12 +1,14 @@
 # Sign-off of the committed design: layout, hand-off views, the whole sign-off run and the own checks
 #
-# make signoff signs off the block with signoff/txf.toml.
+# make signoff signs off the block with signoff/txf.toml. make eco_signoff signs off a metal change on the
+# signed-off base with the change's own configuration (ECO_CONFIG), whose [frozen] table holds it to the base.
 
 # SIGNOFF_ARGS=--release applies the release bars, under which nothing may stay open.
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG := signoff/txf.toml
+ECO_CONFIG ?=
 
-.PHONY: signoff
+.PHONY: signoff eco_signoff eco_config_given
 
 # A verdict stands for a commit, so a source that differs from it stops the run before anything is built.
 # Sign-off empties its own folder, so the logs stay beside it. The own checks run whatever sign-off gives,
@@ -36,3 +38,12 @@ OWN_CHECKS_RUN = $(MAKE) --no-print-directory
 
 signoff:
 	$(call signoff_run,txf,$(SIGNOFF_CONFIG),layout handoff,own_checks)
+
+eco_config_given:
+	@test -n "$(ECO_CONFIG)" || { echo "eco: name the change's sign-off configuration, make eco_signoff ECO_CONFIG=signoff/NAME.toml"; exit 1; }
+	@test -f "$(ECO_CONFIG)" || { echo "eco: no configuration $(ECO_CONFIG)"; exit 1; }
+	@grep -q '^\[frozen\]' $(ECO_CONFIG) || { echo "eco: $(ECO_CONFIG) has no [frozen] table to hold the change to the base"; exit 1; }
+
+# The patched copy comes first, so that a change without its patch stops before the base is built
+eco_signoff: eco_config_given eco_change_given
+	$(call signoff_run,$(basename $(notdir $(ECO_CONFIG))),$(ECO_CONFIG),eco_src layout handoff eco_synth eco_layout eco_handoff,eco_own_checks)
