@@ -5,8 +5,8 @@ UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))
 UNIT_NAMES := $(foreach test,$(UNIT_TESTS),$(notdir $(patsubst %/run.sh,%,$(test))))
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-CI_STEPS := model $(addprefix unit_,$(UNIT_NAMES)) signoff_function layout signoff_early floorplan_targets routed \
-    equivalence
+CI_STEPS := model $(addprefix unit_,$(UNIT_NAMES)) signoff_function eco_demos layout signoff_early floorplan_targets \
+    routed equivalence eco_base_demo
 
 # The checks after the layout take its final database and netlist as they are, so that none of them builds a
 # stage again.
@@ -36,11 +36,13 @@ ci_units:
 	  else echo "$$name FAIL" | tee -a $(CI_DIR)/verdicts.txt; tail -40 $(CI_DIR)/$$name.log; fi; \
 	done
 
-# Function: the model, the unit tests and sign-off's function checks
+# Function: the model, the unit tests, sign-off's function checks, and the metal change's wiring check and search
+# for nets by function on their small inputs
 ci_function:
 	@$(call ci_step,model,python3 tests/model/test_model.py)
 	@$(MAKE) --no-print-directory ci_units
 	@$(call ci_step,signoff_function,signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci)
+	@$(call ci_step,eco_demos,$(MAKE) --no-print-directory check_eco_wiring_demo check_eco_map_demo CHECK_DIR=$(CI_DIR)/checks)
 
 # Layout: the block to GDS with its checks. The final timing reports are left to make layout and make signoff
 # to keep the landing checks within their 30 minutes.
@@ -50,6 +52,7 @@ ci_layout:
 	@$(call ci_step,floorplan_targets,$(FLOORPLAN_CHECK))
 	@$(call ci_step,routed,$(ROUTED_CHECK))
 	@$(call ci_step,equivalence,$(CI_MAKE) check_equiv)
+	@$(call ci_step,eco_base_demo,$(CI_MAKE) eco_base_check_demo CHECK_DIR=$(CI_DIR)/checks)
 
 # The two groups run side by side once the platform is built
 ci:
