@@ -4,29 +4,27 @@ Checks beside sign-off
 Sign-off runs the testbench, equivalence with the layout, crossings and
 timing, but it does not simulate the scan chains, look for unknown values
 after reset, measure the SLVT share and utilization or hold the clock
-trees to the design plan, nor read the hand-off views back. ``make own_checks`` covers these with twelve
+trees to the design plan, nor read the hand-off views back. ``make own_checks`` covers these with fourteen
 checks of our own, and each one fails when its input is missing or its
 run does not end with a verdict.
 
-``make signoff`` is the full run for a commit of release 1.1. It refuses
-a working tree that differs from the commit, builds the base, the
-patched copy's synthesis, the metal change on the base and the changed
-block's hand-off views, runs the whole sign-off of
-``signoff/txf_eco.toml`` into ``build/signoff/txf_eco`` and then the own
-checks on the changed block (``eco_own_checks``). It fails when either
-part fails, and its last two lines are the sign-off verdict and the own
-checks' summary (the logs are ``build/signoff/txf_eco.log`` and
-``build/signoff/txf_eco_own_checks.log``). ``make signoff_base`` does the
-same for the base alone, with ``signoff/txf.toml`` and ``own_checks``.
-A whole run takes about 45 minutes and 36 GB.
+``make signoff`` is the full run for a commit. It refuses a working tree
+that differs from the commit, builds the layout and the hand-off views,
+runs the whole sign-off of ``signoff/txf.toml`` into
+``build/signoff/txf`` and then the own checks. It fails when either part
+fails, and its last two lines are the sign-off verdict and the own
+checks' summary (the logs are ``build/signoff/txf.log`` and
+``build/signoff/txf_own_checks.log``). ``SIGNOFF_ARGS`` passes options to
+the sign-off command, for example ``--release`` or ``--record``. A whole
+run takes about 40 minutes and 36 GB.
 
-On the changed block the own checks take the patched copy's RTL and
-netlist, and three more checks join them: ``eco_base_check`` (the base
-under the change is the signed-off one, by the SHA-256 of its final DEF
-in ``eco/base.txt``), ``eco_base_check_demo`` (the same check refuses a
-copy of the base with one cell moved by a site) and ``check_eco_wiring``
-(the rerouted nets are exactly the changed ones, and no cell, fill, pin or
-special net moved).
+A metal change on the signed-off base is signed off with
+``make eco_signoff`` and a configuration of its own ("Metal ECO route",
+section "Metal changes"). There the own checks take the patched copy's
+RTL and netlist, and two more checks join them: ``eco_base_check`` (the
+base under the change is the signed-off one, by the SHA-256 of its final
+DEF in ``eco/base.txt``) and ``check_eco_wiring`` (the rerouted nets are
+exactly the changed ones, and no cell, fill, pin or special net moved).
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +81,14 @@ special net moved).
      - the metal ECO's wiring check on three small DEFs ("Metal ECO route", section "Wiring check")
      - 1 s
      - an unlisted net nudged by one track and a filler moved by one site, and a listed net left as it was
+   * - ``check_eco_map_demo``
+     - the search for nets by function on a small netlist ("Metal ECO route", section "Finding nets by function")
+     - 1 s
+     - a function that no net computes, a flop that stores its register's complement, and a description that reads registers without a reset check
+   * - ``eco_base_check_demo``
+     - the base check against a record of the built base, which must pass, and against a copy of its final DEF with one cell moved by a site, which must fail
+     - 1 s
+     - (passes only when the moved copy is refused)
 
 Times are for one build on four threads (``CHECK_THREADS``), after
 synthesis, layout and the hand-off views. The tool behind each check is

@@ -641,31 +641,35 @@ estimates. The hold figures come from the flow's 13 ps margin, which sits
 Release 1.1: the transmit inhibit in metal
 ------------------------------------------
 
-Release 1.1 adds ``TX_CTRL.inhibit`` (interface specification, "Transmit
-inhibit") after the base masks are made, so the change is made in the
-metal and via layers alone, on the base's spare cells. The base is built
-from the committed RTL and flow exactly as for its own sign-off. The
-change has two sources of its own under ``eco/``: patches that make
-applies to a copy of the RTL, the model, the unit test and the bench
-(``make eco_src`` writes ``build/eco/src``), and the script that edits the
-base's routed database (``eco/tx_inhibit.tcl``). Keeping them apart means
-that nothing written for the change can rebuild a different base under it.
-To make sure, ``eco/base.txt`` holds the commit of the base's sign-off and
-the SHA-256 of its final DEF, and the change's build stops on any other
-base (``make eco_base_check``; ``make eco_base_check_demo`` shows it
-refusing a base with one cell moved by a site).
+Release 1.1 added ``TX_CTRL.inhibit`` (interface specification, "Transmit
+inhibit") after the base masks were made, so the change was made in the
+metal and via layers alone, on the base's spare cells. Release 1.2 makes
+every layer again. Its RTL, model, unit tests and testbench carry the
+inhibit, and the block is built and signed off from them like release
+1.0. The change's own sources left the project with that fold and remain
+in commit 8fc7f3d. We keep this account because a next metal change takes
+the same path ("Metal changes" below).
 
-The patched RTL adds one register and changes three next-state functions
+The base was built from the committed RTL and flow exactly as for its own
+sign-off. The change had two sources of its own under ``eco/``: patches
+that make applied to a copy of the RTL, the model, the unit test and the
+bench (``build/eco/src``), and the script that edited the base's routed
+database. Keeping them apart meant that nothing written for the change
+could rebuild a different base under it. To make sure, ``eco/base.txt``
+holds the commit of the base's sign-off and the SHA-256 of its final DEF,
+and the change's build stopped on any other base.
+
+The patched RTL added one register and changed three next-state functions
 in the scheduler. In the base's netlist the register bus fields are flops
 that keep their RTL names, but the reset tree, the scheduler's
 ``ok & drain_ok`` term and the read-data and error flops' old D inputs are
-nets that synthesis named freely. ``scripts/eco_map.py`` finds those by
-their logic function: it evaluates every net in the register's fan-in
-cone over all values of the registers and ports it depends on, with the
-cells' Liberty functions, and takes the one that equals the wanted
-function. It also checks that each flop stores its register rather than
-its complement, from the register's reset. The change then maps onto
-spare cells as follows.
+nets that synthesis named freely. ``scripts/eco_map.py`` found those by
+their logic function: it evaluates every net in a register's fan-in cone
+over all values of the registers and ports it depends on, with the cells'
+Liberty functions, and takes the one that equals the wanted function. It
+also checks that each flop stores its register rather than its
+complement, from the register's reset. The change then mapped onto spare
+cells as follows.
 
 .. list-table::
    :header-rows: 1
@@ -685,37 +689,64 @@ spare cells as follows.
    * - ``release_open = ok & drain_ok & ~inhibit``
      - AND2 between the ``ok & drain_ok`` net and its two loads
 
-Each gate takes the free spare of its kind nearest to the cells it joins.
-The spare flop already sits on core_clk's ungated tree and on its scan
-chain, so only its D input moves. The 20 gates and the flop come from four
+Each gate took the free spare of its kind nearest to the cells it joins.
+The spare flop already sat on core_clk's ungated tree and on its scan
+chain, so only its D input moved. The 20 gates and the flop came from four
 clusters next to the scheduler (``spare_c01_r2``, ``c01_r3``, ``c02_r2`` and
-``c02_r3``), and 40 nets change: the 20 new ones, the inputs that gained a
+``c02_r3``), and 40 nets changed: the 20 new ones, the inputs that gained a
 load, the old D inputs, the flop's QN, the reset copy and the five tie
 nets.
 
 On a routed database the router moves neighbouring wires and clock trunks
 to make room, whatever their wire type. The change's route
-(``flow/eco_route.tcl``) therefore reads the patched DEF in a scratch
+(``flow/eco_route.tcl``) therefore read the patched DEF in a scratch
 session in which every other net is special wiring at its exact shapes,
-routes the 40 nets alone on M2 to M4, and splices their wiring back into
-the patched DEF. ``scripts/check_eco_wiring.py`` then compares the result
-with the base net by net and cell by cell, and passes only when the
-changed nets are exactly the listed ones and no cell, fill, pin or special
-net changed. Sign-off's ``frozen`` check holds the ports, the clock tree,
-the placement, the base layers, the pins, the outline and the M7 and V6
-shapes to the base.
+routed the 40 nets alone on M2 to M4, and spliced their wiring back into
+the patched DEF. ``scripts/check_eco_wiring.py`` then compared the result
+with the base net by net and cell by cell, and passed only when the
+changed nets were exactly the listed ones and no cell, fill, pin or
+special net changed. Sign-off's ``frozen`` check held the ports, the clock
+tree, the placement, the base layers, the pins, the outline and the M7
+and V6 shapes to the base.
 
-Every layer from M1 to M6 and from V1 to V5 changes, so the chip must
-remake eleven masks; M7, V6 and the base layers stay. M5, M6, V4 and V5
-change only because the reset copy nearest to the scheduler has 16 shapes
-up there. The route strips a changed net's old wires and routes it again,
-and every copy of the reset tree near the scheduler reaches M5 or M6. The
-only copy wired on M4 and below is the tree's root, 166 um away, and a
-long load on it would slow every reset path.
+Every layer from M1 to M6 and from V1 to V5 changed, so the chip had to
+remake eleven masks, while M7, V6 and the base layers stayed. M5, M6, V4
+and V5 changed only because the reset copy nearest to the scheduler has
+16 shapes up there. The route strips a changed net's old wires and routes
+it again, and every copy of the reset tree near the scheduler reaches M5
+or M6. The only copy wired on M4 and below is the tree's root, 166 um
+away, and a long load on it would slow every reset path.
 
-The change's own paths keep at least 88 ps of setup at SS and 46 ps of
+The change's own paths kept at least 88 ps of setup at SS and 46 ps of
 hold at FF, against the 10 ps margin that the plan sets for them, without
-a spare delay cell. The block's setup and hold stay as the base has them.
+a spare delay cell. The block's setup and hold stayed as the base had
+them.
+
+Metal changes
+-------------
+
+Release 1.2's base keeps the 64 spare clusters, so a later change of
+function can again be made in the metal and via layers alone. It takes
+release 1.1's path, with files of its own in place of the inhibit's:
+
+#. Once the base's ``make signoff`` has passed, its commit and the
+   SHA-256 of its final DEF are recorded in ``eco/base.txt``. Every step
+   below refuses another base.
+#. The change of function is written as patches in ``eco/`` against the
+   RTL, the model, the unit tests and the testbench, which make applies
+   to a copy of the sources, and as a script in ``eco/`` that edits the
+   base's routed database on spare cells.
+#. The nets that synthesis named freely are found by their logic function
+   with ``scripts/eco_map.py``, from a description file of the change's
+   signals and wanted functions.
+#. The changed nets are routed alone with every other net held, and the
+   wiring check holds the result to the base.
+#. The changed block is signed off with a configuration of its own, whose
+   ``[frozen]`` table holds it to the base, and with the own checks, the
+   base's checksum and the wiring check among them.
+
+The commands and file formats are in "Metal ECO route", section "Metal
+changes".
 
 Budgets
 -------

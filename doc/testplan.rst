@@ -368,12 +368,11 @@ never taken.
 Release 1.1: transmit inhibit
 -----------------------------
 
-Release 1.1 adds ``TX_CTRL.inhibit``. The release 1.0 bench above stays
-as it is, and the bench changes for the inhibit are a patch
-(``eco/30-inhibit-bench.patch``) that make applies, together with the
-RTL patch, to the copy of the sources in ``build/eco/src``. The patch
-adds no run, because the bench already has twelve. Its checks go into
-three existing runs.
+Release 1.1 added ``TX_CTRL.inhibit``. Its bench changes were a patch
+that make applied, together with the RTL patch, to a copy of the sources,
+and the release 1.0 bench stayed as it was. Release 1.2 folds them into
+the bench in ``tb/``. They add no run, because the bench already has
+twelve, and their checks go into three existing runs.
 
 .. list-table::
    :header-rows: 1
