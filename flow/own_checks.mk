@@ -65,8 +65,8 @@ check_layers:
 # OpenROAD refuses the router's database (a newer schema), so the check runs in the layout tool.
 CLOCK_DB ?= $(BLOCK_DIR)/final.odb
 CLOCK_SPEF ?= $(BLOCK_DIR)/$(BLOCK_STAGE).spef
-# The plan's clock structure keeps skew over all sinks, SRAM clock pins included, within 25 ps.
-CLOCK_SKEW_LIMIT ?= 25
+# The plan keeps core_clk skew over all sinks, SRAM clock pins included, within 22 ps.
+CLOCK_SKEW_LIMIT ?= 22
 
 check_clocks: private THREADS = $(CHECK_THREADS)
 check_clocks: $(CLOCK_DB)
