@@ -120,3 +120,13 @@ top-level testbench), unit test or flow run that covers it, and
      - medium
      - The interface specification gives the window (the release at core_clk edge ``k`` after the setup edge sees the new value for ``k >= 5`` and the old one for ``k <= 3``) and the shortest pair (69 to 71 cycles). The testbench places start times at ``k = 3`` and ``k = 5`` only.
      - bench ``late_invalid`` and ``registers`` (patched copy), unit test ``burst_buf`` test ``inhibit`` (patched copy)
+   * - DR-21
+     - A clock gate on an SRAM clock pin breaks the clock tree step, which takes the SRAM pins off their nets and looks for leaf buffers below them, and hanging the pin on the gate's input net instead would bypass the gate and put the power back at 145 mW without any landing check seeing it. An ICGx1 driving the pin's 25 fF gives about 290 ps of transition at SS against the 60 ps clock slew.
+     - high
+     - Each gate drives a BUFx12f beside its pin. Gate and buffer are in place before the trees, so that the tree builder balances the gate as a gated branch, and the tree step then moves each gate by arrival and pads an early one. The floorplan and routed-block checks fail on an SRAM clock pin that is not driven through its own wrapper's gate.
+     - own checks ``check_floorplan`` and ``check_routed`` (item ``sram_gates``), ``make check_sram_gates_demo`` (a bypassed pin fails), own check ``check_clocks``, sign-off ``clocks``, ``electrical`` and ``slack`` in the release 1.2 run
+   * - DR-22
+     - Sign-off's slack check passes at zero, the locked limits hold only the throughput, die and power goals, and the own clock check allowed 25 ps of skew, so a respun block at +5 ps of setup, 3 ps of hold and 24.5 ps of skew would pass, and those are the figures that 44 new gates move.
+     - medium
+     - ``signoff/txf.toml`` states goals on ``setup_slack_ns`` (at least 0.0207) and ``hold_slack_ns`` (at least 0.012), and the own clock check's skew limit is 22 ps.
+     - sign-off ``goals`` in the release 1.2 run, own check ``check_clocks``

@@ -14,7 +14,7 @@ STITCH_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
 
 include tools/checks.mk
 
-OWN_CHECKS := check_reset4 check_scan check_equiv check_targets check_layers check_floorplan check_scan_rules_demo \
+OWN_CHECKS := check_reset4 check_scan check_equiv check_targets check_layers check_floorplan check_scan_rules_demo check_sram_gates_demo \
     check_routed check_clocks check_handoff check_handoff_demo check_eco_wiring_demo check_eco_map_demo eco_base_check_demo
 
 .PHONY: own_checks check_reset4 check_scan check_targets check_layers check_clocks

@@ -66,7 +66,8 @@ proc sram_gate_problems {block} {
             set expected "$wrapper.[dict get $gate_of $pin].u_icg"
             set gate [through_buffers [$iterm getNet]]
             if {$gate eq ""} {
-                lappend problems "$where has no driver"
+                set port [clock_port [$iterm getNet]]
+                lappend problems [expr {$port eq "" ? "$where has no driver" : "$where hangs on $port without a gate"}]
                 continue
             }
             if {[plain_name [$gate getName]] ne $expected || ![string match ICG* [[$gate getMaster] getName]]} {

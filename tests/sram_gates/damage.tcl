@@ -1,0 +1,25 @@
+# One damage of the placed block (DAMAGE), written to DAMAGE_DEF for the floorplan check
+
+read_db $::env(FLOW_DIR)/5_detail_place.odb
+set block [ord::get_db_block]
+set macro [$block findInst {u_lms.u_ram_ref0.u_macro}]
+set gate [$block findInst {u_lms.u_ram_ref0.u_clock_gate.u_icg}]
+set other [$block findInst {u_lms.u_ram_ref1.u_clock_gate.u_icg}]
+foreach inst [list $macro $gate $other] {
+    if {$inst eq "NULL"} { error "the LMS reference SRAMs or their gates are missing" }
+}
+set pin [$macro findITerm clk]
+
+switch $::env(DAMAGE) {
+    none {}
+    bypass {
+        $pin disconnect
+        $pin connect [[$gate findITerm CLK] getNet]
+    }
+    other_gate {
+        $pin disconnect
+        $pin connect [[$other findITerm GCLK] getNet]
+    }
+    default { error "unknown damage $::env(DAMAGE)" }
+}
+write_def $::env(DAMAGE_DEF)
