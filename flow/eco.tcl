@@ -16,49 +16,107 @@ report_timing_figures 8_eco_before
 remove_fillers
 global_route -start_incremental
 
-# Leaves of spare flops
-# A spare flop is an ungated register, and around most clusters every other register sits behind a clock gate,
-# so the tree builder gave spare flops leaves of their own with few registers and long wires. Routed, those wires
-# came out faster than the tree's estimate, and such a leaf arrived up to 12 ps ahead of the registers' mean,
-# which set the skew over all sinks. Each leaf that drives a spare flop and at most eight registers takes the
-# size and threshold that bring its registers nearest their clock's mean on the extracted wires.
-set leaf_sizes [concat {*}[lmap vt {SL L} {
-    lmap size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f} { [ord::get_db] findMaster ${size}_ASAP7_75t_$vt }
-}]]
-set clock_means {}
-set sized {}
-foreach pin [get_pins -quiet spare_c*/CLK] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set leaf [[$net getFirstOutput] getInst]
-    if {[dict exists $sized $leaf]} continue
-    dict set sized $leaf 1
-    set registers [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
-    if {![string match BUF* [[$leaf getMaster] getName]] || [llength $registers] > 8} continue
-    set clock [get_name [lindex [get_property $pin clocks] 0]]
-    if {![dict exists $clock_means $clock]} {
-        set pins {}
-        foreach register [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-            if {![get_property [get_cells -of_objects $register] is_memory]} { lappend pins $register }
-        }
-        set times [dict values [clock_arrivals $clock slow $pins]]
-        dict set clock_means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+# Clock gates and leaves to the registers' mean
+# Routed, a gated branch or a leaf lands a few ps off the tree's estimate, and the skew over all sinks (22 ps at
+# most, SRAM pins included) is set by the earliest and the latest of them. A spare flop's leaf, with few registers
+# and a long wire, came out up to 12 ps early; the LMS capture gate's branch came out 11 ps late at SS and 5 ps at
+# FF, the LVT gate being slower at SS than the SLVT buffers around it. Each gate, then each leaf, whose sinks sit
+# more than 4 ps from their clock's mean at either corner takes the size and threshold that bring them nearest,
+# judged at the worse of the two corners on the extracted wires.
+proc clock_sinks {clock} {
+    set groups {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL"} { dict lappend groups [[$driver getInst] getName] $pin }
     }
-    set start [$leaf getMaster]
+    return $groups
+}
+
+proc register_means {clock} {
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_memory]} { lappend pins $pin }
+    }
+    set means {}
+    foreach corner {slow fast} {
+        set times [dict values [clock_arrivals $clock $corner $pins]]
+        dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+proc miss {clock means pins} {
+    set worst 0.0
+    foreach corner {slow fast} {
+        set times [dict values [clock_arrivals $clock $corner $pins]]
+        set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [dict get $means $corner]}]
+        set worst [expr {max($worst, abs($offset))}]
+    }
+    return $worst
+}
+
+proc gate_above {inst} {
+    while {1} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+    }
+}
+
+proc best_size {inst masters clock means pins} {
+    set start [$inst getMaster]
     set best $start
-    set miss inf
-    foreach size [concat [list $start] $leaf_sizes] {
-        $leaf swapMaster $size
-        set times [dict values [clock_arrivals $clock slow $registers]]
-        set error [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [dict get $clock_means $clock]}]
-        if {abs($error) < $miss} {
-            set miss [expr {abs($error)}]
-            set best $size
-            set offset $error
+    set least [miss $clock $means $pins]
+    set first $least
+    foreach master $masters {
+        if {$master eq "NULL"} continue
+        $inst swapMaster $master
+        set trial [miss $clock $means $pins]
+        if {$trial < $least} {
+            set least $trial
+            set best $master
         }
     }
-    $leaf swapMaster $best
-    puts [format "%s drives %d registers as %s (was %s), %+.1f ps from the registers' mean" [$leaf getName] \
-        [llength $registers] [$best getName] [$start getName] $offset]
+    $inst swapMaster $best
+    if {$best ne $start} {
+        puts [format "%s as %s (was %s): %.1f ps from the mean, was %.1f" [$inst getName] [$best getName] \
+            [$start getName] $least $first]
+    }
+}
+
+set block [ord::get_db_block]
+set gate_sizes [concat {*}[lmap vt {SL L} {
+    lmap size {ICGx1 ICGx2 ICGx3 ICGx4} { [ord::get_db] findMaster ${size}_ASAP7_75t_$vt }
+}]]
+set leaf_sizes [concat {*}[lmap vt {SL L} {
+    lmap size {BUFx4 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f} { [ord::get_db] findMaster ${size}_ASAP7_75t_$vt }
+}]]
+# An SRAM pin's 25 fF needs a BUFx8 at least within the clock slew limit.
+set sram_sizes [concat {*}[lmap vt {SL L} {
+    lmap size {BUFx8 BUFx12f BUFx16f} { [ord::get_db] findMaster ${size}_ASAP7_75t_$vt }
+}]]
+foreach clock {core_clk mdm_clk apb_clk} {
+    set means [register_means $clock]
+    set groups [clock_sinks $clock]
+    set branches {}
+    dict for {name pins} $groups {
+        set driver [$block findInst $name]
+        set gate [expr {[string match ICG* [[$driver getMaster] getName]] ? $driver : [gate_above $driver]}]
+        if {$gate ne ""} { dict lappend branches [$gate getName] {*}$pins }
+    }
+    dict for {name pins} $branches {
+        if {[miss $clock $means $pins] <= 4.0} continue
+        best_size [$block findInst $name] $gate_sizes $clock $means $pins
+    }
+    dict for {name pins} $groups {
+        set leaf [$block findInst $name]
+        if {![string match BUF* [[$leaf getMaster] getName]] || [miss $clock $means $pins] <= 4.0} continue
+        set sizes [expr {[string match sram_clkbuf* $name] ? $sram_sizes : $leaf_sizes}]
+        best_size $leaf $sizes $clock $means $pins
+    }
 }
 
 repair_design -slew_margin 10 -cap_margin 10
