@@ -66,7 +66,7 @@ exactly the changed ones, and no cell, fill, pin or special net moved).
      - 10 s
      - an SRAM clock pin taken off its tree, and the skew limit set to 5 ps
    * - ``check_handoff``
-     - the hand-off views against the RTL, the floorplan, the routed DEF and each other, and the Liberty views at a top against flat timing at SS, TT and FF
+     - the hand-off views against the RTL, the floorplan, the routed DEF, release 1.1's pin table and each other, and the Liberty views at a top against flat timing at SS, TT and FF
      - 3 min
      - ``check_handoff_demo``
    * - ``check_handoff_demo``
@@ -261,7 +261,13 @@ chip will. The ports of the LEF, of each Liberty view and of the netlist
 must have the RTL's names, directions and widths. Every signal pin must
 lie on the floorplan's edge and layer and equal its shape in the routed
 DEF, and VDD and VSS must be M7 pins on exactly the DEF's M7 straps, each
-from the south to the north edge. Both SDC files must use plain SDC
+from the south to the north edge. Every pin must also equal its row in
+the table of release 1.1's pins (``tests/cases/handoff/pins_release_1_1.tsv``,
+``HANDOFF_PIN_TABLE``) in direction, use, layer, edge and shapes, with no
+pin missing or added. This comparison still holds when the layout and
+its DEF move a pin together, which the check against the routed DEF
+cannot see. A table that is missing or has a row that does not parse
+fails the read-back. Both SDC files must use plain SDC
 commands only, give every port its budget from a reference register, and
 read in a timer with the netlist alone without a message. Each Liberty
 view must have setup and hold at every budgeted input, a clock-to-output
@@ -291,6 +297,10 @@ What is not covered
 * The clock check leaves out the typical corner and the SRAMs' internal
   clock paths. Its skew is the spread of arrivals over all sinks, not the
   skew between launching and capturing registers.
+* The pin table holds the LEF abstract's pins only, so the GDS's pin
+  shapes are not compared with release 1.1's. The table's writer and the
+  read-back share one reader of the LEF, which was checked once against
+  a separate extraction from release 1.1's LEF text (2,398 shapes).
 * The read-back times the functional mode only and leaves the reset ports
   out, and its allowance of 15 ps for a view that reads worse than flat
   timing was set from the modem inputs' hold at SS.

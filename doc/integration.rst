@@ -95,9 +95,13 @@ pin takes the view's tree delay off it.
 ``make check_handoff`` reads the views back as the chip will. It holds the
 ports of the LEF, the Liberty views and the netlist to the RTL, the pins
 to the floorplan and to the routed DEF, the supply pins to the M7 straps,
-and the SDC files to the port budgets. It then builds a wrapper that
-instantiates ``txf`` from its LEF and Liberty and times every port at
-each corner, and compares each slack with flat timing of the routed
+and the SDC files to the port budgets. Release 1.2 must keep release
+1.1's pins, so the read-back also compares every pin of the LEF with a
+table of release 1.1's pins made from its abstract
+(``tests/cases/handoff/pins_release_1_1.tsv``), and it fails when a pin is
+missing or added, or differs in direction, use, layer, edge or any shape.
+It then builds a wrapper that instantiates ``txf`` from its LEF and
+Liberty and times every port at each corner, and compares each slack with flat timing of the routed
 netlist and SPEF under the same constraints: the block's drivers and
 loads on the data ports, ideal clock pins as the chip's tree would drive
 them, and the SDC's 5% derate standing for the chip's own. A view may

@@ -677,6 +677,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--sta", required=True)
     parser.add_argument("--openroad", required=True)
+    parser.add_argument("--pin-table", required=True)
     parser.add_argument("--figures")
     parser.add_argument("--corners", default=" ".join(CORNERS))
     args = parser.parse_args()
@@ -827,6 +828,20 @@ def main():
                                for net, value in supply.items())
                      if not faults and not obstructed else "; ".join(faults) or f"{len(obstructed)} shapes above M7")
         figures["supply"] = supply
+
+    # Pins equal to the table of the release whose pins this one keeps
+    if lef:
+        table = attempt("pins table", lambda: read_pin_table(args.pin_table))
+        if table is not None:
+            rows = pin_rows(lef)
+            differ = compare_pins(table, rows)
+            shapes = sum(len(row[5].split(" ")) for row in rows if row[5] != "-")
+            verdicts.add(not differ, "pins table",
+                         f"{len(lef['pins'])} pins with the directions, uses, layers, edges and {shapes} shapes "
+                         f"of {args.pin_table}, none added"
+                         if not differ else f"{len(differ)} pins differ from {args.pin_table}: {'; '.join(differ[:4])}")
+            for line in differ:
+                print(f"     differs: {line}", flush=True)
 
     # Liberty arcs: setup and hold at every budgeted input, clock to output at every budgeted output,
     # and the insertion of every clock

@@ -17,6 +17,7 @@ BARE_INPUT = "lb_valid"
 EXPECTED = {
     "pins": f"{MOVED_PIN} on M3 instead of M4",
     "pins routed": f"{MOVED_PIN} differs from the routed block",
+    "pins table": f"{MOVED_PIN} on M3 against M4 in the release's pin table",
     "arcs slow": f"{BARE_INPUT} has no setup_rising arc in txf_slow.lib",
     "timing slow": f"{BARE_INPUT} setup has no path in the slow view",
 }
