@@ -70,7 +70,7 @@ exactly the changed ones, and no cell, fill, pin or special net moved).
      - 3 min
      - ``check_handoff_demo``
    * - ``check_handoff_demo``
-     - the read-back on a copy of the views with ``net_time[0]`` moved to M3 and the setup arc of ``lb_valid`` left out of the slow view, which must fail on exactly those
+     - the read-back on a copy of the views with ``net_time[0]`` moved to M3, ``core_clk`` moved 0.192 um along the east edge and the setup arc of ``lb_valid`` left out of the slow view, which must fail on exactly those
      - 1.5 min
      - (passes only when the read-back fails)
    * - ``check_scan_rules_demo``

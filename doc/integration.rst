@@ -116,9 +116,10 @@ release 1.0's. That costs the chip margin only, and leaves 0.5 ps under
 the read-back's bound. Views
 written without the effect agree with flat timing within 1 ps at every
 port and corner. ``make check_handoff_demo`` runs it on a copy with one pin moved
-to M3 and one setup arc removed, and passes only if the read-back fails
-on exactly those two faults. Both run in ``make own_checks``, whose
-checks are described in the checks document.
+to M3, another moved 0.192 um along its edge and one setup arc removed,
+and passes only if the read-back fails on exactly those three faults.
+Both run in ``make own_checks``, whose checks are described in the checks
+document.
 
 Outline and pins
 ----------------

@@ -53,8 +53,9 @@ check_handoff: $(HANDOFF_DIR)/.built
 	    echo $$? > $(HANDOFF_CHECK_DIR)/status; } 2>&1 | tee $(HANDOFF_CHECK_DIR)/check.log
 	@exit $$(cat $(HANDOFF_CHECK_DIR)/status 2>/dev/null || echo 1)
 
-# The read-back seen to fail: a copy of the views with one pin moved to M3 and one setup arc left out of the slow
-# view, read back at the slow corner. It passes when the read-back fails on exactly those two damages.
+# The read-back seen to fail: a copy of the views with one pin moved to M3, another moved along its edge and one
+# setup arc left out of the slow view, read back at the slow corner. It passes when the read-back fails on exactly
+# those three damages.
 HANDOFF_DEMO_DIR ?= $(CHECK_DIR)/handoff_demo
 
 check_handoff_demo: $(HANDOFF_DIR)/.built
