@@ -85,7 +85,7 @@ It changed 7 gates (the capture gate became an ICGx2 in SLVT and came to
      - 293.8
      - +21.7
      - +31.1 / +20.0 / +13.0
-   * - after (commit 4b7d5e5's flow)
+   * - after (commit 19b651e's flow)
      - 16.9 / 20.6
      - 293.9
      - +21.7
