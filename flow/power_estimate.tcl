@@ -26,8 +26,8 @@ read_sdc $::env(FLOW_SDC)
 # Placed cells have no clock tree yet, so the clock group holds the clock gates alone. The clocks stay ideal,
 # with the 26 ps that release 1.1's routed tree gives its registers' clock pins at the typical corner on average.
 # The tool caps a pin's rate at one transition per slew, and a clock gate that drives its registers unbuffered
-# has a slew of several ns, which held the gated registers to a fifth of their rate. The clock pins take the
-# same 26 ps.
+# has a slew of several ns, which held the gated registers to about a sixth of their rate, so the clock pins take
+# the same 26 ps.
 if {$::env(POWER_STAGE) eq "place"} {
     set_clock_transition 26 [all_clocks]
     set gates [get_cells -filter "is_clock_gate == 1" *]
