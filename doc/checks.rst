@@ -4,7 +4,7 @@ Checks beside sign-off
 Sign-off runs the testbench, equivalence with the layout, crossings and
 timing, but it does not simulate the scan chains, look for unknown values
 after reset, measure the SLVT share and utilization or hold the clock
-trees to the design plan, nor read the hand-off views back. ``make own_checks`` covers these with fourteen
+trees to the design plan, nor read the hand-off views back. ``make own_checks`` covers these with fifteen
 checks of our own, and each one fails when its input is missing or its
 run does not end with a verdict.
 
@@ -54,11 +54,11 @@ exactly the changed ones, and no cell, fill, pin or special net moved).
      - 4 s
      - an M8 shape in each
    * - ``check_floorplan``
-     - outline, utilization, SRAM places and halos, pins by edge, layers and scan chains of the placed block
+     - outline, utilization, SRAM places and halos, each SRAM clock pin behind its own wrapper's gate, pins by edge, layers and scan chains of the placed block
      - 10 s
      - a pin moved to the south edge, a rotated SRAM, a broken chain, an M8 setting, a truncated DEF
    * - ``check_routed``
-     - router and antenna violations, slack, slew and load counts, macros, supply pins and unrouted nets of the final block
+     - router and antenna violations, slack, slew and load counts, macros, SRAM clock pins behind their own gates, supply pins and unrouted nets of the final block
      - 17 s
      - reports with three DRC markers and a setup miss
    * - ``check_clocks``
@@ -77,6 +77,10 @@ exactly the changed ones, and no cell, fill, pin or special net moved).
      - the floorplan check and the stitch's scan rules on damaged copies of the placed block
      - 1 min
      - a plain flop outside the synchronizers, a scan flop off the chains, a chain flop on another clock, an SE pin on ``test_mode``
+   * - ``check_sram_gates_demo``
+     - the floorplan check on copies of the placed block with one SRAM clock pin moved
+     - 30 s
+     - an SRAM pin hung on its gate's input net (the bypass), and one hung on another wrapper's gate
    * - ``check_eco_wiring_demo``
      - the metal ECO's wiring check on three small DEFs ("Metal ECO route", section "Wiring check")
      - 1 s

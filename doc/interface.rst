@@ -4,8 +4,9 @@ Vacaville-TXF interface specification
 This is what the block does as seen at its ports and registers. The
 reference model (``model/``) and the testbench are written from it, and
 every number that verification needs is given here once. Figures are for
-``LANES = 8`` unless a formula is given. This is release 1.1, which adds
-the transmit inhibit (``TX_CTRL``) to release 1.0.
+``LANES = 8`` unless a formula is given. This is release 1.2. Release 1.1
+added the transmit inhibit (``TX_CTRL``) to release 1.0, and release 1.2
+changes nothing that the ports and registers show.
 
 Notation
 --------

@@ -416,9 +416,11 @@ Clock structure
 core_clk enters at the east edge and clocks 15,250 registers and 16 SRAM
 clock pins spread over the whole 436 um of the strip. Two thirds of the
 registers sit behind seven clock gates: one for each lane group, one for
-the resampler and two in the LMS engine (adaptation and capture). The
-target is about 300 ps of insertion delay and at most 25 ps of skew over
-all sinks, SRAM clock pins included.
+the resampler and two in the LMS engine (adaptation and capture). Since
+release 1.2, 20 more gates each hold one zone entry of the corrector, and
+every SRAM clock pin has a gate of its own. The target is about 300 ps of
+insertion delay and at most 22 ps of skew over all sinks, SRAM clock pins
+included.
 
 The tree is the tree builder's own, built from the clock port of SLVT
 buffers (BUFx4f to BUFx16f), with its skew bounded at 30 ps and its wires
@@ -436,34 +438,42 @@ stages are faster, and the builder needs fewer of them, so the tree came
 to 305 ps with 110 buffers fewer. The 677 clock buffers are under 1% of
 the cells, against the limit of 32% in SLVT.
 
-The SRAM clock pins are taken off before the tree, because the builder
-would clock them on a tree of their own, and hung on it afterwards. Each
-gets a BUFx12f beside its pin, fed from the input net of a leaf buffer, so
-it sees one leaf stage as the registers do. A net that takes SRAM buffers
-gets a driver resized for the added load, and each SRAM buffer then
-moves to the leaf net within 40 um that brings its pin nearest the
-registers' mean arrival at the slow corner. Hung on their nearest leaf,
-four burst buffer SRAMs had loaded one BUFx8 net to 61 ps of slew, which
-made them and that net's 135 registers the latest sinks of the block.
+Every SRAM clock pin runs through a clock gate in its wrapper (see
+"Release 1.2: power recovery"), and each gate drives a BUFx12f beside its
+pin, since an ICGx1 can't drive the pin's 25 fF within the clock slew
+limit. Gate and buffer are placed before the tree is built, so the
+builder takes each gate with what it drives as a gated branch and hangs
+it early by their delay, about 55 ps at the slow corner. The tree step
+then moves each SRAM gate, where that helps, to the input net of a tree
+buffer near it whose arrival brings its pin nearer the registers' mean at
+the slow corner, and gives a gate that stays early a pad buffer ahead of
+it. The reach is 30 um on core_clk, because a long stub on a net high in
+the tree delays every register below it. Release 1.1 took the SRAM pins
+off before the tree and hung each on the input net of a leaf through a
+BUFx12f. Hung that way, a gate and its buffer came 25 to 45 ps late
+(``runs/2026-12-26_sram_gates_clock.rst``).
 
-.. list-table:: core_clk on the final block (layout of commit ba448fe, ``make check_clocks``)
+After routing, the timing ECO sizes each clock gate, and then each leaf,
+whose sinks sit more than 4 ps from their clock's mean at either corner
+on the extracted wires, to the size and threshold that bring them nearest.
+The LVT gates slow down more at the slow corner than the SLVT buffers, so
+a large gated branch came out 11 ps late there before this step.
+
+.. list-table:: core_clk on the final block (layout of commit 7d1591a, ``make check_clocks``)
    :header-rows: 1
 
    * - corner
      - insertion, mean (ps)
-     - skew over registers (ps)
      - skew over all sinks (ps)
      - SRAM pins from the mean (ps)
    * - slow
-     - 298.5
-     - 18.3
-     - 18.3
-     - up to +5.5
+     - 293.9
+     - 16.9
+     - up to -3.9
    * - fast
-     - 196.9
-     - 20.9
-     - 20.9
-     - up to +10.0
+     - 191.2
+     - 20.6
+     - up to -4.3
 
 A spine along the strip was tried in several forms, with pre-placed
 BUFx16f drivers on M6, taps for each region (burst buffer, the four lane
@@ -721,6 +731,79 @@ The change's own paths kept at least 88 ps of setup at SS and 46 ps of
 hold at FF, against the 10 ps margin that the plan sets for them, without
 a spare delay cell. The block's setup and hold stayed as the base had
 them.
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.1 drew 145.6 mW on the workload, and 105.9 mW of that was the
+SRAMs. The kit's SRAM views charge about 1.345 pJ on every edge of an SRAM
+clock pin, whatever the enables, and all 24 clock pins ran free: 3.77 mW
+for each of the 16 core_clk pins and 0.94 mW for each of the eight mdm_clk
+write pins, 67.8 mW in all. The other 38.1 mW are the stated 36 mW and
+2.1 mW of leakage. Most of those edges do nothing. The burst buffer reads
+one word every 48 cycles and writes one beat per two symbols, a
+coefficient SRAM is read every second cycle only while a burst is in the
+filter, and the capture SRAMs are idle unless a capture or an adaptation
+runs. The goal for release 1.2 is 80 mW (the specification's limits,
+``power_mw``).
+
+Each SRAM clock pin therefore has its own clock gate (``txf_clock_gate``)
+in the SRAM's wrapper, enabled by the SRAM's own enable for that port in
+the same cycle: ``ce`` for the coefficient and capture SRAMs, ``ren`` and
+``wen`` for the burst buffer's read and write ports. The gate latches its
+enable while the clock is low, so the gated clock rises exactly on the
+edges at which the SRAM is enabled. Our SRAM models do nothing at an edge
+without their enable and hold their read data, so no output changes, and
+the bench, equivalence and the gate-level runs see the same behaviour.
+The test enable is ``scan_en``, as for the other gates. A gate's clock pin
+sits about 55 ps ahead of its SRAM pin at the slow corner, so an enable
+path has about 600 ps from a register of the same clock. Every core_clk
+enable is a register output, and the burst buffer's write enable is a few
+gates past its registers on mdm_clk's 2.86 ns period. On the final block
+the worst enable path to an SRAM gate has 314.8 ps of setup at SS and the
+worst zone gate enable 126.5 ps (the flow's final session).
+
+With the gates alone the block would come to about 82 mW, and the logic's
+39.7 mW would be the larger share. The largest part of it that does
+nothing most of the time is the corrector's zone table: 20 entries of 96
+bits in flip-flops, written only on a commit and clocked in every cycle,
+about 1,900 registers at roughly 1.7 uW each. Each entry now has a gate
+of its own, opened by a copy into that entry or by the core reset, which
+also opens it so the entries see their synchronous reset.
+
+.. list-table:: Power on the workload (sign-off ``power``)
+   :header-rows: 1
+
+   * - figure (mW)
+     - release 1.1
+     - release 1.2
+   * - total
+     - 145.6
+     - 77.2
+   * - SRAMs, with the stated 36 mW
+     - 105.9
+     - 42.2
+   * - clock tree and gates
+     - 8.1
+     - 6.6
+   * - registers
+     - 20.4
+     - 17.1
+   * - combinational logic
+     - 11.2
+     - 11.4
+   * - leakage (within the above)
+     - 2.2
+     - 2.3
+
+Release 1.1's figures are sign-off's run on its changed block, release
+1.2's the run on the block of commit 7d1591a (``runs/`` has both). They
+rest on the SRAMs' typical-only views and stated power, so they are
+estimates. The respun block keeps release 1.1's pins, ports, registers,
+outline and spare cells, and the bars it held: setup of at least 20.7 ps
+at SS, hold of at least 12 ps at every corner in both modes, core_clk
+skew of at most 22 ps over all sinks, SRAM pins included, and the static
+drop under 3% per rail, which falls with the power.
 
 Metal changes
 -------------
