@@ -134,13 +134,16 @@ module txf_corrector
   // Zone table
   // Each entry has its own clock gate, opened by a copy into it or by the
   // reset, because the table is written rarely and would otherwise take its
-  // clock power in every cycle.
+  // clock power in every cycle. The entries' registers sit in their own
+  // generate blocks, since one array written on 20 clocks would not map to
+  // flip-flops.
   logic [95:0] zone_entry [NUM_ZONES];
 
   for (genvar z = 0; z < NUM_ZONES; z++) begin : g_zone
-    logic apb_hit;
-    logic lms_hit;
-    logic zone_clk;
+    logic        apb_hit;
+    logic        lms_hit;
+    logic        zone_clk;
+    logic [95:0] entry;
 
     assign apb_hit = apb_apply && zone_sel == 5'(z);
     assign lms_hit = lms_apply && lms_copy_zone == 5'(z);
@@ -154,13 +157,15 @@ module txf_corrector
 
     always_ff @(posedge zone_clk) begin
       if (rst) begin
-        zone_entry[z] <= IDENTITY;
+        entry <= IDENTITY;
       end else if (apb_hit) begin
-        zone_entry[z] <= {stage_dc, stage_m1, stage_m0};
+        entry <= {stage_dc, stage_m1, stage_m0};
       end else if (lms_hit) begin
-        zone_entry[z] <= lms_copy_entry;
+        entry <= lms_copy_entry;
       end
     end
+
+    assign zone_entry[z] = entry;
   end
 
   // Lookup and Booth recoding

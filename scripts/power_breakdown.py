@@ -27,7 +27,7 @@ RARE = 0.001
 
 # Register groups that the tables split out, by unit and RTL name
 REGISTER_GROUPS = {
-    "u_corrector": [("zone table (zone_entry)", r"\.zone_entry\[")],
+    "u_corrector": [("zone table (zone_entry, g_zone[].entry)", r"\.zone_entry\[|\.g_zone\[\d+\]\.entry\[")],
     "u_mask_filter": [("delay line (lane taps tap_i, tap_q, sym_out)", r"\.u_lane\.(tap_[iq]|sym_out_[iq])\["),
                       ("accumulators (acc, casc)", r"\.u_lane\.(acc|casc)_[iq]\["),
                       ("multipliers (u_cmul)", r"\.u_cmul\."),
