@@ -274,6 +274,13 @@ timer, one mode and corner a session), and every endpoint under 12 ps
 there gets a delay cell in the ECO. The final timing step then reads the
 block the same way, and its figures equal sign-off's to 0.1 ps.
 
+Setup keeps at least 20.7 ps at SS, release 1.1's margin, which sign-off
+holds as a goal since its slack check passes at zero. The routed ECO
+repairs setup to 25 ps on its extracted wires, because the hold cells and
+the reroute that follow it take a few ps back. With the ECO's earlier
+margin of 5 ps, one respun layout came out at +14.0 ps on the half-band
+accumulators while the one before it had +21.7 ps.
+
 Floorplan
 ---------
 

@@ -11,8 +11,9 @@ report_timing_figures 8_eco_before
 
 # Repair
 # Fill comes out first, so that new and resized cells find room; the margins cover what a fresh extraction
-# at sign-off reads differently from this one. Slew and load are repaired before and after hold, as on the
-# global routes, and hold once more for what that took.
+# at sign-off reads differently from this one. Setup is repaired to 25 ps, since the block keeps at least
+# 20.7 ps at SS and the hold cells and the reroute after this repair take a few ps back. Slew and load are
+# repaired before and after hold, as on the global routes, and hold once more for what that took.
 remove_fillers
 global_route -start_incremental
 
@@ -120,7 +121,7 @@ foreach clock {core_clk mdm_clk apb_clk} {
 }
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 25
 restore_port_buffers
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
