@@ -1,16 +1,18 @@
 #!/bin/sh
-# Unit test of the burst buffer: builds at LANES = 8 and 12 and runs every test
+# Unit test of the burst buffer: builds at LANES = 8 and 12 and runs every test. RTL_DIR may
+# point at another copy of rtl/.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD_DIR:-$root/build/unit/burst_buf}
+rtl=${RTL_DIR:-$root/rtl}
 here=$root/tests/unit/burst_buf
 mkdir -p "$out"
 
-sources="$root/rtl/txf_pkg.sv $root/rtl/txf_sync.sv $root/rtl/txf_reset_sync.sv
-  $root/models/DFFASRHQNx1_ASAP7_75t_L.sv $root/models/AO22x1_ASAP7_75t_L.sv $root/rtl/txf_reset_ctrl.sv $root/rtl/txf_clock_gate.sv $root/models/ICGx1_ASAP7_75t_L.sv $root/rtl/txf_sram_rf128x64.sv
-  $root/models/fakeregfile_128x64.sv $root/rtl/txf_desc_fifo.sv $root/rtl/txf_bank_write.sv
-  $root/rtl/txf_bank_read.sv $root/rtl/txf_scheduler.sv $root/rtl/txf_slot_gen.sv
-  $root/rtl/txf_burst_buf.sv $here/tb_burst_buf.sv"
+sources="$rtl/txf_pkg.sv $rtl/txf_sync.sv $rtl/txf_reset_sync.sv
+  $root/models/DFFASRHQNx1_ASAP7_75t_L.sv $root/models/AO22x1_ASAP7_75t_L.sv $rtl/txf_reset_ctrl.sv $rtl/txf_clock_gate.sv $root/models/ICGx1_ASAP7_75t_L.sv $rtl/txf_sram_rf128x64.sv
+  $root/models/fakeregfile_128x64.sv $rtl/txf_desc_fifo.sv $rtl/txf_bank_write.sv
+  $rtl/txf_bank_read.sv $rtl/txf_scheduler.sv $rtl/txf_slot_gen.sv
+  $rtl/txf_burst_buf.sv $here/tb_burst_buf.sv"
 
 tests8="basic offsets longshort late invalid inhibit regs backpressure mdm_reset core_reset reset_sweep saturate"
 tests12="basic offsets longshort late invalid inhibit mdm_reset reset_sweep"

@@ -546,6 +546,36 @@ module tb_burst_buf;
     ret_prev = ret_now;
   end
 
+  // Macro use
+  // Every symbol that the slot monitor checks has passed through one macro, so a test that
+  // writes and reads every macro of both banks checks each one's clock gates and ports.
+  int macro_writes[8] = '{default: 0};
+  int macro_reads[8] = '{default: 0};
+
+  always @(posedge mdm_clk) begin
+    for (int m = 0; m < 8; m++) begin
+      if (dut.mem_wen[m] === 1'b1) begin
+        macro_writes[m]++;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    for (int m = 0; m < 8; m++) begin
+      if (dut.mem_ren[m] === 1'b1) begin
+        macro_reads[m]++;
+      end
+    end
+  end
+
+  task automatic check_every_macro();
+    for (int m = 0; m < 8; m++) begin
+      if (macro_writes[m] < 128 || macro_reads[m] < 128) begin
+        fail($sformatf("macro %0d: %0d writes and %0d reads, fewer than a full macro", m, macro_writes[m], macro_reads[m]));
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Register access
 
@@ -687,6 +717,7 @@ module tb_burst_buf;
     end
     plan_returns(0, bursts.size() - 1);
     run_until_done(200);
+    check_every_macro();
   endtask
 
   // A release at every phase of the free-running slot
