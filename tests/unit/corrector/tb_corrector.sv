@@ -742,6 +742,18 @@ module tb_corrector;
     wait_apb_idle();
     wait_stream();
 
+    // an APB commit and an LMS copy into every zone, each zone read back after both
+    $display("case every zone");
+    for (int z = 0; z < ZONES; z++) begin
+      commit_zone(z, random_entry());
+      wait_apb_idle();
+      lms_copy((z + 7) % ZONES, random_entry());
+      wait_lms_idle();
+    end
+    for (int z = 0; z < ZONES; z++) begin
+      check_live(z);
+    end
+
     // long random run with copies from both sides
     $display("case random traffic");
     for (int b = 0; b < 40; b++) begin
