@@ -5,9 +5,10 @@ usage: gate_enable.py SOURCE DEST
 
 The gates are txf_clock_gate instances kept as black boxes. A register clocked by a gate's
 gclk takes the gate's clk and has the gate's en as its enable, which is what the integrated
-clock gate does at each rising edge: its latch holds en through the high phase. Fails when
-a gate's test_en is not tied low, when gclk reaches anything but a register's clock, or when
-no gate is found.
+clock gate does at each rising edge: its latch holds en through the high phase. A memory's
+write port on gclk likewise takes clk, with en ANDed into its write enables. Fails when a
+gate's test_en is not tied low, when gclk reaches anything but a register's clock or a
+memory's write clock, or when no gate is found.
 """
 import json
 import sys
@@ -27,6 +28,9 @@ def main():
     gates = {name: cell for name, cell in cells.items() if cell['type'] == 'txf_clock_gate'}
     if not gates:
         sys.exit(f'{source}: no clock gate')
+    next_bit = 1 + max(bit for cell in cells.values() for bits in cell['connections'].values()
+                       for bit in bits if isinstance(bit, int))
+    added = {}
     for name, gate in gates.items():
         conn = gate['connections']
         if conn['test_en'] != ['0']:
@@ -39,6 +43,24 @@ def main():
             for port, bits in list(cell['connections'].items()):
                 if gclk not in bits:
                     continue
+                if cell['type'] == '$mem_v2' and port == 'WR_CLK':
+                    width = len(cell['connections']['WR_EN']) // len(bits)
+                    for index, bit in enumerate(bits):
+                        if bit != gclk:
+                            continue
+                        bits[index] = conn['clk'][0]
+                        enables = cell['connections']['WR_EN']
+                        for k in range(index * width, (index + 1) * width):
+                            added[f'$gate_enable${next_bit}'] = {
+                                'hide_name': 1, 'type': '$and',
+                                'parameters': {'A_SIGNED': '0', 'B_SIGNED': '0', 'A_WIDTH': '1', 'B_WIDTH': '1',
+                                               'Y_WIDTH': '1'},
+                                'attributes': {}, 'port_directions': {'A': 'input', 'B': 'input', 'Y': 'output'},
+                                'connections': {'A': [enables[k]], 'B': conn['en'], 'Y': [next_bit]}}
+                            enables[k] = next_bit
+                            next_bit += 1
+                    moved += 1
+                    continue
                 if port != 'CLK' or cell['type'] not in ENABLED:
                     sys.exit(f'{name}: gated clock reaches {cell["type"]} {cell_name} at {port}')
                 cell['type'] = ENABLED[cell['type']]
@@ -47,8 +69,9 @@ def main():
                 cell['connections']['EN'] = conn['en']
                 cell['connections']['CLK'] = conn['clk']
                 moved += 1
-        print(f'{name}: {moved} registers take the enable')
+        print(f'{name}: {moved} registers and memory write ports take the enable')
         del cells[name]
+    cells.update(added)
 
     json.dump(design, open(dest, 'w'), indent=1)
 

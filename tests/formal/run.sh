@@ -64,7 +64,9 @@ prove() {
         continue
       fi
       script="read_json $task.json
-prep -top $top"
+prep -top $top
+memory_map
+opt_clean"
       sources="$dir/$task.json"
     else
       script="read_slang $defines $base_names $mutant $top.sv
@@ -165,6 +167,15 @@ python3 "$here/mutate.py" "$root/rtl/txf_mf_lane.sv" "$out/handoff/control.sv" t
   "      sym_out_i <= tap_i[T-1];" \
   "      sym_out_i <= sym_in_i;" || status=1
 prove handoff handoff_miter 30 "$mask_filter_files" "" gated
+
+# Coefficient store: group 1's macro enable leaves reset high; the control enables the macro in
+# every cycle. Macro words become registers, which the solver handles far faster than arrays.
+mkdir -p "$out/ramce"
+python3 "$here/mutate.py" "$root/rtl/txf_coef_store.sv" "$out/ramce/mutant.sv" txf_coef_store mutant_coef_store \
+  "        ram_ce <= 1'b0;" "        ram_ce <= (m == 1);" || status=1
+python3 "$here/mutate.py" "$root/rtl/txf_coef_store.sv" "$out/ramce/control.sv" txf_coef_store mutant_coef_store \
+  "        ram_ce <= read_now || wr_issue[m];" "        ram_ce <= read_now || wr_issue[m] || m == 1;" || status=1
+prove ramce ramce_miter 2:10 "$mask_filter_files" CONTROL gated
 
 # Capture macro wrapper: the macro's ce_in tied high. The control lets the gate's test input
 # rise, which opens the gate with ce low.
