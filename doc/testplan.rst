@@ -203,7 +203,12 @@ and 574 of its 577 branches (``--only design,bench,coverage``, run on
 branch mut at commit a5b0edb). The three left are the ``test_mode``
 selections of the reset controller. One clamp in the LMS
 offset step is excluded with its reason in the sign-off settings,
-because no shift that ``LMS_CTRL`` accepts reaches it.
+because no shift that ``LMS_CTRL`` accepts reaches it. In release 1.2
+(``--only coverage,mutants`` on the RTL and bench of commit 206ed68) all
+1,882 lines and 577 of 581 branches are reached. The branch added to
+the three is the last ``else`` of a zone entry in the corrector. The
+entry's clock gate opens only for a reset or a copy into it, so its
+register takes an edge without either only while ``scan_en`` is high.
 
 The command draws each mutant from its expression's text, but it sets a
 survivor aside or replaces it only when its own analysis finishes, and
@@ -235,6 +240,14 @@ figures below give caught of drawn, with the run that made them.
      - ``--only bench,mutants``, run on branch mut at commit a5b0edb
      - 28 of 30
      - 17 of 20
+   * - default
+     - release 1.2, ``--only coverage,mutants``, on the RTL and bench of commit 206ed68
+     - 27 of 30
+     - 16 of 20
+   * - ``--seed 2``
+     - release 1.2, ``--only mutants --seed 2``, run on branch mut at commit 206ed68
+     - 25 of 30
+     - 15 of 20
 
 Each survivor has a test that catches it, a proof that it changes
 nothing the ports can show, or a reason why neither was done. A proof is
@@ -283,6 +296,78 @@ reason is our reading of the RTL and nothing more.
      - bit 6 of group 0's gate count inverted
      - Proven unreachable (``count``): every group's clock enable agrees with the design's in every cycle. The count runs 64, 127, 62, 125 and so on down to 2, 65 and 0, which is 64 steps like the design's, so the clock stops at the same edge. An odd count n of the design is n + 64 in the mutant and an even one is the same, and the count reaches nothing but the gate's enable. The mask filter's unit test, which now holds each group's enable to exactly 2S + 16 cycles after the group's last burst strobe, passes with this mutant as the proof says it must, and fails with a count that starts at 2S + 15.
 
+Release 1.2 puts a clock gate in front of every SRAM clock pin and of
+each zone entry of the corrector. The bench is locked from this release
+on, so the sign-off mutant check, which runs the bench alone, still
+counts a survivor that a unit test catches. The second draw catches 25
+of 30 over all modules, one below the command's bar, so that run ends
+with SIGNOFF FAIL. The sign-off itself takes the default draw, which
+meets both bars. Five survivors of the second draw are release 1.0's,
+under the same numbers, and their tests and proofs pass again on the
+release 1.2 RTL. Release 1.0's default 27, the inverted read clock of
+burst buffer macro 1, is drawn again at the gate's output and is now
+caught by ``longshort``. Every survivor of both draws is caught by a
+unit test or proven unreachable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - mutant
+     - change
+     - outcome
+   * - default 8
+     - ``ce_in`` of LMS reference macro 0 held high
+     - Proven unreachable (``ce``): the wrapper and its copy hold the same words and give the same read data with the clock and the enables moving in any order, because the gate passes a rising edge only when its latch has taken ``ce`` high. The proof holds the gate's test input low. Its control, with the test input free, fails, because ``scan_en`` opens the gate with ``ce`` low and the copy then writes. Scan is not exercised (*Not covered*).
+   * - default 10
+     - bit 3 of the Farrow stage's ``out_q`` inverted in every cycle without an output
+     - Proven unreachable (``farrow``): ``out_q`` agrees in every output cycle and the first half-band takes ``in_q`` only with ``in_valid``, so the half-band's outputs agree in every cycle and the stages after it see the same inputs.
+   * - default 18
+     - write clock gate of burst buffer macro 6 enabled by ``wen`` low
+     - Caught by the burst buffer's unit test (``RTL_DIR`` set to a copy of ``rtl/`` with the mutant: ``basic``, ``invalid`` and ``backpressure`` fail at 8 lanes, ``basic`` and ``invalid`` at 12; ``rtl/`` passes all 20 runs). The macro is never written, so symbols 512 to 767 of a long burst in bank 1 come out as zeros. ``basic`` now also fails unless every macro of both banks takes at least 128 writes and 128 reads, and each of the 16 write and read gate enables inverted in turn fails it.
+   * - default 90
+     - zone 18's APB copy condition inverted: an APB commit into the zone loads nothing and an LMS copy loads the APB staging words
+     - Caught by the corrector's unit test (``RTL`` set to a copy of ``rtl/`` with the mutant: 884 errors; ``rtl/`` passes). The test now also commits from APB and copies from the LMS engine into every zone and reads every entry back. Over every zone, the APB and LMS copy conditions inverted, either zone match stuck high and the entry's gate enable inverted all fail it (100 of 100). Without the new case, the LMS condition inverted passed at zones 6, 7, 10 and 17.
+   * - default 91
+     - every APB commit also written into zone 4
+     - Caught by the corrector's unit test (1,898 errors).
+   * - default 95
+     - group 0 of the coefficient store takes its slot base at every strobe, while its read pointer still follows the first-slot flag
+     - Proven unreachable (``rebase``) with the ``reload`` harness. The ``reload`` proof's copy raises the flag itself, which moves the read pointer too.
+   * - default 100
+     - the coefficient store decodes its commit register without the page
+     - Proven unreachable (``commit``): the register bus hands the store only requests to 0x200 to 0x2FF, so the address it holds is zero after reset and in that page from the first request on.
+   * - seed 2, 9
+     - bit 8 of the address that the coefficient store holds stuck at 0
+     - Proven unreachable (``page``), as default 100: the bit is zero in every address of the page.
+   * - seed 2, 17
+     - the APB slave clears bit 0 of its state while it holds DONE
+     - Proven unreachable (``apb``): DONE is ``2'b10`` and the code ``2'b11`` is never reached, so the state and every output agree in every cycle.
+   * - seed 2, 19
+     - as release 1.0's seed 2, 19
+     - Proven unreachable by ``tb_gain_sum_bit2``, which passes on the release 1.2 RTL and fails with bit 3.
+   * - seed 2, 20
+     - as release 1.0's seed 2, 20
+     - Caught by the resampler's unit test. A copy in which bit 0 of the count is held at 1 in every cycle out of reset, the wider reading of the mutant, also fails all eight runs, because the count never reaches 4 and the gate never shuts.
+   * - seed 2, 27
+     - ``ce_in`` of LMS reference macro 1 held high
+     - Proven unreachable (``ce``), as default 8, since both reference macros use the same wrapper. Release 1.0's seed 2, 27 held the wrapper's enable high and was caught.
+   * - seed 2, 90
+     - as release 1.0's seed 2, 90
+     - Proven unreachable (``base``).
+   * - seed 2, 94
+     - as release 1.0's seed 2, 94
+     - Proven unreachable (``handoff``).
+   * - seed 2, 98
+     - ``f_valid`` of the LMS adaptation leaves reset high
+     - Proven unreachable (``adapt``): at the first edge after a reset the copy adds the reset steps, which are zero, to the reset weights and offsets, unless a start loads them, and ``finished`` stays low because ``running`` is low. From the second edge every register agrees.
+   * - seed 2, 101
+     - group 1's macro enable in the coefficient store leaves reset high
+     - Proven unreachable (``ramce``): the store's register side, group 1's fetch state, ``word_new`` and the coefficients of lanes 2 and 3 agree with the copy's in every cycle, and so do macro 1's words. After a reset the copy reads word 0 of macro 1 and its ``rvalid`` is high for the cycle after the first edge out of reset, but group 1's clock is shut then, because its gate count leaves reset at zero, so ``word_new`` does not take the word. The read register then differs until a read that both copies make, and ``word_new`` takes it only after such a read. The mask filter's unit test also passes with this mutant (nine Verilator runs and one Icarus run).
+   * - seed 2, 104
+     - as release 1.0's seed 2, 104
+     - Proven unreachable (``zone``).
+
 Proofs
 ~~~~~~
 
@@ -309,6 +394,21 @@ strobes which reload nothing come at the slot pitch from the last one
 that did, and that lanes 4 and 5 stand at positions 13 and 12 while the
 gate is shut.
 
+The ``ce`` harness runs with SBY's ``multiclock`` option, in which the
+clock is an input that the solver moves freely and the gate's latch is
+kept, so the proof holds for any order of clock and enable changes. It
+holds each of the macro's 256 words equal, and the copies start with the
+same words. The ``farrow`` harness feeds each copy of the Farrow stage
+into its own first half-band. The ``page`` and ``commit`` harnesses put
+the register bus in front of the store and leave its group inputs free.
+In ``adapt`` and ``ramce`` the copies start equal and their registers
+are compared in every step, not only from the first cycle after reset,
+so that the solver can substitute the equal registers. With the
+``adapt`` registers compared from the first cycle, the induction had not
+finished after five minutes.
+``rebase`` reuses the ``reload`` harness, because a harness file is
+named after its top module.
+
 The ``handoff`` harness keeps lanes 4 and 5, whose registers sit behind
 group 2's clock gate, and SBY stops at such a derived clock.
 ``tests/formal/gate_enable.py`` therefore gives every register behind a
@@ -316,9 +416,16 @@ gate the main clock and the gate's enable before SBY reads the netlist.
 That is what the gate does at each rising edge, because its latch holds
 the enable through the high phase. The script refuses a gate whose test
 input is not tied low or whose clock reaches anything but a register's
-clock, and was seen to refuse both. In the other harnesses none of the
-checked signals depends on a register behind a gate, so those registers
-drop out and the gates need no model.
+clock or a memory's write clock, and was seen to refuse both, the second
+also for a memory's read clock behind a gate. The ``ramce`` harness
+keeps group 1's clock gate and macro 1 behind its own gate, so the
+script also moves a memory's write port behind a gate to the main clock,
+with the gate's enable ANDed into each write enable. SBY then turns the
+macro's words into registers (``memory_map``), because the induction
+with the words as an array took about 13 minutes and with registers
+about 4. In the other single-clock harnesses none of the checked signals
+depends on a register behind a gate, so those registers drop out and the
+gates need no model.
 
 .. list-table::
    :header-rows: 1
@@ -328,20 +435,41 @@ drop out and the gates need no model.
      - property, by k-induction
      - control that must fail, and cover that must be reached
    * - ``zone``
-     - ``mf_zone`` of the mask filter and its mutant agree whenever ``mf_valid`` and ``mf_first`` are high (depth 32, 3 s)
+     - ``mf_zone`` of the mask filter and its mutant agree whenever ``mf_valid`` and ``mf_first`` are high (depth 32, 4 s)
      - the same zones compared in every cycle; a first sample of zone 19 at the output
    * - ``base``
-     - read pointer, macro enable, write enable and address of every group, and the base of groups 0, 2 and 3, agree in every cycle (depth 72, 21 minutes)
+     - read pointer, macro enable, write enable and address of every group, and the base of groups 0, 2 and 3, agree in every cycle (depth 72, 18 minutes)
      - group 1 never taking its base; a later slot of a burst whose set lies in another slot than set 0's
    * - ``reload``
-     - macro enable, write enable and address of every group, the store's register side and the base and read pointer of groups 1 to 3 agree in every cycle, and group 0's base and read pointer while it reads a burst (depth 40, 4 minutes)
+     - macro enable, write enable and address of every group, the store's register side and the base and read pointer of groups 1 to 3 agree in every cycle, and group 0's base and read pointer while it reads a burst (depth 40, 3 minutes)
      - group 0 never taking its base; a later slot of a burst whose set lies in another slot than set 0's
    * - ``count``
-     - every lane group's clock enable agrees in every cycle, with the mutant's group 0 count equal to the design's for an even count and 64 above it for an odd one (depth 70, 9 s)
+     - every lane group's clock enable agrees in every cycle, with the mutant's group 0 count equal to the design's for an even count and 64 above it for an odd one (depth 70, 8 s)
      - bit 0 of the count inverted instead, which stops the clock after 32 cycles; the mutant's count at 65, a cycle before the clock stops
    * - ``handoff``
-     - the handoff registers of lane 4 and its mutant agree at every shift of lane 5, with any symbols from the west (depth 30, 40 s)
+     - the handoff registers of lane 4 and its mutant agree at every shift of lane 5, with any symbols from the west (depth 30, 23 s)
      - a handoff register that takes the west symbol at a shift; a shift of lane 5 while the group's clock runs
+   * - ``rebase``
+     - as ``reload``, with the store's copy taking group 0's base at every strobe (depth 40, 4 minutes)
+     - as ``reload``, with the change in the store
+   * - ``ramce``
+     - the store's register side, group 1's fetch state, ``word_new`` and lane coefficients and macro 1's words agree in every cycle, ``ram_ce`` from the first edge after a reset and ``rvalid`` from the second, the read data whenever the design's ``rvalid`` is high, and group 1's gate count is zero in the two cycles after a reset (depth 2, gated, 4 minutes)
+     - group 1's macro enabled in every cycle; the copy's ``rvalid`` high with other read data in the cycle after the first edge out of reset
+   * - ``ce``
+     - the capture macro wrapper and its copy hold the same 256 words and give the same read data, with the clock free and the gate's test input low (depth 3, multiclock, 8 minutes)
+     - the test input free; a word read back unchanged after an edge with ``ce`` low and ``we`` high at its address with other data
+   * - ``farrow``
+     - the first half-bands fed by the Farrow stage and by its copy give the same outputs in every cycle, and ``out_q`` agrees whenever ``out_valid`` is high (depth 3, 33 s)
+     - bit 3 of ``out_q`` inverted in the output cycles, with zero samples to keep the search short; a nonzero Q sample taken right after a cycle in which the copies' ``out_q`` differed
+   * - ``apb``
+     - the APB slave's state and outputs agree with its copy's in every cycle, and the state never reaches ``2'b11`` (depth 8, under 1 s)
+     - bit 1 of the held state cleared instead; DONE held through a cycle in which no access phase ends
+   * - ``page``, ``commit``
+     - behind the register bus, the store's register side, set map and macro ports agree with its copy's in every cycle, and the address it holds is zero or in page 0x2 (depth 8, 5 s each)
+     - bit 9 read as zero, and the commit decoded from three bits of the index; a commit taken by the store
+   * - ``adapt``
+     - every register of the LMS adaptation and its outputs agree with the copy's, ``f_valid`` from the second edge after a reset (depth 3, 9 s)
+     - the copy's reset also sets one offset step to all ones; the copy's extra update at the first edge after a reset with no start
 
 The covers of ``base`` and ``reload`` count only from the first cycle
 after reset. Before that change the ``base`` cover was reached in the
@@ -350,9 +478,12 @@ nothing. ``mf_zone`` reaches the rest of the block only through the
 Farrow stage's zone register, which loads it with a valid first sample,
 and the macros hold and return the same words when their ports agree.
 The figures are the proofs' own times in the run of the whole script on
-branch mut2 at commit f967251, which passed all 15 checks in 1,608 s
-(27 minutes, 21 of them the ``base`` proof) while a sign-off run shared
-the machine. The script is not part of ``make ci``.
+branch mut at commit 8ba7e9f, on the release 1.2 RTL, which passed all
+36 checks in 2,345 s (39 minutes, 18 of them the ``base`` proof) while
+other jobs shared the machine. The ``ramce`` proof came after that run,
+and its own run with ``handoff`` took 853 s, 4 minutes of it the proof.
+The run of the first five proofs on branch mut2 at commit f967251, on
+release 1.0, took 1,608 s. The script is not part of ``make ci``.
 
 Not covered
 -----------
