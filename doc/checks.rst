@@ -266,7 +266,7 @@ must have the RTL's names, directions and widths. Every signal pin must
 lie on the floorplan's edge and layer and equal its shape in the routed
 DEF, and VDD and VSS must be M7 pins on exactly the DEF's M7 straps, each
 from the south to the north edge. Every pin must also equal its row in
-the table of release 1.1's pins (``tests/cases/handoff/pins_release_1_1.tsv``,
+the table of release 1.1's pins (``flow/pins_release_1_1.tsv``,
 ``HANDOFF_PIN_TABLE``) in direction, use, layer, edge and shapes, with no
 pin missing or added. This comparison still holds when the layout and
 its DEF move a pin together, which the check against the routed DEF

@@ -137,27 +137,33 @@ foreach inst [macros_of $macros fakeram_256x64 4] {
 # gets no via to the straps that the SRAM cuts short.
 cut_rows -halo_width_x 1.08 -halo_width_y 0.27
 
-# Pins by edge, from the port names
-set north {}
-set west {}
-set east {}
-foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {[$port getSigType] in {POWER GROUND}} continue
-    if {[regexp {^(sym_|desc_|mdm_)} $name]} {
-        lappend north $name
-    } elseif {[regexp {^(apb_|net_time|scan_|test_mode)} $name]} {
-        lappend west $name
-    } elseif {[regexp {^(dac_|lb_|core_)} $name]} {
-        lappend east $name
-    } else {
-        error "port $name belongs to no edge"
-    }
+# Pins
+# The pins keep release 1.1's places, layers and shapes, which the chip was laid out around, so each signal pin is
+# placed from the pin plan written from release 1.1's abstract. Release 1.1 placed them by edge from the port
+# names (modem links north over the west region, APB, time and scan west, DAC and loopback east) with place_pins,
+# which moves them with every netlist. A port missing from the plan, or a planned pin without a port, stops here.
+set plan_path flow/pins_release_1_1.tsv
+set plan [open $plan_path r]
+set planned {}
+while {[gets $plan line] >= 0} {
+    if {$line eq "" || [string match "#*" $line]} continue
+    lassign [split $line \t] name direction use layer edge rectangles
+    if {$use in {POWER GROUND}} continue
+    if {[llength $rectangles] != 1} { error "pin $name has [llength $rectangles] shapes in $plan_path" }
+    dict set planned $name [list $layer {*}[split $rectangles ,]]
 }
-set_io_pin_constraint -pin_names $north -region top:0-$west_end
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-place_pins -hor_layers M4 -ver_layers M5 -exclude bottom:* -corner_avoidance 2.0
+close $plan
+
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set name [$port getName]
+    if {![dict exists $planned $name]} { error "port $name is not in $plan_path" }
+    lassign [dict get $planned $name] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    dict unset planned $name
+}
+if {[dict size $planned]} { error "planned pins without a port: [dict keys $planned]" }
 
 report_stage 1_floorplan
 save_stage 1_floorplan

@@ -46,6 +46,9 @@ synth: $(NETLIST)
 # 11.999 ps at the fast corner, so the flow aims 1 ps higher.
 HOLD_MARGIN := 13
 
+# Pin places, layers and shapes of release 1.1, which the floorplan keeps
+PIN_PLAN := flow/pins_release_1_1.tsv
+
 # Layout stages: database, script, input
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) NETLIST=$(NETLIST) \
     SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) SPARE_CELLS_TCL=$(SPARE_CELLS_TCL) \
@@ -54,7 +57,8 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_S
 define layout_stage
 $(STAMP_DIR)/$(1).sha: $(3) FORCE
 	$$(call content_stamp,$(3) flow/common.tcl flow/extract.tcl flow/timing_view.tcl flow/$(2).tcl $(SDC_FILES) \
-	    $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL) $(SCAN_RULES_TCL) $(SPARE_CELLS_TCL) tools/tools.mk $(STAMP_DIR)/platform.sha,$(HOLD_MARGIN))
+	    $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL) $(SCAN_RULES_TCL) $(SPARE_CELLS_TCL) $(PIN_PLAN) tools/tools.mk \
+	    $(STAMP_DIR)/platform.sha,$(HOLD_MARGIN))
 
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 	@mkdir -p $(FLOW_DIR)/reports

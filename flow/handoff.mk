@@ -40,7 +40,7 @@ handoff: $(HANDOFF_DIR)/.built
 # Read-back at a top level: the views against each other, the RTL and the routed block, the pins against the
 # table of the release whose pins this one keeps, and the Liberty views against flat timing at every corner
 HANDOFF_CHECK_DIR ?= $(CHECK_DIR)/handoff
-HANDOFF_PIN_TABLE ?= tests/cases/handoff/pins_release_1_1.tsv
+HANDOFF_PIN_TABLE ?= flow/pins_release_1_1.tsv
 HANDOFF_STA = sta -threads $(CHECK_THREADS) -no_splash -exit
 HANDOFF_OPENROAD = openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit
 HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(BLOCK_DIR)/final.def --rtl $(BLOCK_RTL_TOP) --platform $(PLATFORM_DIR) \

@@ -31,5 +31,5 @@ check_scan_rules_demo: $(FLOW_DIR)/5_detail_place.odb
 # The SRAM gate rule seen to fail: copies of the placed block with an SRAM clock pin on its gate's input net or
 # on another wrapper's gate must fail the floorplan check's item, while the clean copy passes
 .PHONY: check_sram_gates_demo
-check_sram_gates_demo: $(FLOW_DIR)/5_detail_place.odb
+check_sram_gates_demo: $(FLOW_DIR)/5_detail_place.odb $(FLOW_DIR)/final.odb
 	LAYOUT_RUN="$(LAYOUT_RUN)" FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) sh tests/sram_gates/run.sh

@@ -21,9 +21,17 @@ proc clock_port {net} {
     while {$net ne "NULL"} {
         set ports [$net getBTerms]
         if {[llength $ports]} { return [[lindex $ports 0] getName] }
-        set inst [through_buffers $net]
-        if {$inst eq "" || ![string match ICG* [[$inst getMaster] getName]]} { return "" }
-        set net [[$inst findITerm CLK] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|CKBUF|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return ""
+        }
     }
     return ""
 }

@@ -1,6 +1,6 @@
-# One damage of the placed block (DAMAGE), written to DAMAGE_DEF for the floorplan check
+# One damage of the placed or the routed block (DAMAGE, DAMAGE_STAGE), written to DAMAGE_DEF
 
-read_db $::env(FLOW_DIR)/5_detail_place.odb
+read_db $::env(FLOW_DIR)/$::env(DAMAGE_STAGE).odb
 set block [ord::get_db_block]
 set macro [$block findInst {u_lms.u_ram_ref0.u_macro}]
 set gate [$block findInst {u_lms.u_ram_ref0.u_clock_gate.u_icg}]
