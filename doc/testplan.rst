@@ -248,6 +248,14 @@ figures below give caught of drawn, with the run that made them.
      - release 1.2, ``--only mutants --seed 2``, run on branch mut at commit 206ed68
      - 25 of 30
      - 15 of 20
+   * - default
+     - release 1.2, whole run with ``--record`` on the layout of commit 89c8d58 (RTL of dc1a47e)
+     - 29 of 30
+     - 18 of 20
+   * - ``--seed 2``
+     - release 1.2, ``--only mutants --seed 2`` at commit 89c8d58
+     - 28 of 30
+     - 17 of 20
 
 Each survivor has a test that catches it, a proof that it changes
 nothing the ports can show, or a reason why neither was done. A proof is
@@ -308,6 +316,17 @@ release 1.2 RTL. Release 1.0's default 27, the inverted read clock of
 burst buffer macro 1, is drawn again at the gate's output and is now
 caught by ``longshort``. Every survivor of both draws is caught by a
 unit test or proven unreachable.
+
+Commit dc1a47e moved each zone entry's registers into its own generate
+block (sign-off's RTL reading had kept the array as a memory), and the
+draws on that RTL, which the release signs off, differ from those on
+206ed68 in their numbers only. The default draw's survivors are 18 (the
+same mutant), 90 (every APB commit also written into zone 4, listed
+below as default 91) and 94 (listed below as default 95). Default 8 was
+set aside by the command's own rule there. The second draw keeps
+survivors 19, 20, 90, 94 and 104 under the same numbers, and the command
+set aside 27, 98 and 101. Both draws meet the bars on that RTL (29 of 30
+and 18 of 20, 28 of 30 and 17 of 20).
 
 .. list-table::
    :header-rows: 1
