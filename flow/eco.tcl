@@ -130,6 +130,33 @@ repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_cells
+
+# Port buffers beside their pins
+# Repair can leave a port's own buffer far from its pin, and the port then drives a long wire. The APB inputs ran
+# about 95 um to their buffers, with 112 ps of slew at the pin at SS, where the hand-off views' tables read hold
+# up to 7.3 ps better than flat timing. Each such buffer moves beside its pin, so that the port drives a short
+# wire and the long one lies inside the block. Clock ports keep their root buffers where the trees put them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || [string match clkbuf* [$inst getName]]} continue
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - $x) + abs($inst_y - $y) < 10 * $dbu} continue
+    $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+        [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    incr moved
+}
+puts "port buffers moved beside their pins: $moved"
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/8_eco_congestion.rpt
