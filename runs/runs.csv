@@ -33,3 +33,7 @@ date,run,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,area_um2
 2026-12-26,base spare cells: leaves of spare flops sized in the ECO (sign-off reading),final,33.9,0.0,13.0,,0,24451
 2026-12-26,base of release 1.1 make signoff_base (sign-off reading),final,33.9,0.0,13.0,0,0,24451
 2026-12-26,release 1.1 make signoff --release (sign-off reading),final,33.9,0.0,13.0,0,0,24451
+2026-12-26,release 1.2 first respun layout (sign-off reading),final,21.7,0.0,12.9,,0,
+2026-12-26,release 1.2 zone entries in generate blocks (sign-off reading),final,14.0,0.0,13.0,,0,
+2026-12-26,release 1.2 setup repaired to 25 ps (sign-off reading),final,25.5,0.0,13.0,,0,
+2026-12-26,release 1.2 pins of release 1.1 and port buffers at their pins (sign-off reading),final,25.1,0.0,13.0,,0,24748
