@@ -120,22 +120,12 @@ foreach clock {core_clk mdm_clk apb_clk} {
     }
 }
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 25
-restore_port_buffers
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $hold_cells
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $hold_cells
-
 # Port buffers beside their pins
 # Repair can leave a port's own buffer far from its pin, and the port then drives a long wire. The APB inputs ran
 # about 95 um to their buffers, with 112 ps of slew at the pin at SS, where the hand-off views' tables read hold
 # up to 7.3 ps better than flat timing. Each such buffer moves beside its pin, so that the port drives a short
-# wire and the long one lies inside the block. Clock ports keep their root buffers where the trees put them.
+# wire and the long one lies inside the block. Clock ports keep their root buffers where the trees put them. The
+# moves come ahead of the repair, which then sizes a moved buffer for its longer wire.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -156,6 +146,17 @@ foreach port [$block getBTerms] {
     incr moved
 }
 puts "port buffers moved beside their pins: $moved"
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 25
+restore_port_buffers
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
 
 detailed_placement
 check_placement -verbose
