@@ -132,8 +132,8 @@ example. A next change goes as follows.
    (``sha256sum build/flow/final.def``) into ``eco/base.txt``, as two lines
    ``commit COMMIT`` and ``final_def_sha256 SHA256``. ``make eco_base_check``
    compares the built base with the record, and the change's build starts
-   with the same comparison. Today the file holds release 1.1's base, so
-   release 1.2's record replaces it after release 1.2's sign-off.
+   with the same comparison. The file holds release 1.2's block, signed
+   off at commit cf1b4c1.
 2. Write the patches. Files ``eco/NN-name.patch`` apply in name order
    (``patch -p1``, no fuzz) to a copy of the RTL, the models, the model,
    the tests, the testbench and ``design.json`` in ``build/eco/src``.

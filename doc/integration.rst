@@ -12,38 +12,31 @@ derived in the design plan.
 .. figures: run
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
 
-The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 9c3a6b9, 2026-12-26.
+The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 5986fb7 with local changes, 2026-12-26.
 
 .. end figures
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 adds one register, ``TX_CTRL`` at 0x114, whose ``inhibit``
+Release 1.2 makes every layer again to bring the block's power on the
+workload from 145.6 mW to 77.3 mW. Each SRAM clock pin now runs only in
+the cycles in which its SRAM is enabled, through a clock gate in the
+SRAM's wrapper, and each of the corrector's 20 zone entries is clocked
+only when it is written. Release 1.1's transmit inhibit is part of the
+RTL. Nothing that the chip sees at the block's boundary changes: the pins,
+their layers and shapes (the hand-off read-back compares the abstract with
+a table of release 1.1's pins), the ports and registers, the set of
+Liberty arcs, the SDC and the outline are those of release 1.1, and the
+views are built by the same ``make handoff``. The chip's power plan takes
+the new power and drop figures below ("Supply"). A chip that holds
+release 1.1's masks remakes the full set.
+
+Release 1.1 added one register, ``TX_CTRL`` at 0x114, whose ``inhibit``
 bit holds back every burst release (interface specification, "Transmit
-inhibit"). Software sees one more RW register. Nothing else at the ports
-changes: the pins, their layers and places, the LEF abstract, the set of
-Liberty arcs and the SDC are those of release 1.0, and the views are
-built again from the changed block by the same ``make handoff``.
-
-The change is made in metal on spare cells of the base, which release 1.1
-introduced with the change, so a chip that already holds the base's
-masks remakes only these layers:
-
-.. list-table::
-   :header-rows: 1
-
-   * - layers
-     - release 1.1 against the base
-   * - base layers (cells, fill and taps)
-     - unchanged
-   * - M1 to M6, V1 to V5
-     - changed (11 masks)
-   * - V6, M7
-     - unchanged
-
-The base itself differs from release 1.0 in its base layers (the spare
-cells), so a chip that holds release 1.0's masks remakes the full set.
+inhibit"), made in metal on spare cells of its base (M1 to M6 and V1 to
+V5). Release 1.2 keeps the spare cells, so a later change of function can
+again be made in those layers alone.
 
 Views
 -----
@@ -96,9 +89,9 @@ pin takes the view's tree delay off it.
 ports of the LEF, the Liberty views and the netlist to the RTL, the pins
 to the floorplan and to the routed DEF, the supply pins to the M7 straps,
 and the SDC files to the port budgets. Release 1.2 must keep release
-1.1's pins, so the read-back also compares every pin of the LEF with a
-table of release 1.1's pins made from its abstract
-(``tests/cases/handoff/pins_release_1_1.tsv``), and it fails when a pin is
+1.1's pins, so the floorplan places every pin from a table made from
+release 1.1's abstract (``flow/pins_release_1_1.tsv``), and the read-back
+compares every pin of the LEF with the same table. It fails when a pin is
 missing or added, or differs in direction, use, layer, edge or any shape.
 It then builds a wrapper that instantiates ``txf`` from its LEF and
 Liberty and times every port at each corner, and compares each slack with flat timing of the routed
@@ -325,15 +318,17 @@ the M5 over the SRAMs, with M6 straps across.
 
 The specification allows a static drop of 3% of 0.7 V, 21 mV, on each
 rail from the chip's supply to the cells. Sign-off read the block's own
-share, from the strap ends to the cells, as 11.5 mV on VDD and 11.9 mV on
-VSS (1.64% and 1.70%) at the workload's power, fed at both ends of every
-strap 0.5 um inside the north and south edges (release run, layout of
-commit a3c7b4f). These are estimates, because the SRAMs' power is their
-stated figure. The drops add, so the chip's grid may lose at most 9.5 mV
-on VDD and 9.1 mV on VSS (1.36% and 1.30%) up to the strap ends.
+share, from the strap ends to the cells, as 4.42 mV on VDD and 4.25 mV on
+VSS (0.63% and 0.61%) at the workload's power, fed at both ends of every
+strap 0.5 um inside the north and south edges (release 1.2's release
+run; release 1.1 read 11.5 and 11.9 mV). These are estimates, because the
+SRAMs' power is their stated figure. The drops add, so the chip's grid
+may lose at most 16.6 mV on VDD and 16.8 mV on VSS (2.37% and 2.39%) up
+to the strap ends.
 
-At the workload the block draws 145.4 mW, of which the SRAMs take 106 mW
-(release run, estimate), about 208 mA on each rail.
+At the workload the block draws 77.3 mW, of which the SRAMs take 42.2 mW
+(36 mW of it their stated power; estimate), about 110 mA on each rail.
+Release 1.1 drew 145.6 mW.
 
 Clocks
 ------
@@ -365,58 +360,58 @@ derates, in one session for each corner.
      - port registers from the mean (ps)
    * - core_clk
      - SS
-     - 263.9
-     - 256.2 to 275.3
-     - 15311
-     - -6.0 to +4.4
+     - 272.7
+     - 267.3 to 282.7
+     - 15312
+     - -4.9 to +4.2
    * - core_clk
      - TT
-     - 208.4
-     - 202.0 to 216.1
-     - 15311
-     - -4.3 to +3.8
+     - 216.7
+     - 212.3 to 225.1
+     - 15312
+     - -2.3 to +6.5
    * - core_clk
      - FF
-     - 179.5
-     - 173.2 to 185.7
-     - 15311
-     - -5.4 to +5.2
+     - 187.3
+     - 182.2 to 197.1
+     - 15312
+     - -2.3 to +8.5
    * - mdm_clk
      - SS
-     - 69.6
-     - 65.4 to 76.4
+     - 113.6
+     - 111.8 to 124.6
      - 476
-     - -4.0 to +3.9
+     - -1.7 to +4.4
    * - mdm_clk
      - TT
-     - 54.6
-     - 50.2 to 62.2
+     - 88.5
+     - 87.0 to 98.7
      - 476
-     - -4.4 to +4.4
+     - -1.5 to +3.4
    * - mdm_clk
      - FF
-     - 47.4
-     - 42.4 to 55.8
+     - 75.2
+     - 73.3 to 85.4
      - 476
-     - -5.0 to +4.9
+     - -1.4 to +3.1
    * - apb_clk
      - SS
-     - 61.0
-     - 60.6 to 61.4
-     - 98
-     - -0.4 to +0.4
-   * - apb_clk
-     - TT
-     - 48.5
-     - 48.0 to 49.0
-     - 98
-     - -0.6 to +0.5
-   * - apb_clk
-     - FF
-     - 42.2
-     - 41.4 to 42.8
+     - 121.7
+     - 120.9 to 124.0
      - 98
      - -0.8 to +0.6
+   * - apb_clk
+     - TT
+     - 98.9
+     - 98.2 to 100.0
+     - 98
+     - -0.8 to +0.7
+   * - apb_clk
+     - FF
+     - 87.0
+     - 86.2 to 88.3
+     - 98
+     - -0.8 to +0.8
 
 .. end figures
 
@@ -474,17 +469,17 @@ spread of the views' slack less the slack of flat timing over all ports.
      - worst hold slack at a port (ps)
      - view less flat timing (ps)
    * - SS
-     - +60.7 (``scan_in[*]``)
-     - +38.4 (``desc_data``)
-     - -13.5 to +0.4
+     - +61.6 (``scan_in[*]``)
+     - +49.8 (``scan_in[*]``)
+     - -13.6 to +0.3
    * - TT
-     - +148.7 (``scan_in[*]``)
-     - +22.3 (``desc_data``)
-     - -9.8 to +0.1
+     - +146.4 (``scan_in[*]``)
+     - +31.5 (``sym_tdata``)
+     - -9.8 to +0.2
    * - FF
-     - +190.7 (``scan_in[*]``)
-     - +14.1 (``desc_data``)
-     - -7.5 to +0.1
+     - +192.7 (``scan_in[*]``)
+     - +20.6 (``sym_tdata``)
+     - -7.6 to +0.2
 
 .. end figures
 
@@ -546,7 +541,7 @@ number of flops, since the scan flops have only an inverted output.
      - ``scan_out[1]``
    * - 2
      - core_clk
-     - 1091
+     - 1090
      - ``scan_in[2]``
      - ``scan_out[2]``
    * - 3
@@ -561,7 +556,7 @@ number of flops, since the scan flops have only an inverted output.
      - ``scan_out[4]``
    * - 5
      - core_clk
-     - 1090
+     - 1091
      - ``scan_in[5]``
      - ``scan_out[5]``
    * - 6
@@ -601,7 +596,7 @@ number of flops, since the scan flops have only an inverted output.
      - ``scan_out[12]``
    * - 13
      - core_clk
-     - 1090
+     - 1091
      - ``scan_in[13]``
      - ``scan_out[13]``
    * - 14

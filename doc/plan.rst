@@ -767,14 +767,15 @@ sits about 55 ps ahead of its SRAM pin at the slow corner, so an enable
 path has about 600 ps from a register of the same clock. Every core_clk
 enable is a register output, and the burst buffer's write enable is a few
 gates past its registers on mdm_clk's 2.86 ns period. On the final block
-the worst enable path to an SRAM gate has 314.8 ps of setup at SS and the
-worst zone gate enable 126.5 ps (the flow's final session).
+the worst enable path to an SRAM gate had 314.8 ps of setup at SS and the
+worst zone gate enable 126.5 ps on the first respun layout (the flow's
+final session, commit 7d1591a).
 
 With the gates alone the block would come to about 82 mW, and the logic's
 39.7 mW would be the larger share. The largest part of it that does
 nothing most of the time is the corrector's zone table: 20 entries of 96
 bits in flip-flops, written only on a commit and clocked in every cycle,
-about 1,900 registers at roughly 1.7 uW each. Each entry now has a gate
+about 1,900 registers that drew 3.2 mW in release 1.1. Each entry now has a gate
 of its own, opened by a copy into that entry or by the core reset, which
 also opens it so the entries see their synchronous reset.
 
@@ -786,7 +787,7 @@ also opens it so the entries see their synchronous reset.
      - release 1.2
    * - total
      - 145.6
-     - 77.2
+     - 77.3
    * - SRAMs, with the stated 36 mW
      - 105.9
      - 42.2
@@ -798,15 +799,14 @@ also opens it so the entries see their synchronous reset.
      - 17.1
    * - combinational logic
      - 11.2
-     - 11.4
+     - 11.5
    * - leakage (within the above)
      - 2.2
      - 2.3
 
-Release 1.1's figures are sign-off's run on its changed block, release
-1.2's the run on the block of commit 7d1591a (``runs/`` has both). They
-rest on the SRAMs' typical-only views and stated power, so they are
-estimates. The respun block keeps release 1.1's pins, ports, registers,
+Both columns are the release runs' figures (``runs/`` has the records
+and the breakdowns). They rest on the SRAMs' typical-only views and
+stated power, so they are estimates. The respun block keeps release 1.1's pins, ports, registers,
 outline and spare cells, and the bars it held: setup of at least 20.7 ps
 at SS, hold of at least 12 ps at every corner in both modes, core_clk
 skew of at most 22 ps over all sinks, SRAM pins included, and the static

@@ -1,3 +1,3 @@
-# Signed-off base of release 1.1: the commit whose make signoff_base signed it off, and its final DEF
-commit 9c3a6b9
-final_def_sha256 3b13d8f99d9d5f6417921d7d9f83e5b518a4e22446636deed712336aec4de1d6
+# Signed-off base of release 1.2: the commit whose make signoff signed it off, and its final DEF
+commit cf1b4c1
+final_def_sha256 36b9c099b3f9f432311dfbb633adbda7ad905d16be5f6d8d60becd6af86506d4

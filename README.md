@@ -10,11 +10,10 @@ Software can stop every burst with a transmit inhibit. It is one flat
 block, `txf`, on ASAP7 with the metal stack cut to M1 to M7, with 16 SRAM
 macros.
 
-![Routed block of release 1.1: M7 supply straps over the whole block and 15 pairs of M6 straps across it, the burst buffer SRAMs at the west end, the four coefficient SRAMs among the lanes and the LMS capture SRAMs at the east end, 64 spare clusters ringed in green, and the four clusters that the transmit inhibit used ringed in orange, with insets of their 21 used cells](doc/txf_layout.png)
+![Routed block of release 1.2: M7 supply straps over the whole block and 15 pairs of M6 straps across it, the burst buffer SRAMs at the west end, the four coefficient SRAMs among the lanes and the LMS capture SRAMs at the east end, and the 64 spare clusters ringed in green](doc/txf_layout.png)
 
-The picture shows release 1.1's changed block as routed, with signal
-wiring left out. `make image` draws it with KLayout from
-`build/eco/flow/final.def` and the change's edit report.
+The picture shows release 1.2's block as routed, with signal wiring left
+out. `make image` draws it with KLayout from `build/flow/final.def`.
 
 ## Releases
 
@@ -23,103 +22,130 @@ wiring left out. `make image` draws it with KLayout from
 | 1.0 | a3c7b4f | first release | all | `runs/2026-12-26_release.rst` |
 | 1.1 base | 9c3a6b9 | 896 spare cells in 64 clusters in the base layers, no change of function | all (base layers) | `runs/2026-12-26_base_signoff.rst` |
 | 1.1 | 8fc7f3d | `TX_CTRL.inhibit` at 0x114, made in metal on the base's spare cells | M1 to M6 and V1 to V5 (11 masks); base layers, V6 and M7 unchanged | `runs/2026-12-26_release_1_1.rst` |
+| 1.2 | cf1b4c1 | power recovery: a clock gate on every SRAM clock pin and on each zone entry of the corrector; the inhibit folded into the RTL | all | `runs/2026-12-26_release_1_2.rst` |
 
-Release 1.0 is rebuilt from its own commit: `git checkout a3c7b4f`, an
-empty `build/`, then `make signoff SIGNOFF_ARGS=--release` (at that commit
-`make signoff` signs off release 1.0). Its flow reproduced its final DEF
-byte for byte.
+Releases 1.0 and 1.1 are rebuilt from their own commits, each from an
+empty `build/`. For release 1.0, `git checkout a3c7b4f`, then
+`make signoff SIGNOFF_ARGS=--release`; its flow reproduced its final DEF
+byte for byte. For release 1.1, `git checkout 8fc7f3d`, then
+`make signoff SIGNOFF_ARGS=--release`, which at that commit builds the
+base, applies the patches and the metal change, and signs off the changed
+block with `signoff/txf_eco.toml` and its own checks (`make signoff_base`
+there signs off the base alone).
 
-## Status: release 1.1
+The sign-off command now holds the testbench and the limits to the
+specification's locked copies, which are release 1.2's. At both older
+commits `signoff lock` prints
 
-Release 1.1 is the base with spare cells, signed off on its own, and
-the transmit inhibit made on it in metal and via layers alone, signed off
-as the changed block. `make signoff SIGNOFF_ARGS=--release` on a clean
-clone of commit 8fc7f3d with an empty `build/` built the base,
-applied the patch and the change, and signed off the changed block with
-`signoff/txf_eco.toml`: SIGNOFF PASS in release mode (30 checks) and the own checks on the changed block 15 of 15, in 45.6 minutes (`runs/2026-12-26_release_1_1.rst`).
-`frozen` found 0 cells added, removed, resized or moved and 40 nets
-rerouted, with the base layers, the clock tree, the pins, the outline and
-the M7 and V6 shapes unchanged. The base's own `make signoff_base` of
-commit 9c3a6b9 gave SIGNOFF PASS (29 checks) with its own checks 12 of 12
-(`runs/2026-12-26_base_signoff.rst`). The figures below come from the
-release run. The commits after 8fc7f3d change run records, documents
-and the GDS stream's exit status on a failed check of its own, which
-leaves the streamed layout as it was. RTL is frozen at
-commit c0f433e and the patch adds the register, and the outline is fixed
-in `flow/floorplan.tcl`: a core of
-436.050 x 87.210 um in a die of 440.370 x 91.530 um (40,307 um2).
+    fail files: 2 of 4 locked files are missing or changed: signoff/txf.limits.toml, tb/txf_tb.sv
+    pass pending: 0 pending rows are not on the locked list
+    LOCK FAIL
+
+and exits with status 1, so a sign-off run there fails its `lock` item
+(seen with `signoff run ... --only lock` at both). Their recorded
+verdicts were given before the lock.
+
+## Status: release 1.2
+
+Release 1.2 is a respin of every layer that brings the workload's power
+from 145.6 mW to 77.3 mW. Each of the 24 SRAM clock pins runs through a
+clock gate in its wrapper, enabled by the SRAM's own enable, and each of
+the corrector's 20 zone entries has a gate opened only by a copy into it
+or by the reset. Release 1.1's transmit inhibit is now part of the RTL,
+model, unit tests and bench, and the pins, ports, registers, outline and
+spare cells are those of release 1.1. `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of commit cf1b4c1 with an empty
+`build/` built the block from its sources and gave SIGNOFF PASS in release
+mode (29 checks, the record among them) with the own checks 15 of 15
+(`runs/2026-12-26_release_1_2.rst`). The figures below come from that run;
+the commits after cf1b4c1 change documents and run records only. The RTL's
+last change is commit dc1a47e, and the outline is fixed in
+`flow/floorplan.tcl`: a core of 436.050 x 87.210 um in a die of 440.370 x
+91.530 um (40,307 um2).
 
 | target (specification) | measured | run |
 |---|---|---|
-| core_clk 1.4 GHz, setup at SS with 5% OCV | +33.9 ps (1.0: +35.8) | `runs/2026-12-26_release_1_1.rst` |
-| hold at SS and FF, 10 ps kept for the chip (design plan) | +30.2 ps at SS, +19.3 at TT, +13.0 at FF, in both modes | `runs/2026-12-26_release_1_1.rst` |
-| the change's own paths: setup, and 10 ps of hold | at least +88.1 ps setup at SS and 46.2 ps hold at FF | `runs/2026-12-26_eco_inhibit.rst` |
-| mdm_clk 350 MHz, apb_clk 100 MHz, scan shift 200 MHz | met (shift setup +1.95 ns) | `runs/2026-12-26_release_1_1.rst` |
-| port budgets from the mean clock arrival | met; port registers within 6.0 ps of their clock's mean | `runs/2026-12-26_release_1_1.rst` |
-| static IR drop at most 3% per rail | 1.72% worst rail, 12.0 mV (estimate: SRAM power as stated) | `runs/2026-12-26_release_1_1.rst` |
-| SLVT at most 32% of cells | 5.1% | `runs/2026-12-26_release_1_1.rst` (own checks) |
-| utilization starts at 62% | 62.0% at the start, 64.3% routed | `runs/2026-12-26_base_signoff.rst` |
-| die inside the frozen outline (goal at most 40,308 um2) | 40,307 um2 | `runs/2026-12-26_release_1_1.rst` |
-| about 85,000 instances, 16 SRAMs | 78,847 synthesized cells at 8 lanes (79,257 with the patch); 88,475 placed, and 896 spare cells with 64 ties apart from them | `runs/2026-12-26_base_signoff.rst`, `runs/2026-12-26_release_1_1.rst` |
-| one symbol every 192/lanes cycles | 24 cycles at 8 lanes (goal 192 met) | `runs/2026-12-26_release_1_1.rst` |
-| clock tree: about 300 ps insertion, skew over all sinks at most 22 ps (spare flops included) | core_clk 293.4 ps mean at SS; 19.1 ps at SS, 12.5 at FF | `runs/2026-12-26_release_1_1.rst` (own clock check) |
-| DRC, LVS, routing | clean (ASAP7 stock rule classes not judged) | `runs/2026-12-26_release_1_1.rst` |
-| coverage 90% of lines and branches | 100% lines, 99.5% branches (patched copy) | `runs/2026-12-26_release_1_1.rst` |
-| mutants 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (patched copy; 28 of 30 and 17 of 20 with `--seed 2`) | `runs/2026-12-26_release_1_1.rst`, `doc/testplan.rst` |
-| hand-off views read back at a top level | all items; views within -13.5 to +0.4 ps of flat timing | `runs/2026-12-26_release_1_1.rst` (own checks) |
+| power on the workload at most 80 mW (goal) | 77.3 mW (release 1.1: 145.6), estimate: SRAM power as stated | `runs/2026-12-26_release_1_2.rst` |
+| core_clk 1.4 GHz, setup at SS with 5% OCV, at least +20.7 ps (goal) | +27.3 ps (1.1: +33.9) | `runs/2026-12-26_release_1_2.rst` |
+| hold at SS, TT and FF in both modes, at least 12 ps (goal) | +26.1 ps at SS, +18.7 at TT, +13.0 at FF | `runs/2026-12-26_release_1_2.rst` |
+| mdm_clk 350 MHz, apb_clk 100 MHz, scan shift 200 MHz | met (shift setup +1.85 ns) | `runs/2026-12-26_release_1_2.rst` |
+| port budgets from the mean clock arrival | met; port registers within 8.5 ps of their clock's mean | `runs/2026-12-26_release_1_2.rst` (own clock check) |
+| static IR drop at most 3% per rail | 0.63% worst rail, 4.4 mV (estimate: SRAM power as stated; 1.1: 1.72%) | `runs/2026-12-26_release_1_2.rst` |
+| SLVT at most 32% of cells | 7.5% | `runs/2026-12-26_release_1_2.rst` (own checks) |
+| utilization starts at 62% | 62.0% at the start, 64.6% routed | `runs/2026-12-26_release_1_2.rst` (own checks) |
+| die inside the frozen outline (goal at most 40,308 um2) | 40,307 um2 | `runs/2026-12-26_release_1_2.rst` |
+| about 85,000 instances, 16 SRAMs | 78,888 synthesized cells at 8 lanes, with 44 more clock gates than release 1.1; 90,716 placed, and 896 spare cells with 64 ties apart from them | `runs/2026-12-26_release_1_2.rst` |
+| one symbol every 192/lanes cycles | 24 cycles at 8 lanes (goal 192 met) | `runs/2026-12-26_release_1_2.rst` |
+| clock tree: about 300 ps insertion, skew over all sinks at most 22 ps, SRAM pins included | core_clk 301.8 ps mean at SS; 15.4 ps at SS, 14.8 at FF; SRAM pins within 3.4 ps of the mean | `runs/2026-12-26_release_1_2.rst` (own clock check) |
+| pins equal to release 1.1's | all 357 pins and their shapes, against `flow/pins_release_1_1.tsv`, from which the floorplan places them | `runs/2026-12-26_release_1_2.rst` (hand-off read-back) |
+| DRC, LVS, routing | clean (ASAP7 stock rule classes not judged) | `runs/2026-12-26_release_1_2.rst` |
+| coverage 90% of lines and branches | 100% lines, 99.3% branches | `runs/2026-12-26_release_1_2.rst` |
+| mutants 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (28 of 30 and 17 of 20 with `--seed 2`) | `runs/2026-12-26_release_1_2.rst`, `doc/testplan.rst` |
+| hand-off views read back at a top level | 28 of 28 items; views within -13.6 to +0.3 ps of flat timing at SS | `runs/2026-12-26_release_1_2.rst` (own checks) |
 
 Figures that rest on the SRAMs' typical-only views are estimates: power,
 the static drop and every SRAM path. The symbol rate is measured per
 burst from its `dac_burst` window less the drain of 52 slots, which is
-the guard between bursts that the interface specification sets.
+the guard between bursts that the interface specification sets. The
+power before and after, by group, unit and SRAM kind, is in
+`runs/2026-12-26_power_release_1_1.rst` and the release record; the
+flow's own estimate (`make power_estimate POWER_STAGE=place|cts|final`)
+read release 1.1's routed block within 2.1% of sign-off.
 
 ## Closed and open
 
 Closed: the interface specification with the transmit inhibit, the
-design plan, the integration notes and the review table (`doc/`); the
-bit-exact reference model with its coefficient design and test cases
-(`model/`, `tests/cases/`); the RTL (`rtl/`); the top-level testbench
-(`tb/`), unit tests (`tests/unit/`) and proofs for surviving mutants
+design plan with its power recovery, the integration notes and the review
+table up to DR-22 (`doc/`); the bit-exact reference model with its
+coefficient design and test cases (`model/`, `tests/cases/`); the RTL
+(`rtl/`); the top-level testbench (`tb/`, the specification's locked
+copy), unit tests (`tests/unit/`) and proofs for surviving mutants
 (`tests/formal/`); constraints for the `func` and `shift` modes
 (`constraints/`); the flow from synthesis through scan, spare cells,
-floorplan, power grid, clock trees, routing and the timing ECO to GDS
-(`flow/`); release 1.1's change as patches to a copy of the sources and a
-script on the base's routed database (`eco/`), with the route of the
-changed nets alone and the wiring check against the base; the hand-off
-views and their read-back; the sign-off runs and the own checks.
+floorplan, power grid, clock trees with gated SRAM clocks, routing and
+the timing ECO to GDS (`flow/`); the flow's power estimate and the power
+breakdown of a sign-off run; the flow for a next metal change on the
+signed-off base (patches applied to a copy of the sources, nets found by
+their logic function, the change's own layout script, the route of the
+changed nets alone, the wiring check and the base's checksum); the
+hand-off views and their read-back against release 1.1's pins; the
+sign-off runs and the own checks.
+
+A later change of function can be made in the metal and via layers alone
+on the 64 spare clusters. Its steps are in the design plan, section
+"Metal changes", and its commands, file formats and the script's inputs
+and outputs in the metal ECO route note, section "Metal changes".
+Release 1.1's transmit inhibit, folded into the RTL in release 1.2, is
+the worked example (commit 8fc7f3d).
 
 Open or thin:
 
-* One mutant of the default draw, an inverted read clock of a burst
-  buffer SRAM, survives with no test and no proof: in zero-delay
-  simulation it reads the same word half a cycle early, which only timing
-  could show. One mutant of the second draw (`--seed 2`) is caught only by
-  the resampler's unit test, which the sign-off mutant check does not
-  run. The other survivors of both draws, on the base and on the patched
-  copy alike, are caught by the bench or proven to change nothing at the
-  ports (`doc/testplan.rst`, `tests/formal/`). No drawn mutant falls in
-  the inhibit logic; six hand-made faults there were each caught.
-* The bench places every inhibit write at edge 3 or 5 of the
-  specification's window, so an inhibit seen one edge late passes it; the
-  burst buffer's unit test catches that.
-* The change remakes eleven masks (M1 to M6, V1 to V5). M5, M6, V4 and V5
-  change only because the reset copy it loads has 16 shapes up there and
-  the route strips and reroutes a changed net whole; a route that kept a
-  net's old wires would have left those four masks alone.
-* The own equivalence check compares a copy of the layout netlist with
-  the idle spare flops tied off and the used one named after its
-  register; sign-off's `equiv` and `rtl` take the layout as it is.
+* Mutants: the survivors of both draws on release 1.2's RTL and each
+  one's outcome are in `doc/testplan.rst`; each is caught by a unit test
+  or proven unreachable by an SBY proof. The bench is the specification's
+  locked copy, so a survivor that only a unit test settles (default 18
+  and 90, second-draw 20) still counts as a survivor in sign-off's mutant
+  check, which runs the bench alone. The proofs assume `scan_en` low, and
+  scan is exercised only by the scan shift simulation.
+* The tree builder's depth moves with the synthesis: one intermediate
+  layout of the respin had 330 ps of core_clk insertion at SS, against
+  301.8 ps released (`runs/2026-12-26_respin_closure.rst`).
+* The flow's power estimate reads the logic about 24% high, because it
+  takes a cell's inputs as independent; its totals were 2.1% (release 1.1)
+  and 4.1% (release 1.2) above sign-off.
 * The hand-off Liberty views read the modem inputs' hold up to 13.5 ps
-  worse than flat timing at SS (bound 14), because the view writer times
+  worse than flat timing at SS (bound 14; 13.6 in release 1.2's views), because the view writer times
   the two inputs of one gate that a bit drives as switching together.
   This only costs the chip margin (`doc/integration.rst`).
 * The clock trees are the tree builder's, built from SLVT buffers, with
-  12 leaves resized after routing for the spare flops. A designed spine
-  along the strip was tried in several forms and did not beat it
+  clock gates and leaves sized after routing. A designed spine along the
+  strip was tried in several forms and did not beat it
   (`runs/2026-12-26_clock_tree.rst`).
 * Power, the static drop and every SRAM path rest on the SRAMs'
   typical-only views and stated power.
-* `tests/formal/run.sh` takes about 27 minutes and runs outside CI.
+* `tests/formal/run.sh` and the power estimate's demos run outside CI.
+* No locked limit was found to misstate the requirements;
+  `signoff/pending` is empty.
 
 ## Building and testing
 
@@ -128,30 +154,31 @@ sign-off command `signoff`, which is the project's sign-off. `tools/`
 names the synthesis, layout, simulation and equivalence tools and their
 versions, and holds every command line that uses them.
 
-    make layout          # the base: synthesis to GDS and the final timing, into build/flow/ (about 10 minutes)
-    make eco_layout      # release 1.1: the patched copy, the metal change on the base and its timing, into build/eco/ (about 5 minutes)
-    make handoff         # the base's views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, setup script
-    make eco_handoff     # the same views of the changed block, into build/eco/handoff/
-    make own_checks      # the own checks on the base; make eco_own_checks on the changed block
-    make signoff         # release 1.1: base, change, views, the whole sign-off of the changed block and its own checks
-    make signoff_base    # the base alone, with signoff/txf.toml
+    make layout          # synthesis to GDS and the final timing, into build/flow/ (about 15 minutes)
+    make handoff         # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, setup script into build/handoff/
+    make own_checks      # the fifteen own checks on the block
+    make signoff         # layout, views, the whole sign-off of signoff/txf.toml and the own checks (SIGNOFF_ARGS=--release, --record)
+    make power_estimate POWER_STAGE=place|cts|final   # the flow's power estimate of a stage on the workload
+    make power_breakdown POWER_SIGNOFF=build/signoff/txf   # a sign-off run's power by group, SRAM kind, gate and unit
     make ci              # the landing checks; .ci/run installs and runs it
     make image           # the picture above
 
+A metal change adds `make eco_layout` and `make eco_signoff`, which take
+the change's script, description and sign-off configuration from make
+variables and stop at once without them.
+
 `make ci` runs two groups side by side. The first runs the model's
-self-check and the unit tests of the base and of the patched copy, then
-`signoff run signoff/txf.toml --only lock,design,bench,coverage,mutants`
-and `signoff run signoff/txf_eco.toml --only design,bench,coverage,mutants`.
-The second synthesizes the patched copy and lays the base out to GDS,
-runs `signoff run --early` on the placed DEF and the floorplan and scan
-target check, then builds the metal change on the base (with the base's
-checksum and the wiring check against it) and checks the changed block's
-routing and its equivalence with the patched RTL, while the base's own
-routing check and equivalence run beside it. It ends with a line
-`ci: N passed, N failed` (24 steps). On a clean clone of commit 8fc7f3d
-with an empty HOME it passed 24 of 24 in 17 minutes on this machine. Only `make signoff` runs the rest: timing at every corner and
-mode as sign-off reads it, DRC and LVS, power and the static drop, the
-gate-level simulations, `frozen`, `rtl` and the record, the hand-off views
-and their read-back, and the reset, scan and clock checks.
+self-check, the unit tests, `signoff run signoff/txf.toml --only
+lock,design,bench,coverage,mutants` and the metal-change demos on small
+inputs (the wiring check and the search for nets by function). The second
+lays the block out to GDS, runs `signoff run --early` on the placed DEF,
+the floorplan and scan target check (with each SRAM clock pin behind its
+own gate), the routed-block check, the equivalence of the netlist with
+the RTL and the base check's demo on the final DEF. It ends with a line
+`ci: N passed, N failed` (17 steps). On a clean clone of commit cf1b4c1 with an empty HOME it passed 17 of 17 in 18.6 minutes on this machine. Only `make signoff`
+runs the rest: timing at every corner and mode as sign-off reads it, DRC
+and LVS, power and the static drop, the gate-level simulations, `rtl`
+and the record, the hand-off views and their read-back, and the reset,
+scan and clock checks.
 
 `build/` holds everything built and is never committed.
