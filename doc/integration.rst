@@ -16,6 +16,10 @@ The figures in the tables below come from the layout and read-back (``make check
 
 .. end figures
 
+The local change was the routed ECO's that commit cf1b4c1 holds, so those
+figures are release 1.2's: its final DEF equals the release run's byte for
+byte.
+
 Release 1.2
 -----------
 
