@@ -53,24 +53,24 @@ checks' log are the hand-off demo's damaged copy, which must fail.
 Against release 1.1
 -------------------
 
-====================================  ===================  ===================
-figure                                release 1.1          release 1.2
-====================================  ===================  ===================
-power on the workload (mW)            145.6                77.3
-setup at SS (ps)                      +33.9                +27.3
-hold at SS / TT / FF (ps)             +30.2 / +19.3 / +13.0  +26.1 / +18.7 / +13.0
-core_clk skew SS / FF, all sinks      19.1 / 12.5          15.4 / 14.8
-core_clk insertion at SS (ps)         293.4                301.8
-port registers from the mean (ps)     within 6.0           within 8.5
-static drop, worst rail               1.72%                0.63%
-SLVT share of cells                   5.1%                 7.5%
-synthesized cells                     79,257 (patched)     78,888
-placed cells                          88,475               90,716
-die (um2)                             40,307               40,307
-pins                                  357                  357, equal to 1.1's
-coverage, lines / branches            100% / 99.5%         100% / 99.3%
-mutants, all / control                29 of 30, 19 of 20   29 of 30, 18 of 20
-====================================  ===================  ===================
+=================================  =====================  =====================
+figure                             release 1.1            release 1.2
+=================================  =====================  =====================
+power on the workload (mW)         145.6                  77.3
+setup at SS (ps)                   +33.9                  +27.3
+hold at SS / TT / FF (ps)          +30.2 / +19.3 / +13.0  +26.1 / +18.7 / +13.0
+core_clk skew SS / FF, all sinks   19.1 / 12.5            15.4 / 14.8
+core_clk insertion at SS (ps)      293.4                  301.8
+port registers from the mean (ps)  within 6.0             within 8.5
+static drop, worst rail            1.72%                  0.63%
+SLVT share of cells                5.1%                   7.5%
+synthesized cells                  79,257 (patched)       78,888
+placed cells                       88,475                 90,716
+die (um2)                          40,307                 40,307
+pins                               357                    357, equal to 1.1's
+coverage, lines / branches         100% / 99.5%           100% / 99.3%
+mutants, all / control             29 of 30, 19 of 20     29 of 30, 18 of 20
+=================================  =====================  =====================
 
 Setup, hold and the SRAM-dependent figures (power, drop, SRAM paths) rest
 on the SRAMs' typical-only views and are estimates. Every bar that release
@@ -88,6 +88,22 @@ BUFx12f beside the pin (``check_floorplan`` and ``check_routed``, item
 3.4 ps of the registers' mean at SS and FF, and the mdm_clk write pins
 within 5.2 ps. The power breakdown of this run is in
 ``runs/2026-12-26_power_release_1_2.rst``.
+
+The enable paths into the gates, read on the released layout in the
+flow's final session with its extraction (both corners in one session,
+which the final timing step matched to sign-off within 0.1 ps on register
+paths):
+
+========================================  =================  ================
+gates                                     worst setup at SS  worst hold at FF
+========================================  =================  ================
+24 SRAM gates (``ce``, ``ren``, ``wen``)  +420.4 ps          +67.9 ps
+20 zone entry gates                       +118.9 ps          +137.2 ps
+========================================  =================  ================
+
+The worst SRAM enable is the first coefficient SRAM's ``ce``, a register
+output, and the worst zone enable the APB copy condition of zone 5, a few
+gates past the corrector's registers.
 
 Hand-off views
 --------------
