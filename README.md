@@ -175,7 +175,7 @@ lays the block out to GDS, runs `signoff run --early` on the placed DEF,
 the floorplan and scan target check (with each SRAM clock pin behind its
 own gate), the routed-block check, the equivalence of the netlist with
 the RTL and the base check's demo on the final DEF. It ends with a line
-`ci: N passed, N failed` (17 steps). On a clean clone of commit cf1b4c1 with an empty HOME it passed 17 of 17 in 18.6 minutes on this machine. Only `make signoff`
+`ci: N passed, N failed` (17 steps). On clean clones with an empty HOME it passed 17 of 17 in 18.6 minutes at commit cf1b4c1 and in 21.8 minutes at commit 7d6e3c4 on this machine. Only `make signoff`
 runs the rest: timing at every corner and mode as sign-off reads it, DRC
 and LVS, power and the static drop, the gate-level simulations, `rtl`
 and the record, the hand-off views and their read-back, and the reset,
