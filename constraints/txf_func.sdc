@@ -1,8 +1,11 @@
 # Functional mode
 
 # core_clk: DAC sample clock, east edge
-create_clock -name core_clk -period 714.3 [get_ports core_clk]
-set_clock_uncertainty -setup 21.5 [get_clocks core_clk]
+# The speed grade sets the period in ps: 714.3 at 1.4 GHz, 625 at 1.6 GHz. Setup uncertainty is 3% of it,
+# rounded up to a quarter ps (21.5 and 18.75).
+set core_clk_period $::env(CORE_CLK_PERIOD)
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
+set_clock_uncertainty -setup [expr {ceil($core_clk_period * 0.03 * 4.0) / 4.0}] [get_clocks core_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
 
 # mdm_clk: modem clock, north edge

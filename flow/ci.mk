@@ -5,8 +5,8 @@ UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))
 UNIT_NAMES := $(foreach test,$(UNIT_TESTS),$(notdir $(patsubst %/run.sh,%,$(test))))
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-CI_STEPS := model $(addprefix unit_,$(UNIT_NAMES)) signoff_function eco_demos layout signoff_early floorplan_targets \
-    routed equivalence eco_base_demo
+CI_STEPS := model $(addprefix unit_,$(UNIT_NAMES)) grade_designs signoff_function signoff_function_1600 eco_demos layout \
+    signoff_early signoff_early_1600 floorplan_targets routed equivalence eco_base_demo
 
 # The checks after the layout take its final database and netlist as they are, so that none of them builds a
 # stage again.
@@ -41,7 +41,9 @@ ci_units:
 ci_function:
 	@$(call ci_step,model,python3 tests/model/test_model.py)
 	@$(MAKE) --no-print-directory ci_units
+	@$(call ci_step,grade_designs,$(MAKE) --no-print-directory check_grade_designs)
 	@$(call ci_step,signoff_function,signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci)
+	@$(call ci_step,signoff_function_1600,signoff run $(SIGNOFF_CONFIG_1600) --only lock,design,bench --out build/signoff/ci_1600)
 	@$(call ci_step,eco_demos,$(MAKE) --no-print-directory check_eco_wiring_demo check_eco_map_demo CHECK_DIR=$(CI_DIR)/checks)
 
 # Layout: the block to GDS with its checks. The final timing reports are left to make layout and make signoff
@@ -49,6 +51,7 @@ ci_function:
 ci_layout:
 	@$(call ci_step,layout,$(MAKE) --no-print-directory gds)
 	@$(call ci_step,signoff_early,signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_detail_place.def --out build/signoff/early)
+	@$(call ci_step,signoff_early_1600,signoff run $(SIGNOFF_CONFIG_1600) --early $(FLOW_DIR)/5_detail_place.def --out build/signoff/early_1600)
 	@$(call ci_step,floorplan_targets,$(FLOORPLAN_CHECK))
 	@$(call ci_step,routed,$(ROUTED_CHECK))
 	@$(call ci_step,equivalence,$(CI_MAKE) check_equiv)

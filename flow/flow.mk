@@ -10,6 +10,13 @@ NETLIST := $(SYNTH_DIR)/txf.v
 
 SDC_FILES := constraints/txf_func.sdc constraints/txf_shift.sdc constraints/txf_common.sdc
 FLOW_SDC := constraints/txf_func.sdc
+
+# Speed grades: core_clk's period in ps. One layout serves both, closed against the faster grade, and each
+# grade's checks and views set their own period.
+GRADE_PERIOD_1400 := 714.3
+GRADE_PERIOD_1600 := 625
+CORE_CLK_PERIOD ?= $(GRADE_PERIOD_1600)
+export CORE_CLK_PERIOD
 SLVT_MAX_PCT := 32
 
 # Scan swap and stitch scripts, sourced before and after global placement when set, and the spare cells between
@@ -29,7 +36,7 @@ endef
 # Synthesis
 $(STAMP_DIR)/synth.sha: $(PLATFORM_DIR)/.built FORCE
 	@test -n "$(DESIGN_FILES)" || { echo "no design sources from $(DESIGN_JSON)"; exit 1; }
-	$(call content_stamp,$(DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(STAMP_DIR)/platform.sha,$(DESIGN_INCLUDES) $(SLVT_MAX_PCT))
+	$(call content_stamp,$(DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(STAMP_DIR)/platform.sha,$(DESIGN_INCLUDES) $(SLVT_MAX_PCT) $(CORE_CLK_PERIOD))
 
 $(NETLIST): $(STAMP_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR) $(FLOW_DIR)
@@ -58,7 +65,7 @@ define layout_stage
 $(STAMP_DIR)/$(1).sha: $(3) FORCE
 	$$(call content_stamp,$(3) flow/common.tcl flow/extract.tcl flow/timing_view.tcl flow/$(2).tcl $(SDC_FILES) \
 	    $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL) $(SCAN_RULES_TCL) $(SPARE_CELLS_TCL) $(PIN_PLAN) tools/tools.mk \
-	    $(STAMP_DIR)/platform.sha,$(HOLD_MARGIN))
+	    $(STAMP_DIR)/platform.sha,$(HOLD_MARGIN) $(CORE_CLK_PERIOD))
 
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 	@mkdir -p $(FLOW_DIR)/reports

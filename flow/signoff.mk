@@ -6,6 +6,7 @@
 # SIGNOFF_ARGS=--release applies the release bars, under which nothing may stay open.
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG := signoff/txf.toml
+SIGNOFF_CONFIG_1600 := signoff/txf_1600.toml
 ECO_CONFIG ?=
 
 .PHONY: signoff eco_signoff eco_config_given
@@ -47,3 +48,12 @@ eco_config_given:
 # The patched copy comes first, so that a change without its patch stops before the base is built
 eco_signoff: eco_config_given eco_change_given
 	$(call signoff_run,$(basename $(notdir $(ECO_CONFIG))),$(ECO_CONFIG),eco_src layout handoff eco_synth eco_layout eco_handoff,eco_own_checks)
+
+# The 1.6 GHz grade's design file is design.json with core_clk at the grade's period.
+.PHONY: grade_designs check_grade_designs
+
+grade_designs:
+	python3 scripts/grade_design.py design.json $(GRADE_PERIOD_1600) design_1600.json
+
+check_grade_designs:
+	python3 scripts/grade_design.py design.json $(GRADE_PERIOD_1600) design_1600.json --check

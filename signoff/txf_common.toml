@@ -1,12 +1,5 @@
-# Modes, ports, macros, platform and crossings of the block, shared by the base's and the changed block's sign-off
-
-[[mode]]
-name = "func"
-sdc = ["constraints/txf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/txf_shift.sdc"]
+# Ports, macros, platform and crossings of the block, shared by the sign-off of both speed grades. Each grade's
+# configuration gives the modes, which set core_clk's period.
 
 # The functional ports keep their budgets while the tester shifts, at the shift clock's period, so that
 # every port stays timed in both modes.
