@@ -4,9 +4,11 @@ Vacaville-TXF interface specification
 This is what the block does as seen at its ports and registers. The
 reference model (``model/``) and the testbench are written from it, and
 every number that verification needs is given here once. Figures are for
-``LANES = 8`` unless a formula is given. This is release 1.2. Release 1.1
-added the transmit inhibit (``TX_CTRL``) to release 1.0, and release 1.2
-changes nothing that the ports and registers show.
+``LANES = 8`` unless a formula is given. This is release 1.3. Release 1.1
+added the transmit inhibit (``TX_CTRL``) to release 1.0. Release 1.2
+changes nothing that the ports and registers show, and release 1.3 adds a
+second speed grade with core_clk at 1.6 GHz on the same ports and
+registers.
 
 Notation
 --------
@@ -17,6 +19,71 @@ are two's complement. A cycle is a core_clk cycle unless another clock is
 named. ``S = 192 / LANES`` is the slot length in cycles (24), ``T = 48 /
 LANES`` the taps per lane (6) and ``G = LANES / 4`` the lanes per
 coefficient macro (2).
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. mdm_clk runs at 350 MHz
+and apb_clk at 100 MHz. core_clk, the DAC sample clock, runs at one of two
+speed grades, which share the RTL, the netlist, the layout and the
+hand-off views and differ only in the period they are timed and simulated
+at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - core_clk period (ps)
+     - setup uncertainty (ps)
+     - sign-off configuration
+     - power goal (mW)
+   * - 1.4 GHz
+     - 714.3
+     - 21.5
+     - ``signoff/txf.toml``
+     - 80
+   * - 1.6 GHz
+     - 625
+     - 18.75
+     - ``signoff/txf_1600.toml``
+     - 86
+
+Every rate of the data path is a count of core_clk cycles, so it follows
+the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - samples
+     - cycles each
+     - 1.4 GHz
+     - 1.6 GHz
+   * - symbols into the mask filter
+     - ``S`` (24)
+     - 58.3 Msym/s
+     - 66.7 Msym/s
+   * - gain stage output ``a``
+     - 6
+     - 233.3 MS/s
+     - 266.7 MS/s
+   * - Farrow output ``f``
+     - 4
+     - 350 MS/s
+     - 400 MS/s
+   * - HB1 output ``g``
+     - 2
+     - 700 MS/s
+     - 800 MS/s
+   * - HB2 output ``d`` and DAC samples
+     - 1
+     - 1.4 GS/s
+     - 1.6 GS/s
+
+Ports, registers and every figure that counts core_clk cycles alone, such
+as the release-to-DAC latency, the slots and drain and the LMS update
+delay, are the same at both grades. A figure that counts core_clk cycles
+across a clock crossing, or gives a time in ns, is given for each grade
+where it appears.
 
 Ports
 -----
@@ -210,19 +277,51 @@ release of edge ``k`` is decided in the cycle after edge ``k + 1``, so it
 sees the new value when ``j + 4 <= k + 1``, that is for ``k >= j + 3``.
 With ``j`` of 1 or 2 this gives the window above.
 
+The window is the same at both grades. ``j`` depends only on where the
+first core_clk edges fall after the setup edge, the crossing's bound is
+one period of the grade's own core_clk, and every later stage counts
+core_clk edges, so nothing in it depends on the ratio of the two clocks.
+
 The shortest inhibit that APB allows is a write of 1 followed at once by
 a write of 0. A transfer to the scheduler page completes at the fourth
-apb_clk edge after its setup edge (three wait states). Its response
-toggle leaves the core at edge ``j + 6``, at most 8 core_clk cycles
-(5.7 ns) after the setup edge, and is therefore sampled at the next
-apb_clk edge. Two synchronizer edges and the registered ``apb_pready``
-follow. The second setup edge is then five apb_clk cycles after the
-first, which is 70 core_clk cycles at the nominal ratio (10 ns / 0.7143
-ns = 14). With ``j1`` and ``j2`` the two writes' ``j``, inhibit is 1 for
-``70 + j2 - j1`` cycles, between 69 and 71 and exactly 70 when both
-writes cross alike. Counted from the first setup edge, the releases at
-edges 5 to 72 are inhibited in every case, those at 4 and 73 can be, and
-those at 3 and 74 are not.
+apb_clk edge after its setup edge (three wait states) at both grades.
+Its response toggle leaves the core at edge ``j + 6``, at most 8 core_clk
+cycles after the setup edge, and is therefore sampled at the next apb_clk
+edge. Two synchronizer edges and the registered ``apb_pready`` follow.
+The second setup edge is then five apb_clk cycles (50 ns) after the
+first, which is ``M`` core_clk cycles at the nominal ratio of the clocks
+(10 ns / 0.7143 ns = 14 at 1.4 GHz and 10 ns / 0.625 ns = 16 at 1.6 GHz,
+so ``M`` is 70 and 80). With ``j1`` and ``j2`` the two writes' ``j``,
+inhibit is 1 for ``M + j2 - j1`` cycles, exactly ``M`` when both writes
+cross alike. Counted from the first setup edge, the window gives the
+first write to the releases from edge ``j1 + 3`` on and the second to
+those from edge ``M + j2 + 3`` on, so the releases at edges ``j1 + 3`` to
+``M + j2 + 2`` are inhibited.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.4 GHz
+     - 1.6 GHz
+   * - response toggle after the setup edge, at most
+     - 8 cycles (5.7 ns)
+     - 8 cycles (5.0 ns)
+   * - second setup edge after the first, ``M``
+     - 70 cycles
+     - 80 cycles
+   * - inhibit, ``M + j2 - j1``
+     - 69 to 71 cycles
+     - 79 to 81 cycles
+   * - releases inhibited in every case
+     - edges 5 to 73
+     - edges 5 to 83
+   * - releases that can be inhibited
+     - edges 4 and 74
+     - edges 4 and 84
+   * - nearest releases that are never inhibited
+     - edges 3 and 75
+     - edges 3 and 85
 
 Slots and drain
 ~~~~~~~~~~~~~~~
@@ -238,9 +337,9 @@ DAC latency
 
 Sample ``m`` of a burst appears on ``dac_i``/``dac_q`` in cycle ``R + L +
 m``, where ``R`` is the release edge and ``L`` is the release-to-DAC
-latency, 73 cycles at 8 lanes: ``dac_burst`` is first sampled high at the
-73rd edge after the edge that samples ``net_time`` equal to the start
-time. ``dac_burst`` is high for ``0 <= m < (N + D) * S``. Outside bursts ``dac_i``, ``dac_q`` and ``dac_burst`` are zero.
+latency, 73 cycles at 8 lanes and at both grades: ``dac_burst`` is first
+sampled high at the 73rd edge after the edge that samples ``net_time``
+equal to the start time. ``dac_burst`` is high for ``0 <= m < (N + D) * S``. Outside bursts ``dac_i``, ``dac_q`` and ``dac_burst`` are zero.
 
 Signal chain
 ------------
@@ -580,7 +679,11 @@ ports open again within three more edges of their clock.
 Minimum reset lengths, which cover the handshake between domains, three
 edges of each clock and the clock-gate latency: ``core_rst_n`` 80 ns,
 ``mdm_rst_n`` 30 ns, ``apb_rst_n`` 80 ns. All three clocks must run while
-a reset is asserted.
+a reset is asserted. The lengths are the same at both grades, because
+the parts of the handshake that count core_clk edges take less time at
+1.6 GHz and the rest count mdm_clk and apb_clk edges. In core_clk cycles
+80 ns is 112 cycles at 1.4 GHz and 128 at 1.6 GHz, and 30 ns is 42 and
+48.
 
 Scan
 ----
