@@ -7,7 +7,8 @@ through it step by step, and only faults that a failing case could show
 were reported. A second reading of the
 plan added DR-11 to DR-16, and the plan for release 1.1 (spare cells in
 the base layers and the transmit inhibit as a metal change) added DR-17 to
-DR-20. Every finding below held for the plan and was fixed in it. The last column names the bench run (``+test=NAME`` of the
+DR-20. The plan for release 1.3, which adds a 1.6 GHz grade of core_clk
+on the same block, added DR-23 to DR-26. Every finding below held for the plan and was fixed in it. The last column names the bench run (``+test=NAME`` of the
 top-level testbench), unit test or flow run that covers it, and
 ``runs/`` records the flow runs.
 
@@ -130,3 +131,23 @@ top-level testbench), unit test or flow run that covers it, and
      - medium
      - ``signoff/txf.toml`` states goals on ``setup_slack_ns`` (at least 0.0207) and ``hold_slack_ns`` (at least 0.012), and the own clock check's skew limit is 22 ps.
      - sign-off ``goals`` in the release 1.2 run, own check ``check_clocks``
+   * - DR-23
+     - Moving the release compare one cycle earlier, to pay for a stage added in the data path, also moves the release's reading of ``TX_CTRL`` one edge earlier, so a release at edge ``k = 5`` after a write's setup edge can read the old value. The bench still passes, because in simulation there are no delays and the toggle always crosses at edge 1. Only the burst buffer's unit test, which writes ``TX_CTRL`` at the last edge that the release reads, fails.
+     - high
+     - The release keeps the edges at which it reads the network time, the inhibit, the drain and the stream status. A stage added to the data path is absorbed after the release.
+     - unit test ``burst_buf`` test ``inhibit`` unchanged (a set and a clear each at the last edge that the release reads and one edge later), bench ``late_invalid`` in sign-off's bench check of ``signoff/txf.toml`` and of ``signoff/txf_1600.toml``
+   * - DR-24
+     - The reset bounds are one period of the fastest clock, so they shrink with the grade. At placement the worst ``core_rst_n`` path crossed the strip twice, from the east pin to the synchronizer in the west region and back to ``rst_core_q``, about 580 um of wire, and met its bound by 78 ps at 714.3 ps (``runs/2026-12-25_setup_repair.rst``). At 625 ps the bound is 89.3 ps shorter and the setup uncertainty 2.75 ps smaller, so the same path would miss by about 8.5 ps.
+     - medium
+     - The floorplan places each reset synchronizer, and the registers that it drives first, near its own reset pin.
+     - worst path from each reset port in the 625 ps measurement of release 1.2's block (``runs/2026-12-26_grade_1600_measure.rst``) and in the 1.6 GHz sign-off (``runs/2026-12-26_release_1_3.rst``)
+   * - DR-25
+     - Figures of the interface specification that count core_clk cycles across a crossing, or give a time in ns, hold at one grade only. The shortest transmit inhibit, five apb_clk cycles, is 70 core_clk cycles (69 to 71) at 1.4 GHz but 80 (79 to 81) at 1.6 GHz, and the releases that are inhibited in every case run ten edges further.
+     - low
+     - The specification gives each such figure for both grades, and states which figures count core_clk cycles alone and hold at both.
+     - bench ``late_invalid`` at 625 ps (sign-off's bench check of ``signoff/txf_1600.toml``)
+   * - DR-26
+     - Sign-off runs the bench at the period of the first clock in the design file, so a 1.6 GHz configuration that named ``design.json`` would simulate at 714.3 ps and pass the bench and the gate-level runs at the slower grade.
+     - low
+     - ``signoff/txf_1600.toml`` names its own design file, ``design_1600.json``, with core_clk at 0.625 ns. ``scripts/grade_design.py`` writes it from ``design.json``, and CI fails unless the file equals ``design.json`` with that period (``make check_grade_designs``).
+     - sign-off ``bench`` and ``gatesim`` of ``signoff/txf_1600.toml`` at 625 ps

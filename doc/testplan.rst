@@ -637,3 +637,58 @@ inhibit, read-back of bit 0 stuck at zero, every write setting it, and
 a write to any scheduler register loading it. The only change that
 passed is inhibit seen one edge late, which the specification allows,
 as the readings above explain.
+
+Release 1.3: speed grades
+-------------------------
+
+Release 1.3 signs the same RTL and layout off at two core_clk periods,
+714.3 ps with ``signoff/txf.toml`` and 625 ps with
+``signoff/txf_1600.toml``. Sign-off runs the bench at the core_clk period
+of each configuration's design file (``design.json`` and
+``design_1600.json``), and the bench itself is not changed for the new
+grade. The reference model is unchanged too, since it counts samples and
+not time, and the case files hold at both periods because every expected
+sample and latency counts core_clk cycles alone. The ``late_invalid`` run places
+its ``TX_CTRL`` writes from the periods it measures, so at 625 ps the
+pair's second setup edge falls 80 core_clk cycles after the first, and
+bursts 3 and 5 sit at edges 5 and 83, the ends of the inhibit that the
+interface specification gives for that grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - run
+     - ``signoff/txf.toml``, 714.3 ps
+     - ``signoff/txf_1600.toml``, 625 ps
+   * - CI on every landing
+     - lock, design, bench, coverage and mutants, and the early check on the placed block
+     - lock, design and bench, and the early check on the placed block
+   * - whole sign-off
+     - every check, with bench, gatesim, coverage and mutants at 714.3 ps
+     - every check, with bench, gatesim, coverage and mutants at 625 ps
+
+CI also runs ``make check_grade_designs``, which fails unless
+``design_1600.json`` equals ``design.json`` with core_clk at 0.625 ns.
+No run at 625 ps is recorded here yet. The 1.6 GHz sign-off record in
+``runs/`` will give its outcome, and with it whether every bench run,
+``longshort`` and ``resets`` among them, passes at the shorter period.
+
+The burst buffer's unit test ``inhibit``, at 8 and 12 lanes, keeps the
+release on the edges that the specification gives, from the register
+side and without a crossing. A clear written at the last edge that the
+release reads lets the head go, and one written an edge later keeps it
+inhibited. A set at the last edge makes the head late, and one an edge
+later lets it play out under the inhibit. These four cases stay as they
+are (DR-23). A release that reads ``TX_CTRL`` one edge late passes the
+bench, because in simulation the toggle always crosses at edge 1 and the
+release then still sees the write from ``k = 5``. With the toggle
+crossing at edge 2, as it can in silicon, the release at ``k = 5`` would
+read the old value, so the unit test is the check that stops such a
+change. A local copy of the scheduler with one more register on the
+inhibit fails the unit test's ``inhibit`` run at 8 lanes with seed 1, at
+the burst whose clear comes at the last edge that the release reads,
+while the scheduler in ``rtl/`` passes it (both built from the RTL of
+commit a8d5de7). The reading in *Release 1.1* that the specification
+allows an inhibit seen one edge late holds only for a toggle that
+crosses at edge 1.
