@@ -5,6 +5,12 @@ POWER_STAGE ?= final
 POWER_DIR ?= $(FLOW_DIR)
 POWER_WORK := build/power
 
+# Speed grade (1400 or 1600): its design file sets the workload's period, its limits the goal.
+POWER_GRADE ?= 1600
+POWER_DESIGN_JSON = $(or $(word 2,$(subst :, ,$(filter $(POWER_GRADE):%,1400:design.json 1600:design_1600.json))), \
+    $(error POWER_GRADE is 1400 or 1600, not $(POWER_GRADE)))
+POWER_LIMITS = $(if $(filter 1600,$(POWER_GRADE)),signoff/txf_1600.limits.toml,signoff/txf.limits.toml)
+
 include tools/activity.mk
 
 # Stage databases: the flow writes a DEF beside each one
@@ -13,49 +19,49 @@ POWER_STAGE_NAME = $(or $(word 2,$(subst :, ,$(filter $(POWER_STAGE):%,place:5_d
 POWER_DEF ?= $(POWER_DIR)/$(POWER_STAGE_NAME).def
 # A routed stage is read with its extracted parasitics, the others with parasitics estimated from placement.
 POWER_SPEF ?= $(if $(filter final,$(POWER_STAGE)),$(POWER_DIR)/8_eco.spef)
-POWER_REPORT = $(POWER_DIR)/reports/power_$(POWER_STAGE).txt
+POWER_REPORT = $(POWER_DIR)/reports/power_$(POWER_STAGE)_$(POWER_GRADE).txt
 # Sign-off's report.json of the same layout, when its figures should stand beside the estimate
 POWER_REFERENCE ?=
 
 # The testbench's workload run, at the first clock's period, as sign-off runs it for power
-POWER_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
-POWER_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
-POWER_PLUSARGS := $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
+POWER_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(POWER_DESIGN_JSON)"))["bench"]["top"])')
+POWER_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN_JSON)"))["bench"]["files"]))')
+POWER_PLUSARGS := $(shell python3 -c 'import json; design = json.load(open("$(POWER_DESIGN_JSON)")); \
     print(next(run for run in design["bench"]["plusargs"] if "workload" in run), \
     "+period_ns=%s" % design["clocks"][0]["period_ns"])')
-POWER_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
+POWER_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(POWER_DESIGN_JSON)"))["clocks"]))')
 # Models of the SRAMs and of the kit cells that the RTL instantiates
 POWER_MODELS := $(wildcard models/*.sv)
 POWER_CASES := $(shell find tests/cases -type f | sort)
 
 # The SRAMs' stated power (mW), from the specification's limits
 POWER_STATED_MW := $(shell python3 -c 'import tomllib; \
-    print(" ".join(f"{k} {v}" for k, v in tomllib.load(open("signoff/txf.limits.toml", "rb"))["power"]["macro_mw"].items()))')
+    print(" ".join(f"{k} {v}" for k, v in tomllib.load(open("$(POWER_LIMITS)", "rb"))["power"]["macro_mw"].items()))')
 
 # The specification's goal for the workload's power (mW)
 POWER_GOAL_MW := $(shell python3 -c 'import tomllib; \
-    print(next(goal["max"] for goal in tomllib.load(open("signoff/txf.limits.toml", "rb"))["goal"] if goal["figure"] == "power_mw"))')
+    print(next(goal["max"] for goal in tomllib.load(open("$(POWER_LIMITS)", "rb"))["goal"] if goal["figure"] == "power_mw"))')
 
 POWER_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))) \
     $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # Workload activity of the RTL, built again only when the sources, the testbench or its data change
-WORKLOAD_ACTIVITY := $(POWER_WORK)/workload_activity.tsv
+WORKLOAD_ACTIVITY = $(POWER_WORK)/workload_activity_$(POWER_GRADE).tsv
 
-$(STAMP_DIR)/workload_activity.sha: FORCE
+$(STAMP_DIR)/workload_activity_$(POWER_GRADE).sha: FORCE
 	$(call content_stamp,$(DESIGN_FILES) $(POWER_BENCH_FILES) $(POWER_MODELS) $(POWER_CASES) tools/activity.mk \
 	    tools/tools.mk scripts/saif_activity.py,$(POWER_PLUSARGS))
 
-$(WORKLOAD_ACTIVITY): $(STAMP_DIR)/workload_activity.sha
+$(WORKLOAD_ACTIVITY): $(STAMP_DIR)/workload_activity_$(POWER_GRADE).sha
 	@mkdir -p $(POWER_WORK)
-	@printf '%s\n' $(DESIGN_FILES) $(POWER_MODELS) $(POWER_BENCH_FILES) > $(POWER_WORK)/workload.f
-	@rm -f $(POWER_WORK)/workload.saif
-	$(call WORKLOAD_SIMULATION,$(POWER_WORK)/workload.f,$(POWER_WORK)/workload.saif) > $(POWER_WORK)/workload.log 2>&1 \
-	    || { tail -20 $(POWER_WORK)/workload.log; false; }
-	@test "$$(grep -v '^- ' $(POWER_WORK)/workload.log | tail -n 1)" = "BENCH PASS" \
-	    || { echo "workload: the testbench did not pass, see $(POWER_WORK)/workload.log"; false; }
-	python3 scripts/saif_activity.py $(POWER_WORK)/workload.saif $(POWER_BENCH_TOP).dut $@
+	@printf '%s\n' $(DESIGN_FILES) $(POWER_MODELS) $(POWER_BENCH_FILES) > $(POWER_WORK)/workload_$(POWER_GRADE).f
+	@rm -f $(POWER_WORK)/workload_$(POWER_GRADE).saif
+	$(call WORKLOAD_SIMULATION,$(POWER_WORK)/workload_$(POWER_GRADE).f,$(POWER_WORK)/workload_$(POWER_GRADE).saif) > $(POWER_WORK)/workload_$(POWER_GRADE).log 2>&1 \
+	    || { tail -20 $(POWER_WORK)/workload_$(POWER_GRADE).log; false; }
+	@test "$$(grep -v '^- ' $(POWER_WORK)/workload_$(POWER_GRADE).log | tail -n 1)" = "BENCH PASS" \
+	    || { echo "workload: the testbench did not pass, see $(POWER_WORK)/workload_$(POWER_GRADE).log"; false; }
+	python3 scripts/saif_activity.py $(POWER_WORK)/workload_$(POWER_GRADE).saif $(POWER_BENCH_TOP).dut $@
 
 workload_activity: $(WORKLOAD_ACTIVITY)
 
@@ -71,7 +77,7 @@ power_estimate: $(WORKLOAD_ACTIVITY) $(POWER_STAGE_DB)
 	@rm -f $(POWER_REPORT)
 	python3 scripts/netlist_activity.py --def $(POWER_DEF) --activity $(WORKLOAD_ACTIVITY) \
 	    $(foreach clock,$(POWER_CLOCKS),--clock $(clock)) $(POWER_LIBERTY) $(POWER_DIR)/power_$(POWER_STAGE)_pins.tsv
-	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) POWER_STAGE=$(POWER_STAGE) POWER_DEF=$(POWER_DEF) \
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) CORE_CLK_PERIOD=$(GRADE_PERIOD_$(POWER_GRADE)) POWER_STAGE=$(POWER_STAGE) POWER_DEF=$(POWER_DEF) \
 	    POWER_SPEF="$(POWER_SPEF)" POWER_ACTIVITY=$(POWER_DIR)/power_$(POWER_STAGE)_pins.tsv \
 	    POWER_STATED_MW="$(POWER_STATED_MW)" POWER_GOAL_MW=$(POWER_GOAL_MW) POWER_REFERENCE="$(POWER_REFERENCE)" \
 	    POWER_REPORT=$(POWER_REPORT) THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -no_splash -exit flow/power_estimate.tcl \
@@ -99,7 +105,7 @@ POWER_CELL_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMP
 
 define power_breakdown
 	python3 scripts/power_breakdown.py --report $(1)/report.json --instances $(2) --netlist $(POWER_NETLIST) \
-	    --activity $(POWER_SIGNOFF)/activity/activity.tcl --limits signoff/txf.limits.toml \
+	    --activity $(POWER_SIGNOFF)/activity/activity.tcl --limits $(POWER_LIMITS) \
 	    $(POWER_CELL_LIBERTY) $(wildcard $(POWER_SIGNOFF)/power/macro*.lib)
 endef
 
