@@ -61,4 +61,27 @@ report_route_checks 7_route
 extract_routed 7_route
 report_timing_figures 7_route
 report_clock_tree 7_route
+
+# SLVT share
+# The flow holds SLVT to 30% of the standard cells before the routed ECO, so that the ECO has room under the
+# specification's 32%. Physical-only cells are not counted, as in the own targets check.
+set physical {CORE_WELLTAP CORE_ANTENNACELL CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master isBlock] || [$master getType] in $physical || [regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} continue
+    if {![regexp {_ASAP7_75t_(L|SL)$} $master_name -> vt]} { error "$master_name is neither LVT nor SLVT" }
+    incr cells
+    if {$vt eq "SL"} { incr slvt }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+set summary [format "slvt %d of %d cells, %.1f%% (flow limit 30%%)" $slvt $cells $share]
+set channel [open $::env(FLOW_DIR)/reports/7_route_slvt.txt w]
+puts $channel $summary
+close $channel
+puts $summary
+if {$share > 30.0} { error "SLVT share over the flow's limit of 30%" }
+
 save_stage 7_route
