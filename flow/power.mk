@@ -76,12 +76,12 @@ power_estimate: $(WORKLOAD_ACTIVITY) $(POWER_STAGE_DB)
 	@mkdir -p $(POWER_DIR)/reports
 	@rm -f $(POWER_REPORT)
 	python3 scripts/netlist_activity.py --def $(POWER_DEF) --activity $(WORKLOAD_ACTIVITY) \
-	    $(foreach clock,$(POWER_CLOCKS),--clock $(clock)) $(POWER_LIBERTY) $(POWER_DIR)/power_$(POWER_STAGE)_pins.tsv
+	    $(foreach clock,$(POWER_CLOCKS),--clock $(clock)) $(POWER_LIBERTY) $(POWER_DIR)/power_$(POWER_STAGE)_$(POWER_GRADE)_pins.tsv
 	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) CORE_CLK_PERIOD=$(GRADE_PERIOD_$(POWER_GRADE)) POWER_STAGE=$(POWER_STAGE) POWER_DEF=$(POWER_DEF) \
-	    POWER_SPEF="$(POWER_SPEF)" POWER_ACTIVITY=$(POWER_DIR)/power_$(POWER_STAGE)_pins.tsv \
+	    POWER_SPEF="$(POWER_SPEF)" POWER_ACTIVITY=$(POWER_DIR)/power_$(POWER_STAGE)_$(POWER_GRADE)_pins.tsv \
 	    POWER_STATED_MW="$(POWER_STATED_MW)" POWER_GOAL_MW=$(POWER_GOAL_MW) POWER_REFERENCE="$(POWER_REFERENCE)" \
 	    POWER_REPORT=$(POWER_REPORT) THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -no_splash -exit flow/power_estimate.tcl \
-	    > $(POWER_DIR)/power_$(POWER_STAGE).log 2>&1 || { tail -20 $(POWER_DIR)/power_$(POWER_STAGE).log; false; }
+	    > $(POWER_DIR)/power_$(POWER_STAGE)_$(POWER_GRADE).log 2>&1 || { tail -20 $(POWER_DIR)/power_$(POWER_STAGE)_$(POWER_GRADE).log; false; }
 	@cat $(POWER_REPORT)
 
 # A table of another design's activity must stop the estimate: the workload's with the corrector's bits left out

@@ -37,3 +37,6 @@ date,run,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,area_um2
 2026-12-26,release 1.2 zone entries in generate blocks (sign-off reading),final,14.0,0.0,13.0,,0,
 2026-12-26,release 1.2 setup repaired to 25 ps (sign-off reading),final,25.5,0.0,13.0,,0,
 2026-12-26,release 1.2 pins of release 1.1 and port buffers at their pins (sign-off reading),final,25.1,0.0,13.0,,0,24748
+2026-12-26,1.6 GHz run A synthesis at 625 ps (flow reading at 625 ps),final,20.2,0.0,13.0,,0,
+2026-12-26,1.6 GHz run B core reset synchronizer at its pin (flow reading at 625 ps),6_cts,-30.9,-0.438,13.0,,,
+2026-12-26,1.6 GHz run C reset handshake registers at their own pins (flow reading at 625 ps),final,24.1,0.0,13.0,,0,
