@@ -14,9 +14,6 @@ KINDS = {"end_kind": {"register", "sram", "clock_gate"}, "start_kind": {"registe
 CAUSES = ["depth", "wire", "sram", "skew", "ocv"]
 PORT = "port budget"
 
-# Reference budget of a path, besides its own setup time and a register's clock-to-output
-WIRE_SHARE = 0.10
-OCV_REFERENCE_PS = 5.0
 TOLERANCE_PS = 0.05
 
 
@@ -78,16 +75,16 @@ def read(path):
 
 # Excess of each part over its reference. The references and the setup time add up to the period less the
 # uncertainty and the goal, so the excesses add up to the endpoint's shortfall against the goal.
-def excesses(row, period, uncertainty, goal, register_clock_to_output):
-    data_budget = period - uncertainty - goal - row["setup_ps"] - register_clock_to_output - OCV_REFERENCE_PS
+def excesses(row, period, uncertainty, goal, register_clock_to_output, wire_share, ocv_reference):
+    data_budget = period - uncertainty - goal - row["setup_ps"] - register_clock_to_output - ocv_reference
     sram = row["clock_to_output_ps"] - register_clock_to_output if row["start_kind"] == "sram" else 0.0
     register = row["clock_to_output_ps"] - register_clock_to_output if row["start_kind"] == "register" else 0.0
     return {
-        "depth": row["cell_ps"] + register - (1.0 - WIRE_SHARE) * data_budget,
-        "wire": row["wire_ps"] - WIRE_SHARE * data_budget,
+        "depth": row["cell_ps"] + register - (1.0 - wire_share) * data_budget,
+        "wire": row["wire_ps"] - wire_share * data_budget,
         "sram": sram,
         "skew": row["skew_ps"],
-        "ocv": row["ocv_uncommon_ps"] - OCV_REFERENCE_PS,
+        "ocv": row["ocv_uncommon_ps"] - ocv_reference,
     }
 
 
@@ -111,6 +108,9 @@ def main():
     parser.add_argument("paths")
     parser.add_argument("--goal", type=float, default=5.0)
     parser.add_argument("--worst", type=int, default=20)
+    # Reference budget of a path, besides its own setup time and a register's clock-to-output
+    parser.add_argument("--wire-share", type=float, default=0.10)
+    parser.add_argument("--ocv-reference", type=float, default=5.0)
     arguments = parser.parse_args()
     try:
         period, uncertainty, endpoints = read(arguments.paths)
@@ -124,7 +124,8 @@ def main():
 
     output = [f"core_clk {period:g} ps, uncertainty {uncertainty:g} ps, {len(endpoints)} endpoints in the file; "
               f"reference clock-to-output {register_clock_to_output:.1f} ps (median of register starts), "
-              f"wire {WIRE_SHARE:.0%} of the data budget, OCV on the uncommon clock {OCV_REFERENCE_PS:g} ps\n"]
+              f"wire {arguments.wire_share:.0%} of the data budget, OCV on the uncommon clock "
+              f"{arguments.ocv_reference:g} ps\n"]
     for target in (0.0, arguments.goal):
         failing = [row for row in endpoints if row["slack_ps"] < target]
         by_unit, by_cause, fixed_alone = {}, {}, {cause: 0 for cause in CAUSES}
@@ -133,7 +134,8 @@ def main():
             if row["start_kind"] == "port":
                 cause = PORT
             else:
-                parts = excesses(row, period, uncertainty, target, register_clock_to_output)
+                parts = excesses(row, period, uncertainty, target, register_clock_to_output, arguments.wire_share,
+                                 arguments.ocv_reference)
                 cause = max(CAUSES, key=lambda name: parts[name])
                 for name in CAUSES:
                     if parts[name] >= shortfall:
