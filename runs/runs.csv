@@ -37,3 +37,5 @@ date,run,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,area_um2
 2026-12-26,release 1.2 zone entries in generate blocks (sign-off reading),final,14.0,0.0,13.0,,0,
 2026-12-26,release 1.2 setup repaired to 25 ps (sign-off reading),final,25.5,0.0,13.0,,0,
 2026-12-26,release 1.2 pins of release 1.1 and port buffers at their pins (sign-off reading),final,25.1,0.0,13.0,,0,24748
+2026-12-26,release 1.2 layout at core_clk 625 ps (grade_paths: SS func setup only),final,-59.2,-23.74,,,,
+2026-12-26,release 1.2 layout at core_clk 714.3 ps (grade_paths: SS func setup only),final,27.3,0.0,,,,
