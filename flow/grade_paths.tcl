@@ -85,7 +85,8 @@ proc points_of {path_end} {
 }
 
 # Path ends are taken apart before any pin's arrival is asked for, and before worst_slack or report_checks,
-# because each of those searches again and frees the path ends found so far.
+# because each of those searches again and frees the path ends found so far. The launch edge is read from the
+# path's tag, since the path end gives only the capture edge.
 proc take_apart {path_end} {
     set endpoint [get_property $path_end endpoint]
     set startpoint [get_property $path_end startpoint]
@@ -295,10 +296,17 @@ lassign [stages $worst $launch] clock_to_output
 puts $report [format "\n== worst endpoint: launch latency %.2f ps, clock-to-output %.2f ps, capture latency %.2f ps,\
     setup %.2f ps, pessimism removal %.2f ps, common part to %s" $launch $clock_to_output $capture \
     [dict get $worst setup] $credit $common_pin]
-with_output_to_variable text {
-    report_checks -path_delay max -path_group core_clk -format full_clock_expanded -digits 2
+close $report
+
+# Paths as report_checks gives them, appended to the report
+proc append_paths {title args} {
+    set channel [open $::env(GRADE_REPORT) a]
+    puts $channel "\n== $title"
+    close $channel
+    report_checks {*}$args >> $::env(GRADE_REPORT)
 }
-puts $report $text
+
+append_paths "worst core_clk endpoint" -path_delay max -path_group core_clk -format full_clock_expanded -digits 2
 
 # Worst path of each unit, with its clock paths
 set units {}
@@ -307,19 +315,14 @@ foreach path $paths {
     if {![dict exists $units $unit]} { dict set units $unit [dict get $path endpoint] }
 }
 dict for {unit endpoint} $units {
-    puts $report "\n== worst core_clk endpoint of $unit"
-    with_output_to_variable text {
-        report_checks -path_delay max -path_group core_clk -to [get_pins $endpoint] -format full_clock_expanded \
-            -fields {fanout cap} -digits 2
-    }
-    puts $report $text
+    append_paths "worst core_clk endpoint of $unit" -path_delay max -path_group core_clk -to [get_pins $endpoint] \
+        -format full_clock_expanded -fields {fanout cap} -digits 2
 }
 
-# Reset ports as report_checks gives them
+# Reset ports
 foreach port {core_rst_n mdm_rst_n apb_rst_n} {
-    with_output_to_variable text {
-        report_checks -from [get_ports $port] -path_delay max -format full -fields {fanout cap} -digits 2
-    }
-    puts $report "\n== $port\n$text"
+    append_paths $port -from [get_ports $port] -path_delay max -format full -fields {fanout cap} -digits 2
 }
-close $report
+
+# Worst setup endpoints of every path group, the crossing bounds among them
+append_paths "worst setup endpoints of each group" -path_delay max -group_path_count 3 -format end
