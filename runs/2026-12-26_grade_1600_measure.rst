@@ -289,8 +289,8 @@ The 714.3 ps run confirms the release's 77.33 mW. The projection of
 82.9 mW (36 mW of stated SRAM power and 2.3 mW of leakage fixed, the
 39 mW of switching scaled by 1.6/1.4) is 2.0 mW high: the 39.06 mW
 outside the stated SRAM power and the leakage rises to 42.58 mW, by
-1.090 instead of 1.143. The workload ran 7.0% shorter at 625 ps where the
-clock is 12.5% faster, and took 2.8% less energy, so the bench does the
+1.090 instead of 1.143. The workload ran 7.0% shorter at 625 ps, where the
+period is 12.5% shorter, and took 2.8% less energy, so the bench does the
 same work in a time that only partly follows core_clk. Which of its
 phases set that time was not split out. The grade's goal of 86 mW holds
 with 5.1 mW to spare. Both power figures rest on the SRAMs' stated power
@@ -308,20 +308,21 @@ lever (4.4 ps in the median). Of the others:
   625 ps synthesis finds was not tried here.
 - SLVT could take part of it where the paths are LVT. The LMS path is
   14 of 16 LVT cells, the resampler's and the burst buffer's 7 of 18.
-  The mask filter's worst path is SLVT already, 58 ps short. The block
-  stands at 7.5% SLVT against a limit of 32%.
+  The mask filter's worst path is SLVT already, 58 ps short. Release
+  1.2's record gives the block 7.5% SLVT against a limit of 32%.
 - The reset synchronizers' placement is not needed for the 625 ps
-  bound, which ``core_rst_n`` meets with 388 ps. The synchronized core
-  reset's 250 um run to the loopback registers is within 2 ps of the
-  +5 ps goal on four endpoints and would gain from a register nearer the
-  east edge.
+  bound, which ``core_rst_n`` meets with 388 ps. The distance shows
+  only on the synchronized core reset's run of about 250 um to the
+  loopback registers, four endpoints within 2 ps of the +5 ps goal.
 - The clock tree's OCV costs 11 to 12 ps on the worst paths. Sharing
   more of the tree would return part of that, but no tree change returns
-  64 ps. A capture that is earlier than its launch closes no endpoint
-  here.
+  64 ps. Skew is the cause of none. Capture is earlier than launch by
+  enough to account for the whole shortfall on 26 endpoints, all of
+  them within 3 ps of the goal.
 - RTL pipelining of the half-band accumulators, the lane multipliers and
   the LMS adaptation would remove depth where it is largest, at the cost
-  of latency that the interface specification fixes. It was not tried.
+  of added latency, whose effect at the interface was not looked at. It
+  was not tried.
 
 Commands
 --------
