@@ -139,8 +139,8 @@ top-level testbench), unit test or flow run that covers it, and
    * - DR-24
      - The reset bounds are one period of the fastest clock, so they shrink with the grade. At placement the worst ``core_rst_n`` path crossed the strip twice, from the east pin to the synchronizer in the west region and back to ``rst_core_q``, about 580 um of wire, and met its bound by 78 ps at 714.3 ps (``runs/2026-12-25_setup_repair.rst``). At 625 ps the bound is 89.3 ps shorter and the setup uncertainty 2.75 ps smaller, so the same path would miss by about 8.5 ps.
      - medium
-     - The floorplan places each reset synchronizer, and the registers that it drives first, near its own reset pin.
-     - worst path from each reset port in the 625 ps measurement of release 1.2's block (``runs/2026-12-26_grade_1600_measure.rst``) and in the 1.6 GHz sign-off (``runs/2026-12-26_release_1_3.rst``)
+     - Each reset synchronizer, with the first register of its domain that it drives, is held beside its own reset pin while the placer runs, and the reset controller's mdm_clk and apb_clk registers beside their own domain's pin (``flow/global_place.tcl``). On release 1.2's block ``core_rst_n`` met the 625 ps bound by 388.3 ps, and by 575.4 ps with the synchronizers at their pins.
+     - worst path from each reset port in the 625 ps measurement of release 1.2's block (``runs/2026-12-26_grade_1600_measure.rst``), in the closure runs (``runs/2026-12-26_grade_1600_closure.rst``) and in the 1.6 GHz sign-off (``runs/2026-12-26_release_1_3.rst``)
    * - DR-25
      - Figures of the interface specification that count core_clk cycles across a crossing, or give a time in ns, hold at one grade only. The shortest transmit inhibit, five apb_clk cycles, is 70 core_clk cycles (69 to 71) at 1.4 GHz but 80 (79 to 81) at 1.6 GHz, and the releases that are inhibited in every case run ten edges further.
      - low

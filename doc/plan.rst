@@ -178,10 +178,15 @@ Clocks, resets and modes
      - period (ps)
      - setup uncertainty (ps)
      - source
-   * - core_clk
+   * - core_clk, 1.4 GHz grade
      - 1.4 GHz
      - 714.3
      - 21.5
+     - east edge, from the DAC
+   * - core_clk, 1.6 GHz grade
+     - 1.6 GHz
+     - 625
+     - 18.75
      - east edge, from the DAC
    * - mdm_clk
      - 350 MHz
@@ -194,7 +199,10 @@ Clocks, resets and modes
      - 300
      - west edge
 
-Hold uncertainty is 8 ps on every clock. The three clocks are
+The block has two speed grades on one layout (section "Release 1.3: a
+1.6 GHz speed grade"). The constraints take core_clk's period from
+``CORE_CLK_PERIOD``, and its setup uncertainty is 3% of that, rounded up
+to a quarter ps. Hold uncertainty is 8 ps on every clock. The three clocks are
 asynchronous. The crossings are the descriptor FIFO, the bank handover and
 the burst buffer macros (mdm to core), and the APB bridge (apb to core and
 back).
@@ -234,23 +242,24 @@ Port delays count from the mean clock arrival at the registers.
      - 1,714
    * - ``net_time``
      - core_clk
-     - 45%, 321 ps
-     - 393
+     - 45%, 321 ps (281.3 ps at 1.6 GHz)
+     - 393 (343.7)
    * - ``lb_*``
      - core_clk
-     - 50%, 357 ps
-     - 357
+     - 50%, 357 ps (312.5 ps)
+     - 357 (312.5)
    * - ``dac_*``
      - core_clk
-     - 45%, 321 ps
-     - 393
+     - 45%, 321 ps (281.3 ps)
+     - 393 (343.7)
    * - ``apb_*`` in and out
      - apb_clk
      - 50%, 5,000 ps
      - 5,000
 
-The core_clk ports leave under 400 ps for a port buffer, a wire across the
-edge and a register, less the setup uncertainty of 21.5 ps and 5% OCV.
+The core_clk ports leave under 400 ps (under 350 ps at 1.6 GHz) for a port
+buffer, a wire across the edge and a register, less the setup uncertainty
+of 21.5 ps (18.75 ps) and 5% OCV.
 Every such port is registered next to its pin, and the registers on port
 paths of each clock must arrive within 30 ps of that clock's mean.
 
@@ -811,6 +820,74 @@ outline and spare cells, and the bars it held: setup of at least 20.7 ps
 at SS, hold of at least 12 ps at every corner in both modes, core_clk
 skew of at most 22 ps over all sinks, SRAM pins included, and the static
 drop under 3% per rail, which falls with the power.
+
+Release 1.3: a 1.6 GHz speed grade
+----------------------------------
+
+The next DAC samples at 1.6 GS/s, so the block has a second speed grade
+with core_clk at 625 ps. Both grades are the same RTL, netlist, layout
+and hand-off views, signed off once each: the specification's 1.4 GHz
+grade with ``signoff/txf.toml`` and the 1.6 GHz grade with
+``signoff/txf_1600.toml``, which includes its own locked limits and names
+``design_1600.json``, so that the bench and the gate-level runs use 625 ps.
+Every rate of the data path counts core_clk cycles, so at 1.6 GHz the
+filter takes a symbol every 24 cycles (66.7 Msym/s), the Farrow stage
+runs at 400 MS/s and the DAC gets a sample a cycle. mdm_clk and apb_clk do
+not change. The ports, registers, the release-to-DAC latency of 73 cycles,
+the LMS loop of eight cycles, the pins of release 1.1, the outline, the
+spare cells and the 44 clock gates of release 1.2 all stay. Figures that
+count core_clk cycles across a crossing or give a time in ns differ
+between the grades, and the interface specification gives both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - core_clk
+     - setup uncertainty
+     - configuration
+     - power goal on the workload
+   * - 1.4 GHz
+     - 714.3 ps
+     - 21.5 ps
+     - ``signoff/txf.toml``
+     - 80 mW
+   * - 1.6 GHz
+     - 625 ps
+     - 18.75 ps
+     - ``signoff/txf_1600.toml``
+     - 86 mW
+
+The power goal of the faster grade is the 80 mW of the slower one with its
+switching share scaled by 1.6/1.4. The macros' stated 36 mW and the
+leakage do not scale.
+
+**Budget.** Release 1.2's worst setup path at SS used 714.3 - 21.5 -
+27.3 = 665.5 ps. At 1.6 GHz a path must fit 625 - 18.75 = 606.25 ps, and
+the grade keeps at least +5 ps at SS as a goal, so the worst register path
+had to become 64.25 ps faster, and every register endpoint under +91.55 ps
+at 1.4 GHz missed that goal at first. Port budgets stay shares of the
+period (port budgets table above), and the bounds on the crossings and on
+the reset ports are one period of the fastest clock, so they tighten to
+625 ps as well. Release 1.2's block timed at 625 ps is in
+``runs/2026-12-26_grade_1600_measure.rst``.
+
+**Closure.** The layout is closed against the faster grade: the flow sets
+``CORE_CLK_PERIOD`` to 625 ps, and each grade's sign-off sets its own.
+Synthesis aims at 625 ps with its usual margin, and that alone closed the
+block with about 20 ps to spare after the routed ECO, which repairs setup
+to 25 ps. LVT stays the base. The route stage stops when SLVT exceeds 30%
+of the cells, which leaves the routed ECO room under the specification's
+32%, and the layout holds 17.5% there. No RTL change was needed, so the
+release decision, the LMS loop and the one-cycle accumulate are exactly
+those of release 1.2. Each reset synchronizer is now held beside its reset
+pin while the placer runs, with the first register of its domain, and the
+reset controller's mdm_clk and apb_clk registers beside their own domain's
+pin. Without that the core synchronizer sat at the west end, 400 um from
+its pin, and the port's wire took 410 ps of its 625 ps bound. Holding the
+core synchronizer alone pulled the other domains' handshake registers
+east and stretched their clock trees across the strip. The runs are in
+``runs/2026-12-26_grade_1600_closure.rst``.
 
 Metal changes
 -------------
