@@ -66,10 +66,21 @@ the constraints or the platform change.
      - routed netlist without fill, tap and decap cells
    * - ``txf.spef``
      - extracted wires of the routed block (one set, since the kit has one RC model)
-   * - ``txf_func.sdc``, ``txf_shift.sdc``
-     - constraints of each mode, every value written out
+   * - ``txf_1400_func.sdc``, ``txf_1400_shift.sdc``
+     - constraints of each mode at the 1.4 GHz grade (core_clk at 714.3 ps), every value written out
+   * - ``txf_1600_func.sdc``, ``txf_1600_shift.sdc``
+     - constraints of each mode at the 1.6 GHz grade (core_clk at 625 ps), every value written out
    * - ``setup_platform.tcl``
      - the script that cuts the kit to M1 to M7 (``tclsh setup_platform.tcl SOURCE TARGET``)
+
+One layout and one set of views serve both speed grades, and only the
+SDC files differ between them. The functional files differ in core_clk's
+period, its setup uncertainty and the core_clk port budgets. The shift
+files of the two grades are the same apart from their first line. The
+Liberty views are written once, at the 1.4 GHz grade's period. Their only
+value that depends on the period is core_clk's ``minimum_period``, which
+includes the setup uncertainty, so at 1.6 GHz it reads 2.75 ps above the
+grade's own figure.
 
 The SDC files name only ports, clocks, netlist pins and kit cells. They
 source nothing and use no variable, so they read in any timer with the
@@ -338,7 +349,7 @@ Clocks
 ------
 
 The three clocks are asynchronous to each other. ``core_clk`` comes from
-the DAC at 1.4 GHz and enters on the east edge, ``mdm_clk`` (350 MHz) from
+the DAC at 1.4 GHz or 1.6 GHz, by speed grade, and enters on the east edge, ``mdm_clk`` (350 MHz) from
 the modem on the north edge and ``apb_clk`` (100 MHz) on the west edge. In
 scan shift every clock runs at 200 MHz.
 
@@ -424,38 +435,57 @@ Port budgets
 
 Each budget is the share of the clock period that the chip may use
 outside the block, counted from the mean clock arrival. The minimum
-delay is 0 at every port.
+delay is 0 at every port. The core_clk budgets follow the speed grade's
+period, and the others are the same at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - outside the block
+     - share
+     - at 1.4 GHz
+     - at 1.6 GHz
    * - ``sym_*``, ``desc_*`` in and out
      - mdm_clk
-     - 40%, 1,142.9 ps
+     - 40%
+     - 1,142.9 ps
+     - 1,142.9 ps
    * - ``net_time``
      - core_clk
-     - 45%, 321.5 ps
+     - 45%
+     - 321.5 ps
+     - 281.3 ps
    * - ``lb_*``
      - core_clk
-     - 50%, 357.2 ps
+     - 50%
+     - 357.2 ps
+     - 312.5 ps
    * - ``dac_*``
      - core_clk
-     - 45%, 321.5 ps
+     - 45%
+     - 321.5 ps
+     - 281.3 ps
    * - ``apb_*`` in and out
      - apb_clk
-     - 50%, 5,000 ps
+     - 50%
+     - 5,000 ps
+     - 5,000 ps
    * - ``scan_in[15]``, ``scan_out[15]``
      - apb_clk
-     - 50%, 5,000 ps
+     - 50%
+     - 5,000 ps
+     - 5,000 ps
    * - ``scan_in[14]``, ``scan_out[14]``
      - mdm_clk
-     - 50%, 1,428.6 ps
+     - 50%
+     - 1,428.6 ps
+     - 1,428.6 ps
    * - ``scan_in[13:0]``, ``scan_out[13:0]``
      - core_clk
-     - 50%, 357.2 ps
+     - 50%
+     - 357.2 ps
+     - 312.5 ps
 
 In shift mode every port keeps its share of the 5 ns shift period. The
 read-back times every port at each corner with these budgets against

@@ -13,6 +13,7 @@ FLOW_SDC := constraints/txf_func.sdc
 
 # Speed grades: core_clk's period in ps. One layout serves both, closed against the faster grade, and each
 # grade's checks and views set their own period.
+GRADES := 1400 1600
 GRADE_PERIOD_1400 := 714.3
 GRADE_PERIOD_1600 := 625
 CORE_CLK_PERIOD ?= $(GRADE_PERIOD_1600)

@@ -1,9 +1,12 @@
-# Hand-off: constraints of one mode (HANDOFF_MODE) as the routed block reads them, every value written out
+# Hand-off: constraints of one speed grade (HANDOFF_GRADE, core_clk at CORE_CLK_PERIOD) and mode (HANDOFF_MODE)
+# as the routed block reads them, every value written out
 
 source flow/common.tcl
 read_db $::env(FLOW_DIR)/final.odb
 set out $::env(HANDOFF_DIR)
+set grade $::env(HANDOFF_GRADE)
 set mode $::env(HANDOFF_MODE)
+set period $::env(CORE_CLK_PERIOD)
 
 # Each port budget's reference register is the one nearest its clock's mean arrival at every corner loaded, so
 # the session loads all three corners and the wires before the constraints.
@@ -11,7 +14,7 @@ set ::clock_tree_built 1
 read_spef $out/txf.spef
 read_sdc constraints/txf_$mode.sdc
 set_propagated_clock [all_clocks]
-set written $::env(FLOW_DIR)/handoff_$mode.sdc
+set written $::env(FLOW_DIR)/handoff_${grade}_$mode.sdc
 write_sdc -no_timestamp $written
 
 # Stand-alone copy
@@ -21,7 +24,8 @@ write_sdc -no_timestamp $written
 set channel [open $written r]
 set lines [split [read $channel] \n]
 close $channel
-set kept [list "# txf, mode $mode: constraints of the routed block with every value written out"]
+set kept [list "# txf, $grade MHz grade (functional core_clk period $period ps), mode $mode: constraints of the routed\
+    block with every value written out"]
 set seen {}
 foreach line $lines {
     if {[regexp {^# (generated-by|libraries):} $line]} continue
@@ -34,6 +38,6 @@ foreach line $lines {
     }
     lappend kept $line
 }
-set channel [open $out/txf_$mode.sdc w]
+set channel [open $out/txf_${grade}_$mode.sdc w]
 puts -nonewline $channel [join $kept \n]
 close $channel

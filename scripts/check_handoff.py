@@ -580,8 +580,9 @@ def budget_of(port):
     return None
 
 
-def check_sdc(path, mode, ports, verdicts):
-    """Stand-alone text and the port budgets; returns the clocks and the delays for the top's constraints."""
+def check_sdc(path, mode, ports, verdicts, core_period):
+    """Stand-alone text, the grade's period and the port budgets; returns the clocks and the delays for the top's
+    constraints. core_period is the grade's core_clk period in functional mode, or None."""
     commands = sdc_commands(path)
     foreign = []
     for number, command in commands:
@@ -618,6 +619,9 @@ def check_sdc(path, mode, ports, verdicts):
                 delays[(port, each)] = (kind, clock, float(value), reference)
     if set(periods) != set(CLOCKS):
         raise Unreadable(f"{path}: clocks {sorted(periods)}, not {list(CLOCKS)}")
+    if core_period is not None:
+        verdicts.add(abs(periods["core_clk"] - core_period) < 1e-6, f"sdc {mode} period",
+                     f"core_clk {periods['core_clk']:g} ps, the grade's {core_period:g} ps")
 
     misses = []
     budgeted = {}
@@ -678,6 +682,8 @@ def main():
     parser.add_argument("--sta", required=True)
     parser.add_argument("--openroad", required=True)
     parser.add_argument("--pin-table", required=True)
+    parser.add_argument("--grade", required=True, help="speed grade in MHz, which names its SDC files")
+    parser.add_argument("--period", required=True, type=float, help="the grade's core_clk period in ps")
     parser.add_argument("--figures")
     parser.add_argument("--corners", default=" ".join(CORNERS))
     args = parser.parse_args()
@@ -689,7 +695,9 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     verdicts = Verdicts()
-    figures = {"corners": {}, "views": str(views), "def": args.def_file, "date": time.strftime("%Y-%m-%d")}
+    figures = {"corners": {}, "views": str(views), "def": args.def_file, "date": time.strftime("%Y-%m-%d"),
+               "grade": args.grade, "period_ps": args.period}
+    print(f"read-back of the {args.grade} MHz grade, core_clk at {args.period:g} ps", flush=True)
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
     changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
     figures["commit"] = head.stdout.strip() if head.returncode == 0 else None
@@ -710,7 +718,7 @@ def main():
 
     # Files
     expected = ["txf.gds", "txf.lef", "txf.v", "txf.spef", "setup_platform.tcl"] \
-        + [f"txf_{corner}.lib" for corner in CORNERS] + [f"txf_{mode}.sdc" for mode in MODES]
+        + [f"txf_{corner}.lib" for corner in CORNERS] + [sdc_name(args.grade, mode) for mode in MODES]
     missing = [name for name in expected if not (views / name).is_file() or not (views / name).stat().st_size]
     verdicts.add(not missing, "files", f"{len(expected)} views in {views}" if not missing
                  else f"missing or empty: {', '.join(missing)}")
@@ -847,7 +855,8 @@ def main():
     # and the insertion of every clock
     sdc = {}
     for mode in MODES:
-        result = attempt(f"sdc {mode}", lambda mode=mode: check_sdc(views / f"txf_{mode}.sdc", mode, rtl, verdicts))
+        result = attempt(f"sdc {mode}", lambda mode=mode: check_sdc(views / sdc_name(args.grade, mode), mode, rtl,
+                                                                    verdicts, args.period if mode == "func" else None))
         if result:
             sdc[mode] = result
     if "func" not in sdc:
@@ -879,11 +888,12 @@ def main():
     for mode in MODES:
         log = work / f"sdc_{mode}.log"
         status, seconds = run(args.sta, "scripts/handoff_sdc.tcl",
-                              {"PLATFORM_DIR": args.platform, "HANDOFF_DIR": str(views), "HANDOFF_MODE": mode}, log)
+                              {"PLATFORM_DIR": args.platform, "HANDOFF_DIR": str(views), "HANDOFF_GRADE": args.grade,
+                               "HANDOFF_MODE": mode}, log)
         text = log.read_text()
         inside = text.split("sdc read begins\n", 1)[1].split("sdc read ends\n", 1) if "sdc read begins\n" in text else []
         said = [line for line in inside[0].splitlines() if line.strip()] if len(inside) == 2 else None
-        summary = re.search(rf"^sdc {mode}: (\d+) clocks, (\d+) propagated$", text, re.M)
+        summary = re.search(rf"^sdc {re.escape(args.grade)} {mode}: (\d+) clocks, (\d+) propagated$", text, re.M)
         ok = status == 0 and said == [] and summary and summary.group(1) == summary.group(2) == "3"
         verdicts.add(bool(ok), f"sdc {mode} read",
                      f"read on the netlist alone in {seconds:.0f} s without a message, 3 clocks propagated" if ok
@@ -1019,6 +1029,10 @@ def main():
                       for (group, check), value in sorted(worst.items())}}
 
     finish()
+
+
+def sdc_name(grade, mode):
+    return f"txf_{grade}_{mode}.sdc"
 
 
 def budget_group(port):

@@ -1,7 +1,8 @@
-# Read-back of the hand-off views: one mode's SDC on the netlist alone, with no file of the project
+# Read-back of the hand-off views: one speed grade's SDC of one mode on the netlist alone, with no file of the project
 
 set platform $::env(PLATFORM_DIR)
 set views $::env(HANDOFF_DIR)
+set grade $::env(HANDOFF_GRADE)
 set mode $::env(HANDOFF_MODE)
 
 foreach vt {LVT SLVT} {
@@ -17,8 +18,8 @@ link_design txf
 
 # Everything that the SDC prints stands between the two markers, and the read-back allows nothing there.
 puts "sdc read begins"
-read_sdc $views/txf_$mode.sdc
+read_sdc $views/txf_${grade}_$mode.sdc
 puts "sdc read ends"
 
-puts [format "sdc %s: %d clocks, %d propagated" $mode [llength [all_clocks]] \
+puts [format "sdc %s %s: %d clocks, %d propagated" $grade $mode [llength [all_clocks]] \
     [llength [lmap clock [all_clocks] { expr {[get_property $clock is_propagated] ? $clock : [continue]} }]]]

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Write the figures of the read-back into the integration notes, each between its pair of marker comments.
 
-    integration_figures.py FIGURES.json SCAN_REPORT NOTES.rst
+    integration_figures.py SCAN_REPORT NOTES.rst FIGURES.json [FIGURES.json ...]
+
+Each figures file is one speed grade's read-back of the same views. The port timing is given for every grade,
+and the outline, pins, supply and clock trees, which do not depend on the period, from the first.
 """
 
 import json
@@ -44,20 +47,28 @@ def port_groups(pins):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) < 4:
         sys.exit(__doc__)
-    figures = json.loads(Path(sys.argv[1]).read_text())
-    scan = Path(sys.argv[2]).read_text().splitlines()
-    notes = Path(sys.argv[3])
+    scan = Path(sys.argv[1]).read_text().splitlines()
+    notes = Path(sys.argv[2])
     text = notes.read_text()
-    corners = [corner for corner in ("slow", "typical", "fast") if corner in figures["corners"]]
-    if not figures.get("commit") or len(corners) != 3 or "pins" not in figures or "supply" not in figures:
-        sys.exit(f"{sys.argv[1]} lacks the commit, a corner, the pins or the supply")
+    grades = [json.loads(Path(path).read_text()) for path in sys.argv[3:]]
+    corners = ["slow", "typical", "fast"]
+    for path, figures in zip(sys.argv[3:], grades):
+        if not figures.get("commit") or not figures.get("grade") or set(figures["corners"]) != set(corners) \
+                or "pins" not in figures or "supply" not in figures:
+            sys.exit(f"{path} lacks the commit, the grade, a corner, the pins or the supply")
+    if len({(figures["commit"], figures["local_changes"], figures["views"]) for figures in grades}) != 1:
+        sys.exit("the figures files come from different commits or views")
+    if len({figures["grade"] for figures in grades}) != len(grades):
+        sys.exit("a speed grade is given twice")
+    figures = grades[0]
     blocks = {}
 
     run = f"layout and read-back (``make check_handoff``) of commit {figures['commit']}" \
         + (" with local changes" if figures["local_changes"] else "") + f", {figures['date']}"
-    blocks["run"] = [f"The figures in the tables below come from the {run}.", ""]
+    blocks["run"] = [f"The figures in the tables below come from the {run}, at "
+                     + " and ".join(f"{value['grade']} MHz" for value in grades) + ".", ""]
 
     # Pins
     width, height = figures["size_um"]
@@ -84,27 +95,28 @@ def main():
     blocks["clocks"] = table(["clock", "corner", "mean insertion (ps)", "range over registers (ps)", "registers",
                               "port registers from the mean (ps)"], rows)
 
-    # Port timing against the views
+    # Port timing against the views, for each grade
     rows = []
-    for corner in corners:
-        result = figures["corners"][corner]
-        setup = min((value["view"], key) for key, value in result["worst"].items() if key.endswith(" setup"))
-        hold = min((value["view"], key) for key, value in result["worst"].items() if key.endswith(" hold"))
-        rows.append([CORNER_NAMES[corner], f"{setup[0]:+.1f} (``{setup[1].split()[0]}``)",
-                     f"{hold[0]:+.1f} (``{hold[1].split()[0]}``)",
-                     f"{result['gap_ps'][0]:+.1f} to {result['gap_ps'][1]:+.1f}"])
-    blocks["ports"] = table(["corner", "worst setup slack at a port (ps)", "worst hold slack at a port (ps)",
-                             "view less flat timing (ps)"], rows)
+    for grade in grades:
+        for corner in corners:
+            result = grade["corners"][corner]
+            setup = min((value["view"], key) for key, value in result["worst"].items() if key.endswith(" setup"))
+            hold = min((value["view"], key) for key, value in result["worst"].items() if key.endswith(" hold"))
+            rows.append([f"{grade['grade']} MHz ({grade['period_ps']:g} ps)", CORNER_NAMES[corner],
+                         f"{setup[0]:+.1f} (``{setup[1].split()[0]}``)", f"{hold[0]:+.1f} (``{hold[1].split()[0]}``)",
+                         f"{result['gap_ps'][0]:+.1f} to {result['gap_ps'][1]:+.1f}"])
+    blocks["ports"] = table(["grade (core_clk period)", "corner", "worst setup slack at a port (ps)",
+                             "worst hold slack at a port (ps)", "view less flat timing (ps)"], rows)
 
     # Scan chains
     rows = []
     for line in scan[1:]:
         fields = line.split()
         if len(fields) < 4 or not fields[0].isdigit():
-            sys.exit(f"unparsed line in {sys.argv[2]}: {line}")
+            sys.exit(f"unparsed line in {sys.argv[1]}: {line}")
         rows.append([fields[0], fields[1], fields[2], f"``scan_in[{fields[0]}]``", f"``scan_out[{fields[0]}]``"])
     if len(rows) != 16:
-        sys.exit(f"{sys.argv[2]} lists {len(rows)} chains, not 16")
+        sys.exit(f"{sys.argv[1]} lists {len(rows)} chains, not 16")
     blocks["scan"] = table(["chain", "clock", "flops", "input", "output"], rows)
 
     # Each block between its markers
