@@ -14,10 +14,13 @@ STITCH_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
 
 include tools/checks.mk
 
+# The clock check and the hand-off read-back time the ports with core_clk's period, so they run once for each
+# speed grade.
 OWN_CHECKS := check_reset4 check_scan check_equiv check_targets check_layers check_floorplan check_scan_rules_demo check_sram_gates_demo \
-    check_routed check_clocks check_handoff check_handoff_demo check_eco_wiring_demo check_eco_map_demo eco_base_check_demo
+    check_routed $(addprefix check_clocks_,$(GRADES)) $(addprefix check_handoff_,$(GRADES)) check_handoff_demo \
+    check_eco_wiring_demo check_eco_map_demo eco_base_check_demo
 
-.PHONY: own_checks check_reset4 check_scan check_targets check_layers check_clocks
+.PHONY: own_checks check_reset4 check_scan check_targets check_layers check_clocks $(addprefix check_clocks_,$(GRADES))
 
 own_checks:
 	@mkdir -p $(CHECK_DIR)
@@ -68,11 +71,18 @@ CLOCK_SPEF ?= $(BLOCK_DIR)/$(BLOCK_STAGE).spef
 # The plan keeps core_clk skew over all sinks, SRAM clock pins included, within 22 ps.
 CLOCK_SKEW_LIMIT ?= 22
 
-check_clocks: private THREADS = $(CHECK_THREADS)
-check_clocks: $(CLOCK_DB)
+# core_clk's period is given on the command line of the session alone, since the layout's stamps hold the flow's
+# own period and a target-specific value would pass on to the database's rule.
+$(addprefix check_clocks_,$(GRADES)): private THREADS = $(CHECK_THREADS)
+$(addprefix check_clocks_,$(GRADES)): check_clocks_%: $(CLOCK_DB)
 	@mkdir -p $(CHECK_DIR)
 	@CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) \
-	    $(LAYOUT_RUN) scripts/check_clocks.tcl > $(CHECK_DIR)/clocks.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|NOTE|clock|core_clk|mdm_clk|apb_clk) ' $(CHECK_DIR)/clocks.log; \
-	grep -q '^clock check: ' $(CHECK_DIR)/clocks.log || tail -20 $(CHECK_DIR)/clocks.log; \
-	echo "log $(CHECK_DIR)/clocks.log"; exit $$status
+	    CORE_CLK_PERIOD=$(GRADE_PERIOD_$*) $(LAYOUT_RUN) scripts/check_clocks.tcl > $(CHECK_DIR)/clocks_$*.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE|clock|core_clk|mdm_clk|apb_clk) ' $(CHECK_DIR)/clocks_$*.log; \
+	grep -q '^clock check: ' $(CHECK_DIR)/clocks_$*.log || tail -20 $(CHECK_DIR)/clocks_$*.log; \
+	echo "log $(CHECK_DIR)/clocks_$*.log"; exit $$status
+
+check_clocks:
+	@status=0; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory check_clocks_$$grade || status=1; done; \
+	exit $$status

@@ -1,6 +1,6 @@
 # Clock trees of the routed block on its extracted wires: exits 1 on a miss or on anything it can't measure
 #
-#   make check_clocks [CLOCK_DB=...odb CLOCK_SPEF=...spef] [CLOCK_SKEW_LIMIT=ps CLOCK_PORT_LIMIT=ps]
+#   make check_clocks_GRADE [CLOCK_DB=...odb CLOCK_SPEF=...spef] [CLOCK_SKEW_LIMIT=ps CLOCK_PORT_LIMIT=ps]
 
 set failures 0
 set passes 0
@@ -23,7 +23,7 @@ proc finish {} {
 }
 
 # Inputs
-foreach name {CLOCK_DB CLOCK_SPEF PLATFORM_DIR FLOW_SDC THREADS} {
+foreach name {CLOCK_DB CLOCK_SPEF PLATFORM_DIR FLOW_SDC CORE_CLK_PERIOD THREADS} {
     if {![info exists ::env($name)]} {
         verdict 0 inputs "$name is not set"
         finish
@@ -53,7 +53,8 @@ if {[catch {
     verdict 0 inputs "can't load the block: $message"
     finish
 }
-puts "block $::env(CLOCK_DB), wires from $::env(CLOCK_SPEF), corners $::corners"
+set core_period [expr {[llength [get_clocks -quiet core_clk]] ? [get_property [get_clocks core_clk] period] : "none"}]
+puts "block $::env(CLOCK_DB), wires from $::env(CLOCK_SPEF), corners $::corners, core_clk period $core_period ps"
 
 # Parasitics
 # Every driver in a clock network must have its extracted wire, or its arrivals would rest on no wire at all.
