@@ -4,19 +4,29 @@ Checks beside sign-off
 Sign-off runs the testbench, equivalence with the layout, crossings and
 timing, but it does not simulate the scan chains, look for unknown values
 after reset, measure the SLVT share and utilization or hold the clock
-trees to the design plan, nor read the hand-off views back. ``make own_checks`` covers these with fifteen
+trees to the design plan, nor read the hand-off views back. ``make own_checks`` covers these with seventeen
 checks of our own, and each one fails when its input is missing or its
-run does not end with a verdict.
+run does not end with a verdict. The clock check and the read-back time
+the ports against core_clk's period, so each runs once for the 1.4 GHz
+grade (714.3 ps) and once for the 1.6 GHz grade (625 ps), as
+``check_clocks_1400`` and ``check_clocks_1600``, ``check_handoff_1400`` and
+``check_handoff_1600``. ``make check_clocks`` and ``make check_handoff``
+run both grades.
 
 ``make signoff`` is the full run for a commit. It refuses a working tree
-that differs from the commit, builds the layout and the hand-off views,
-runs the whole sign-off of ``signoff/txf.toml`` into
-``build/signoff/txf`` and then the own checks. It fails when either part
-fails, and its last two lines are the sign-off verdict and the own
-checks' summary (the logs are ``build/signoff/txf.log`` and
-``build/signoff/txf_own_checks.log``). ``SIGNOFF_ARGS`` passes options to
-the sign-off command, for example ``--release`` or ``--record``. A whole
-run takes about 40 minutes and 36 GB.
+that differs from the commit, builds the layout and the hand-off views
+once, runs the whole sign-off of ``signoff/txf.toml`` (1.4 GHz) into
+``build/signoff/txf`` and of ``signoff/txf_1600.toml`` (1.6 GHz) into
+``build/signoff/txf_1600``, and then the own checks. Its last three lines
+are the two sign-off verdicts and the own checks' summary (the logs are
+``build/signoff/txf.log``, ``build/signoff/txf_1600.log`` and
+``build/signoff/txf_own_checks.log``). It fails unless both runs end in
+SIGNOFF PASS and the own checks pass. ``SIGNOFF_ARGS`` passes options to
+both runs, for example ``--release`` or ``--record``, which writes each
+configuration's rows of ``runs/signoff.csv``. The tree is compared with
+the commit once, before the first run, since a run with ``--record``
+changes that file. A whole run of one configuration takes about 40
+minutes and 36 GB.
 
 A metal change on the signed-off base is signed off with
 ``make eco_signoff`` and a configuration of its own ("Metal ECO route",
@@ -61,16 +71,16 @@ exactly the changed ones, and no cell, fill, pin or special net moved).
      - router and antenna violations, slack, slew and load counts, macros, SRAM clock pins behind their own gates, supply pins and unrouted nets of the final block
      - 17 s
      - reports with three DRC markers and a setup miss
-   * - ``check_clocks``
-     - insertion delay and skew of each clock over every sink with the SRAM clock pins, and the port-path registers' offset, at the slow and fast corners
+   * - ``check_clocks_1400``, ``check_clocks_1600``
+     - insertion delay and skew of each clock over every sink with the SRAM clock pins, and the port-path registers' offset, at the slow and fast corners, with core_clk at the grade's period
      - 10 s
      - an SRAM clock pin taken off its tree, and the skew limit set to 5 ps
-   * - ``check_handoff``
-     - the hand-off views against the RTL, the floorplan, the routed DEF, release 1.1's pin table and each other, and the Liberty views at a top against flat timing at SS, TT and FF
+   * - ``check_handoff_1400``, ``check_handoff_1600``
+     - the hand-off views against the RTL, the floorplan, the routed DEF, release 1.1's pin table and each other, the grade's SDC files against its period and budgets, and the Liberty views at a top against flat timing at SS, TT and FF under the grade's SDC
      - 3 min
      - ``check_handoff_demo``
    * - ``check_handoff_demo``
-     - the read-back on a copy of the views with ``net_time[0]`` moved to M3, ``core_clk`` moved 0.192 um along the east edge and the setup arc of ``lb_valid`` left out of the slow view, which must fail on exactly those
+     - the read-back (1.4 GHz grade) on a copy of the views with ``net_time[0]`` moved to M3, ``core_clk`` moved 0.192 um along the east edge and the setup arc of ``lb_valid`` left out of the slow view, which must fail on exactly those
      - 1.5 min
      - (passes only when the read-back fails)
    * - ``check_scan_rules_demo``
@@ -192,6 +202,11 @@ the skew over all sinks. The registers on paths from or to a port are
 held to the mean over the registers alone, because the port budgets count
 from that mean.
 
+The functional constraints are read with core_clk at one speed grade's
+period (``CORE_CLK_PERIOD``), which sets the core_clk port budgets and so
+which registers lie on port paths, and the log names the period
+(``build/checks/clocks_1400.log`` and ``clocks_1600.log``).
+
 The check fails when the skew over all sinks exceeds 25 ps, the limit of
 the design plan's clock structure, when a port-path register lies more
 than 30 ps from the mean, when an SRAM clock pin carries no clock, when a
@@ -271,9 +286,12 @@ the table of release 1.1's pins (``flow/pins_release_1_1.tsv``,
 pin missing or added. This comparison still holds when the layout and
 its DEF move a pin together, which the check against the routed DEF
 cannot see. A table that is missing or has a row that does not parse
-fails the read-back. Both SDC files must use plain SDC
-commands only, give every port its budget from a reference register, and
-read in a timer with the netlist alone without a message. Each Liberty
+fails the read-back. Each run reads one speed grade's SDC files
+(``txf_1400_func.sdc`` and ``txf_1400_shift.sdc``, or the ``1600`` pair).
+The functional file must give core_clk the grade's period, and both must
+use plain SDC commands only, give every port its budget from a reference
+register at its share of that file's period, and read in a timer with
+the netlist alone without a message. Each Liberty
 view must have setup and hold at every budgeted input, a clock-to-output
 arc at every budgeted output and the insertion of every clock.
 

@@ -155,9 +155,9 @@ names the synthesis, layout, simulation and equivalence tools and their
 versions, and holds every command line that uses them.
 
     make layout          # synthesis to GDS and the final timing, into build/flow/ (about 15 minutes)
-    make handoff         # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, setup script into build/handoff/
-    make own_checks      # the fifteen own checks on the block
-    make signoff         # layout, views, the whole sign-off of signoff/txf.toml and the own checks (SIGNOFF_ARGS=--release, --record)
+    make handoff         # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per grade and mode, setup script into build/handoff/
+    make own_checks      # the seventeen own checks on the block, the clock check and the read-back at both grades
+    make signoff         # layout, views, the whole sign-off of signoff/txf.toml and signoff/txf_1600.toml and the own checks (SIGNOFF_ARGS=--release, --record)
     make power_estimate POWER_STAGE=place|cts|final   # the flow's power estimate of a stage on the workload
     make power_breakdown POWER_SIGNOFF=build/signoff/txf   # a sign-off run's power by group, SRAM kind, gate and unit
     make ci              # the landing checks; .ci/run installs and runs it
