@@ -291,7 +291,10 @@ fails the read-back. Each run reads one speed grade's SDC files
 The functional file must give core_clk the grade's period, and both must
 use plain SDC commands only, give every port its budget from a reference
 register at its share of that file's period, and read in a timer with
-the netlist alone without a message. Each Liberty
+the netlist alone without a message. Each Liberty view's ``minimum_period`` of
+each clock, which holds the block's own register paths, must fit the
+grade's period. The views are written with the 1.4 GHz grade's setup
+uncertainty, so at 1.6 GHz that figure reads 2.75 ps high. Each Liberty
 view must have setup and hold at every budgeted input, a clock-to-output
 arc at every budgeted output and the insertion of every clock.
 

@@ -80,7 +80,7 @@ files of the two grades are the same apart from their first line. The
 Liberty views are written once, at the 1.4 GHz grade's period. Their only
 value that depends on the period is core_clk's ``minimum_period``, which
 includes the setup uncertainty, so at 1.6 GHz it reads 2.75 ps above the
-grade's own figure.
+grade's own figure. The read-back holds it to each grade's period.
 
 The SDC files name only ports, clocks, netlist pins and kit cells. They
 source nothing and use no variable, so they read in any timer with the

@@ -505,6 +505,7 @@ def read_liberty(path):
     ports = {}
     arcs = {}
     trees = {}
+    minimum_periods = {}
 
     def take_pin(pin, direction):
         name = pin[2][0]
@@ -513,6 +514,11 @@ def read_liberty(path):
         for timing in groups(pin[3], "timing"):
             found.add((attr(timing[3], "timing_type") or "combinational", attr(timing[3], "related_pin")))
             kind = attr(timing[3], "timing_type")
+            if kind == "minimum_period":
+                values = table_values(timing[3], "rise_constraint") + table_values(timing[3], "fall_constraint")
+                if not values:
+                    raise Unreadable(f"{path}: minimum_period of {name} without values")
+                minimum_periods[name] = max(values)
             if kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 template = [statement for statement in timing[3] if statement[0] == "group" and statement[1] == "cell_rise"]
                 trees[(name, kind)] = (templates.get(template[0][2][0]) if template else None,
@@ -535,7 +541,7 @@ def read_liberty(path):
                 raise Unreadable(f"{path}: bus {statement[2][0]} does not list its bits {types[bus_type]}")
             if groups(statement[3], "timing"):
                 raise Unreadable(f"{path}: bus {statement[2][0]} has timing outside its bits")
-    return {"ports": ports, "arcs": arcs, "trees": trees}
+    return {"ports": ports, "arcs": arcs, "trees": trees, "minimum_periods": minimum_periods}
 
 
 def interpolate(points, values, at):
@@ -883,6 +889,19 @@ def main():
                      f"setup and hold at every budgeted input, clock to output at every budgeted output, "
                      f"insertion of {len(CLOCKS)} clocks" if not lacking
                      else f"{len(lacking)} arcs missing: {'; '.join(lacking[:5])}")
+
+        # The block's own paths: each clock's minimum period in the view must fit the grade's period. The views
+        # carry the 1.4 GHz grade's setup uncertainty, so at 1.6 GHz this reads 2.75 ps high.
+        minimum = liberty[corner]["minimum_periods"]
+        figures.setdefault("minimum_period_ps", {})[corner] = \
+            {clock: round(minimum[clock], 1) for clock in CLOCKS if clock in minimum}
+        missing = [clock for clock in CLOCKS if clock not in minimum]
+        over = [f"{clock} {minimum[clock]:.1f} ps against {periods[clock]:g}" for clock in CLOCKS
+                if clock in minimum and minimum[clock] > periods[clock]]
+        verdicts.add(not missing and not over, f"period {corner}",
+                     ", ".join(f"{clock} {minimum[clock]:.1f} ps within {periods[clock]:g}" for clock in CLOCKS)
+                     if not missing and not over
+                     else "; ".join(over + [f"{clock} has no minimum_period" for clock in missing]))
 
     # Stand-alone SDC in a session of its own for each mode, with the netlist and the kit alone
     for mode in MODES:
