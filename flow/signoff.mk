@@ -22,8 +22,9 @@ define sources_committed
 	if [ -n "$$changed" ]; then echo "signoff: the sources differ from the commit"; echo "$$changed" | head -20; exit 1; fi
 endef
 
-# One configuration's whole run. Sign-off empties its own folder, so the log and exit status stay beside it. A
-# grade's period is also given on the command line, so that the flow's own period never reaches its run.
+# One configuration's whole run. Sign-off empties its own folder, so the log and exit status stay beside it.
+# The modes of each configuration set core_clk's period for its timing. The grade's period is also given on the
+# command line, so that no part of the run sees the flow's own period from make's environment.
 # Arguments: name, configuration, core_clk period (optional).
 define signoff_config
 	@mkdir -p build/signoff
