@@ -1,20 +1,20 @@
 name,figure,value
 txf,bench_lanes,8
 txf,bench_symbol_cycles,24
-txf,cell_area_um2,13923.2
+txf,cell_area_um2,14170.7
 txf,core_area_um2,38027.9
 txf,die_area_um2,40307.1
-txf,excepted_endpoints,31250
+txf,excepted_endpoints,31258
 txf,exceptions,16
-txf,hold_slack_ns,0.012969
+txf,hold_slack_ns,0.012964
 txf,max_delays_ns,18.5715
 txf,period_ns,0.7143
-txf,power_mw,78.1215
-txf,setup_slack_ns,0.025532
+txf,power_mw,77.4004
+txf,setup_slack_ns,0.068615
 txf,symbol_cycles_x_lanes,192
-txf,synth_cells,78888
-txf,timed_endpoints,65945
-txf,wire_length_um,599065
+txf,synth_cells,81797
+txf,timed_endpoints,65949
+txf,wire_length_um,577436
 txf-eco,bench_lanes,8
 txf-eco,bench_symbol_cycles,24
 txf-eco,cell_area_um2,13776.8
@@ -31,3 +31,19 @@ txf-eco,symbol_cycles_x_lanes,192
 txf-eco,synth_cells,79257
 txf-eco,timed_endpoints,65854
 txf-eco,wire_length_um,567765
+txf_1600,bench_lanes,8
+txf_1600,bench_symbol_cycles,24
+txf_1600,cell_area_um2,14170.7
+txf_1600,core_area_um2,38027.9
+txf_1600,die_area_um2,40307.1
+txf_1600,excepted_endpoints,31258
+txf_1600,exceptions,16
+txf_1600,hold_slack_ns,0.012964
+txf_1600,max_delays_ns,18.4822
+txf_1600,period_ns,0.625
+txf_1600,power_mw,80.9184
+txf_1600,setup_slack_ns,0.02407
+txf_1600,symbol_cycles_x_lanes,192
+txf_1600,synth_cells,81797
+txf_1600,timed_endpoints,65949
+txf_1600,wire_length_um,577436
