@@ -20,6 +20,37 @@ The local change was the routed ECO's that commit cf1b4c1 holds, so those
 figures are release 1.2's: its final DEF equals the release run's byte for
 byte.
 
+Release 1.3
+-----------
+
+Release 1.3 signs the block off at two speed grades: core_clk at 1.4 GHz
+(714.3 ps), the specification's, and at 1.6 GHz (625 ps) for a DAC that
+samples at 1.6 GS/s. mdm_clk and apb_clk are the same at both. One
+layout, closed at 625 ps, and one set of views serve both, and only the
+SDC files differ between the grades ("Views"). The pins, their layers and
+shapes, the ports and registers, the set of Liberty arcs and the outline
+are those of release 1.1, as in release 1.2, and the RTL is release
+1.2's. Every mask is made again, because the layout was closed anew.
+
+.. list-table:: Both grades on release 1.3's layout (release run)
+   :header-rows: 1
+
+   * - figure
+     - 1.4 GHz
+     - 1.6 GHz
+   * - setup at SS, 5% OCV
+     - +68.6 ps
+     - +24.1 ps
+   * - hold at SS / TT / FF, both modes
+     - +29.6 / +19.4 / +13.0 ps
+     - +29.6 / +19.4 / +13.0 ps
+   * - power on the workload (estimate)
+     - 77.4 mW
+     - 80.9 mW
+   * - block's own static drop, worst rail (estimate)
+     - 5.8 mV, 0.82%
+     - 6.2 mV, 0.89%
+
 Release 1.2
 -----------
 
@@ -333,17 +364,34 @@ the M5 over the SRAMs, with M6 straps across.
 
 The specification allows a static drop of 3% of 0.7 V, 21 mV, on each
 rail from the chip's supply to the cells. Sign-off read the block's own
-share, from the strap ends to the cells, as 4.42 mV on VDD and 4.25 mV on
-VSS (0.63% and 0.61%) at the workload's power, fed at both ends of every
-strap 0.5 um inside the north and south edges (release 1.2's release
-run; release 1.1 read 11.5 and 11.9 mV). These are estimates, because the
-SRAMs' power is their stated figure. The drops add, so the chip's grid
-may lose at most 16.6 mV on VDD and 16.8 mV on VSS (2.37% and 2.39%) up
-to the strap ends.
+share, from the strap ends to the cells, fed at both ends of every strap
+0.5 um inside the north and south edges, at the workload's power:
 
-At the workload the block draws 77.3 mW, of which the SRAMs take 42.2 mW
-(36 mW of it their stated power; estimate), about 110 mA on each rail.
-Release 1.1 drew 145.6 mW.
+.. list-table:: Block's own static drop (release 1.3's release run, estimates)
+   :header-rows: 1
+
+   * - grade
+     - VDD
+     - VSS
+     - left to the chip's grid, VDD / VSS
+   * - 1.4 GHz
+     - 5.76 mV, 0.82%
+     - 5.70 mV, 0.81%
+     - 15.2 / 15.3 mV
+   * - 1.6 GHz
+     - 6.24 mV, 0.89%
+     - 6.15 mV, 0.88%
+     - 14.8 / 14.9 mV
+
+The drops add, so the chip's grid may lose at most the last column up to
+the strap ends, at the grade that the chip runs. Release 1.2 read 4.42
+and 4.25 mV, and release 1.1 11.5 and 11.9 mV. These are estimates,
+because the SRAMs' power is their stated figure.
+
+At the workload the block draws 77.4 mW at 1.4 GHz and 80.9 mW at
+1.6 GHz, of which the SRAMs take about 42 mW (36 mW of it their stated
+power; estimate), about 111 and 116 mA on each rail. Release 1.2 drew
+77.3 mW and release 1.1 145.6 mW at 1.4 GHz.
 
 Clocks
 ------
