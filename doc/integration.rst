@@ -12,12 +12,12 @@ derived in the design plan.
 .. figures: run
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
 
-The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 5986fb7 with local changes, 2026-12-26.
+The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 8624619, 2026-12-26, at 1400 MHz and 1600 MHz.
 
 .. end figures
 
-The local change was the routed ECO's that commit cf1b4c1 holds, so those
-figures are release 1.2's: its final DEF equals the release run's byte for
+Commit 8624619 changes documents only after commit 210421e, so those
+figures are release 1.3's: its final DEF equals the release run's byte for
 byte.
 
 Release 1.3
@@ -423,58 +423,58 @@ derates, in one session for each corner.
      - port registers from the mean (ps)
    * - core_clk
      - SS
-     - 272.7
-     - 267.3 to 282.7
-     - 15312
-     - -4.9 to +4.2
+     - 281.1
+     - 276.1 to 290.3
+     - 15313
+     - -3.7 to +0.8
    * - core_clk
      - TT
-     - 216.7
-     - 212.3 to 225.1
-     - 15312
-     - -2.3 to +6.5
+     - 220.6
+     - 215.8 to 227.9
+     - 15313
+     - -0.9 to +3.1
    * - core_clk
      - FF
-     - 187.3
-     - 182.2 to 197.1
-     - 15312
-     - -2.3 to +8.5
+     - 188.6
+     - 183.4 to 198.9
+     - 15313
+     - -0.3 to +4.5
    * - mdm_clk
      - SS
-     - 113.6
-     - 111.8 to 124.6
-     - 476
-     - -1.7 to +4.4
+     - 93.6
+     - 92.2 to 96.6
+     - 475
+     - -1.4 to +0.9
    * - mdm_clk
      - TT
-     - 88.5
-     - 87.0 to 98.7
-     - 476
-     - -1.5 to +3.4
+     - 73.0
+     - 71.5 to 75.2
+     - 475
+     - -1.5 to +0.8
    * - mdm_clk
      - FF
-     - 75.2
-     - 73.3 to 85.4
-     - 476
-     - -1.4 to +3.1
+     - 62.2
+     - 60.6 to 63.7
+     - 475
+     - -1.6 to +1.1
    * - apb_clk
      - SS
-     - 121.7
-     - 120.9 to 124.0
-     - 98
-     - -0.8 to +0.6
-   * - apb_clk
-     - TT
-     - 98.9
-     - 98.2 to 100.0
+     - 62.9
+     - 62.1 to 63.7
      - 98
      - -0.8 to +0.7
    * - apb_clk
-     - FF
-     - 87.0
-     - 86.2 to 88.3
+     - TT
+     - 50.1
+     - 49.4 to 50.7
      - 98
-     - -0.8 to +0.8
+     - -0.7 to +0.6
+   * - apb_clk
+     - FF
+     - 43.4
+     - 42.7 to 44.0
+     - 98
+     - -0.7 to +0.6
 
 .. end figures
 
@@ -546,22 +546,41 @@ spread of the views' slack less the slack of flat timing over all ports.
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - grade (core_clk period)
+     - corner
      - worst setup slack at a port (ps)
      - worst hold slack at a port (ps)
      - view less flat timing (ps)
-   * - SS
-     - +61.6 (``scan_in[*]``)
-     - +49.8 (``scan_in[*]``)
-     - -13.6 to +0.3
-   * - TT
-     - +146.4 (``scan_in[*]``)
-     - +31.5 (``sym_tdata``)
-     - -9.8 to +0.2
-   * - FF
-     - +192.7 (``scan_in[*]``)
-     - +20.6 (``sym_tdata``)
-     - -7.6 to +0.2
+   * - 1400 MHz (714.3 ps)
+     - SS
+     - +94.3 (``scan_in[*]``)
+     - +45.4 (``sym_tdata``)
+     - -10.9 to +1.5
+   * - 1400 MHz (714.3 ps)
+     - TT
+     - +171.5 (``scan_in[*]``)
+     - +28.7 (``sym_tdata``)
+     - -7.8 to +0.8
+   * - 1400 MHz (714.3 ps)
+     - FF
+     - +210.6 (``scan_in[*]``)
+     - +17.2 (``sym_tdata``)
+     - -6.1 to +0.3
+   * - 1600 MHz (625 ps)
+     - SS
+     - +49.9 (``net_time``)
+     - +45.4 (``sym_tdata``)
+     - -10.9 to +1.5
+   * - 1600 MHz (625 ps)
+     - TT
+     - +129.7 (``scan_in[*]``)
+     - +28.7 (``sym_tdata``)
+     - -7.8 to +0.8
+   * - 1600 MHz (625 ps)
+     - FF
+     - +168.8 (``scan_in[*]``)
+     - +17.2 (``sym_tdata``)
+     - -6.1 to +0.3
 
 .. end figures
 
@@ -623,7 +642,7 @@ number of flops, since the scan flops have only an inverted output.
      - ``scan_out[1]``
    * - 2
      - core_clk
-     - 1090
+     - 1091
      - ``scan_in[2]``
      - ``scan_out[2]``
    * - 3
@@ -683,7 +702,7 @@ number of flops, since the scan flops have only an inverted output.
      - ``scan_out[13]``
    * - 14
      - mdm_clk
-     - 444
+     - 443
      - ``scan_in[14]``
      - ``scan_out[14]``
    * - 15
