@@ -3,12 +3,13 @@
 Vacaville-TXF is the return-link transmit filter of a VSAT terminal
 transmitter. It holds bursts of 12-bit I/Q symbols from the modem until
 their network start time, shapes them with a 192-tap complex polyphase
-interpolator by 4 (eight lanes), resamples them to 1.4 GS/s with a cubic
-Farrow stage and two half-bands, and corrects the upconverter's I/Q
+interpolator by 4 (eight lanes), resamples them to the DAC's rate with a
+cubic Farrow stage and two half-bands, and corrects the upconverter's I/Q
 imbalance and carrier leak, which an LMS engine learns from a loopback.
 Software can stop every burst with a transmit inhibit. It is one flat
 block, `txf`, on ASAP7 with the metal stack cut to M1 to M7, with 16 SRAM
-macros.
+macros, signed off at two speed grades: 1.4 GS/s, the specification's,
+and 1.6 GS/s.
 
 ![Routed block of release 1.3: M7 supply straps over the whole block and 15 pairs of M6 straps across it, the burst buffer SRAMs at the west end, the four coefficient SRAMs among the lanes and the LMS capture SRAMs at the east end, and the 64 spare clusters ringed in green](doc/txf_layout.png)
 
