@@ -86,9 +86,11 @@ Both grades share the layout's figures:
 
 | target (specification) | measured |
 |---|---|
-| SLVT at most 32% of cells (the flow holds 30% before the routed ECO) | 17.5% at the route stage |
+| SLVT at most 32% of cells (the flow holds 30% before the routed ECO) | 17.4% (16,415 of 94,436 cells); 17.5% at the route stage |
+| utilization starts at 62% | 62.5% at the start, 65.3% routed |
+| port budgets from the mean clock arrival | met at both grades; port registers within 4.5 ps of their clock's mean |
 | die inside the frozen outline (goal at most 40,308 um2) | 40,307 um2 |
-| about 85,000 instances, 16 SRAMs | 81,797 synthesized cells at 8 lanes; 94,452 placed, with 896 spare cells and 64 ties apart from them |
+| about 85,000 instances, 16 SRAMs | 81,797 synthesized cells at 8 lanes; 94,436 placed |
 | clock tree: about 300 ps insertion, skew over all sinks at most 22 ps, SRAM pins included | core_clk 311.0 ps mean at SS; 14.1 ps at SS, 15.5 at FF |
 | pins equal to release 1.1's | all 357, placed from `flow/pins_release_1_1.tsv` |
 | DRC, LVS, routing | clean (ASAP7 stock rule classes not judged) |
