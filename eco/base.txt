@@ -1,3 +1,3 @@
-# Signed-off base of release 1.2: the commit whose make signoff signed it off, and its final DEF
-commit cf1b4c1
-final_def_sha256 36b9c099b3f9f432311dfbb633adbda7ad905d16be5f6d8d60becd6af86506d4
+# Signed-off base of release 1.3: the commit whose make signoff signed it off, and its final DEF
+commit 210421e
+final_def_sha256 85c859ab4bfba98712b24b74dc3b9606376e325778426eed8f5750d7722f230d

@@ -42,3 +42,5 @@ date,run,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,area_um2
 2026-12-26,1.6 GHz run A synthesis at 625 ps (flow reading at 625 ps),final,20.2,0.0,13.0,,0,
 2026-12-26,1.6 GHz run B core reset synchronizer at its pin (flow reading at 625 ps),6_cts,-30.9,-0.438,13.0,,,
 2026-12-26,1.6 GHz run C reset handshake registers at their own pins (flow reading at 625 ps),final,24.1,0.0,13.0,,0,
+2026-12-26,release 1.3 make signoff --release at 1.4 GHz (sign-off reading),final,68.6,0.0,13.0,0,0,25037
+2026-12-26,release 1.3 make signoff --release at 1.6 GHz (sign-off reading),final,24.1,0.0,13.0,0,0,25037
