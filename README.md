@@ -65,8 +65,9 @@ pins of release 1.1, the outline, the spare cells and the SRAM and zone
 clock gates are those of release 1.2. The reset synchronizers are now
 placed at their reset pins. `make signoff SIGNOFF_ARGS=--release` on a
 clean clone of commit 210421e with an empty `build/` built the block and
-gave SIGNOFF PASS in release mode for both configurations, with the own
-checks passing (`runs/2026-12-26_release_1_3.rst`). The figures below
+gave SIGNOFF PASS in release mode for both configurations (29 checks
+each, the record among them) with the own checks 17 of 17, in 77 minutes
+(`runs/2026-12-26_release_1_3.rst`). The figures below
 come from that run; the commits after 210421e change documents and run
 records only. The outline is fixed in `flow/floorplan.tcl`: a core of
 436.050 x 87.210 um in a die of 440.370 x 91.530 um (40,307 um2).
@@ -94,6 +95,7 @@ Both grades share the layout's figures:
 | clock tree: about 300 ps insertion, skew over all sinks at most 22 ps, SRAM pins included | core_clk 311.0 ps mean at SS; 14.1 ps at SS, 15.5 at FF |
 | pins equal to release 1.1's | all 357, placed from `flow/pins_release_1_1.tsv` |
 | DRC, LVS, routing | clean (ASAP7 stock rule classes not judged) |
+| hand-off views read back at a top level | 32 of 32 items at each grade; views within -10.9 to +1.5 ps of flat timing at SS |
 
 Figures that rest on the SRAMs' typical-only views are estimates: power,
 the static drop and every SRAM path. The symbol rate is measured per
