@@ -161,8 +161,8 @@ Open or thin:
 * The flow's power estimate reads the logic about 24% high, because it
   takes a cell's inputs as independent; its totals were 2.1% (release 1.1)
   and 4.1% (release 1.2) above sign-off.
-* The hand-off Liberty views read the modem inputs' hold up to 13.5 ps
-  worse than flat timing at SS (bound 14; 13.6 in release 1.2's views), because the view writer times
+* The hand-off Liberty views read the inputs' hold up to 10.9 ps worse
+  than flat timing at SS (bound 14; 13.6 in release 1.2's views), because the view writer times
   the two inputs of one gate that a bit drives as switching together.
   This only costs the chip margin (`doc/integration.rst`).
 * The clock trees are the tree builder's, built from SLVT buffers, with
