@@ -4,6 +4,7 @@ CI_DIR := build/ci
 UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))
 UNIT_NAMES := $(foreach test,$(UNIT_TESTS),$(notdir $(patsubst %/run.sh,%,$(test))))
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+CI_SIGNOFF_CHECKS_1600 ?= lock,design,bench
 
 CI_STEPS := model $(addprefix unit_,$(UNIT_NAMES)) grade_designs signoff_function signoff_function_1600 eco_demos layout \
     signoff_early signoff_early_1600 floorplan_targets routed equivalence eco_base_demo
@@ -43,7 +44,7 @@ ci_function:
 	@$(MAKE) --no-print-directory ci_units
 	@$(call ci_step,grade_designs,$(MAKE) --no-print-directory check_grade_designs)
 	@$(call ci_step,signoff_function,signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci)
-	@$(call ci_step,signoff_function_1600,signoff run $(SIGNOFF_CONFIG_1600) --only lock,design,bench --out build/signoff/ci_1600)
+	@$(call ci_step,signoff_function_1600,signoff run $(SIGNOFF_CONFIG_1600) --only $(CI_SIGNOFF_CHECKS_1600) --out build/signoff/ci_1600)
 	@$(call ci_step,eco_demos,$(MAKE) --no-print-directory check_eco_wiring_demo check_eco_map_demo CHECK_DIR=$(CI_DIR)/checks)
 
 # Layout: the block to GDS with its checks. The final timing reports are left to make layout and make signoff
