@@ -105,9 +105,26 @@ POWER_GRADE=1400|1600``) read run A at 80.4 mW at 1.4 GHz and 84.3 mW at
 1.6 GHz, and run C at 80.5 and 84.4 mW. It read release 1.2's block at
 80.5 mW at 1.4 GHz, against sign-off's 77.3, so run C should sit near
 77 mW there, under the goal of 80, and near 81 mW at 1.6 GHz, under 86.
-The sign-off figures of run C are in the release record. These figures
-rest on the SRAMs' stated power and typical-only views, and are
-estimates.
+Sign-off read 77.4 and 80.9 mW (below). These figures rest on the SRAMs'
+stated power and typical-only views, and are estimates.
+
+Sign-off record of run C
+------------------------
+
+Run C's layout was signed off once for each grade with ``--record``
+(``signoff run signoff/txf_1600.toml --record`` and ``signoff run
+signoff/txf.toml --record``, each whole and with its own ``--out``), which
+wrote both configurations' rows of ``runs/signoff.csv`` (commit
+210421e)::
+
+    figures: ... synth_cells=81797 ... power_mw=80.918 period_ns=0.625 setup_slack_ns=0.02407 hold_slack_ns=0.012964 ...
+    SIGNOFF PASS txf_1600: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=81797 ... power_mw=77.4 period_ns=0.7143 setup_slack_ns=0.068615 hold_slack_ns=0.012964 ...
+    SIGNOFF PASS txf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off's power at 1.4 GHz, 77.4 mW, is 3.1 mW under the flow's
+estimate, as it was for release 1.2. The release run then rebuilt the same
+layout byte for byte (``runs/2026-12-26_release_1_3.rst``).
 
 What was not done
 -----------------
