@@ -329,3 +329,18 @@ What is not covered
 * The read-back times the functional mode only and leaves the reset ports
   out, and its allowance of 15 ps for a view that reads worse than flat
   timing was set from the modem inputs' hold at SS.
+
+Speed grade inputs
+------------------
+
+``design_1600.json`` must equal ``design.json`` with core_clk at 625 ps,
+because sign-off runs the 1.6 GHz grade's bench and gate-level
+simulations at the period in it. ``make check_grade_designs`` writes that
+file again in memory and fails on any difference; CI runs it. It was seen
+to fail on a copy with the period changed to 0.626 ns and on a design
+file whose first clock is not core_clk.
+
+The route stage stops when SLVT exceeds 30% of the standard cells, so
+that the routed ECO keeps room under the specification's 32%. The same
+code with its limit set to 10% stopped on release 1.3's routed database
+(17.5%) with its error.
