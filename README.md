@@ -207,7 +207,9 @@ function). The second lays the block out to GDS, runs `signoff run
 target check (with each SRAM clock pin behind its own gate), the
 routed-block check, the equivalence of the netlist with the RTL and the
 base check's demo on the final DEF. It ends with a line `ci: N passed, N
-failed` (20 steps). Only `make signoff`
+failed` (20 steps). On a clean clone of commit 683470b with an empty HOME
+it passed 20 of 20 in 23.7 minutes on this machine; the commits after it
+change documents and run records only. Only `make signoff`
 runs the rest: timing at every corner and mode as sign-off reads it, DRC
 and LVS, power and the static drop, the gate-level simulations, `rtl`
 and the record, the hand-off views and their read-back, and the reset,
