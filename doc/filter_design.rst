@@ -9,9 +9,10 @@ sets, the emission check and every figure below come from
 ``tests/cases/common/coef_sets.hex`` in load order and the tables behind
 this note to ``tests/cases/design/``.
 
-Rates are those of the 8-lane build. The symbol rate is ``Rs`` = 1.4 GHz /
-24 = 58.33 Msym/s, the mask filter runs at 4 samples a symbol (233.3 MS/s)
-and the DAC at 24 samples a symbol.
+Rates are those of the 8-lane build, and the section Lane counts gives
+the other two. The symbol rate is ``Rs`` = 1.4 GHz / 24 = 58.33 Msym/s,
+the mask filter runs at 4 samples a symbol (233.3 MS/s) and the DAC at 24
+samples a symbol.
 
 Shaping
 -------
@@ -147,6 +148,198 @@ to 1.4 to 2.6 ``Rs`` on both sides, which is where the worst levels of the
 last row lie. The half-bands leave their own images near 5.4 and 11.4
 ``Rs`` at -69 and -65 dBc. The whole
 density is tabulated in ``tests/cases/design/emission.txt``.
+
+Lane counts
+-----------
+
+The RTL elaborates at 4, 8 and 12 lanes, which the top-level unit test
+checks by linting the top at each. Every rate of the data path counts
+core_clk cycles and a symbol takes ``192 / LANES`` of them, so the lane
+count sets the symbol rate, while the Farrow output stays at 350 MS/s and
+the DAC at 1.4 GS/s. The mask and every level are in symbol rates,
+so each stage's images move against the mask as the lane count changes.
+The total of 192 taps, and with it the shaping, does not change.
+
+.. list-table:: Rates by lane count at 1.4 GHz
+   :header-rows: 1
+
+   * - lanes
+     - taps a lane
+     - ``Rs`` (Msym/s)
+     - mask filter output (MS/s)
+     - Farrow ratio
+     - Farrow output
+     - DAC Nyquist frequency
+   * - 4
+     - 12
+     - 29.17
+     - 116.7
+     - 3
+     - 12 ``Rs``
+     - 24 ``Rs``
+   * - 8
+     - 6
+     - 58.33
+     - 233.3
+     - 1.5
+     - 6 ``Rs``
+     - 12 ``Rs``
+   * - 12
+     - 4
+     - 87.5
+     - 350
+     - 1, phase always 0
+     - 4 ``Rs``
+     - 8 ``Rs``
+
+The design script derives these rates from its ``--lanes`` option, which
+is 8 unless given. We ran it once for each lane count::
+
+    python3 model/design_coefs.py --lanes 4 --out build/lanes4
+    python3 model/design_coefs.py
+    python3 model/design_coefs.py --lanes 12 --out build/lanes12
+
+Each run designs 20 sets of its own, because the word layout in the
+macros, the pre-equalizer (in MHz) and the scaling bound depend on the
+lane count, and checks them as in the section Emission.
+
+.. list-table:: Mask margins by lane count, expected and measured (dB)
+   :header-rows: 1
+
+   * - offset from the carrier
+     - limit (dBc)
+     - 4 lanes
+     - 8 lanes
+     - 12 lanes
+   * - 0.625 to 0.75 Rs
+     - -40
+     - 32.0 and 18.6
+     - 32.0 and 26.0
+     - 32.9 and 25.6
+   * - 0.75 to 1.0 Rs
+     - -45
+     - 33.4 and 34.5
+     - 33.3 and 33.3
+     - 32.2 and 31.6
+   * - 1.0 to 12 Rs
+     - -50
+     - 3.7 and 2.6
+     - 5.4 and 3.4
+     - 8.3 and 5.5, up to 8 ``Rs`` only
+   * - worst expected level from 1 to 12 Rs
+     -
+     - -53.7 dBc at 3.5 ``Rs``
+     - -55.4 dBc at 2.5 ``Rs``
+     - -58.3 dBc at 7.5 ``Rs``
+
+All three lane counts meet the mask in this check. The least margin lies
+in the range from 1 to 12 ``Rs`` each time, but a different stage sets it.
+
+**4 lanes.** The Farrow sets the limit. The mask filter's output repeats
+every 4 ``Rs`` and the cubic interpolation leaves those images about
+54 dB down. At a ratio of 3 the Farrow's output rate is 12 ``Rs``, so the
+first image stays at 3.4 to 4.6 ``Rs``, and HB1 passes it almost
+unchanged (-0.01 dB at 102 MHz).
+
+**8 lanes.** The same image folds at 350 MS/s to 1.4 to 2.6 ``Rs``, as
+described in the section Emission. There it meets the upper edge of
+HB1's pass band, which takes 1.6 dB off at 2.5 ``Rs`` (146 MHz at
+700 MS/s). This is why 8 lanes has 1.6 dB more expected margin than
+4 lanes with the same Farrow.
+
+**12 lanes.** HB2 sets the limit. The Farrow passes its input unchanged
+and adds no images. The mask filter's image at 4 ``Rs`` (350 MHz) falls
+into HB1's stop band, which rejects at least 62.3 dB over 297.5 to
+402.5 MHz, and ends at -66.3 dBc at 3.6 ``Rs``. HB2's image of the
+carrier lies at 16 ``Rs`` less the carrier, from 7.4 to 8.6 ``Rs``, where
+its 11 taps reject only 53.4 dB at worst (59.5 dB over its image band at
+8 lanes), which gives -58.3 dBc at 7.5 ``Rs``. The mask runs to 12 ``Rs``
+(1,050 MHz), but the digital output ends at 8 ``Rs``, so the check stops
+there. Above 8 ``Rs`` the output repeats, mirrored about 8 ``Rs``, and the
+mirror of the HB2 image reaches -58.3 dBc at 8 to 8.6 ``Rs``, or
+-62.8 dBc after an ideal zero-order hold. That range rests on the DAC and
+the analog image filter, as described in the section Limits of these
+figures.
+
+We confirmed each limit by changing one stage at a time in a scratch
+copy of the script's floating-point chain, which is not kept in the
+repository. An ideal stage is a band-limited interpolator computed by
+FFT, and the longer half-bands are Kaiser-windowed.
+
+.. list-table:: Worst expected level from 1 to 12 Rs with one stage changed (dBc)
+   :header-rows: 1
+
+   * - change
+     - 4 lanes
+     - 8 lanes
+     - 12 lanes
+   * - none, as built
+     - -53.7 at 3.5 ``Rs``
+     - -55.4 at 2.5 ``Rs``
+     - -58.3 at 7.5 ``Rs``
+   * - ideal Farrow
+     - -77.3 at 1.3 ``Rs``
+     - -64.8 at 11.5 ``Rs``
+     - -58.3
+   * - Farrow on six points (quintic)
+     - -71.5 at 3.5 ``Rs``
+     - -64.8 at 11.5 ``Rs``
+     - -58.3
+   * - ideal HB1
+     - -53.7
+     - -53.8 at 2.5 ``Rs``
+     - -58.3
+   * - ideal HB2
+     - -53.8
+     - -55.3
+     - -62.3 at 3.6 ``Rs``
+   * - ideal HB1 and HB2
+     - -53.8
+     - -53.7
+     - -77.5 at 1.1 ``Rs``
+   * - HB1 on 15 taps (46.1 dB over its image band)
+     - not run
+     - not run
+     - -50.1 at 3.6 ``Rs``
+   * - HB2 on 15 taps (60.6 dB over its image band)
+     - not run
+     - not run
+     - -64.2 at 7.5 ``Rs``
+
+The same runs rule out several other candidates. The tap count a lane
+changes the schedule only, and the margins from 0.625 to 1.0 ``Rs`` stay
+within 1.2 dB of each other. With unrounded sets the worst level from 1
+to 12 ``Rs`` moves by at most 0.03 dB, so the Q1.15 coefficients cost
+margin only in the near ranges, which keep at least 32 dB expected. The
+Farrow's droop is small, and the in-band ripple is 0.04 dB at 4 lanes,
+0.03 dB at 8 and 0.02 dB at 12, where the Farrow passes its input
+unchanged. The measured margins lie 1.1 to 2.8 dB below the expected
+ones because the measured level is the peak of a noisy estimate, and
+with 16 bursts a set instead of 4 they rise to 3.3, 4.4 and 6.9 dB. The
+measured 18.6 dB from 0.625 to 0.75 ``Rs`` at 4 lanes is the leakage of
+the 4,096-point window, because the carrier's edge is only 0.73 MHz
+away. With 16,384-point windows the level there is -71.0 dBc.
+
+Note that the script's rates must follow the lane count. With the 8-lane
+symbol rate kept and only ``LANES`` changed, the ranges are read on the
+wrong axis. At 4 lanes the reference band then reaches 0.8 ``Rs`` into the
+roll-off and lowers the reference by 2.05 dB, so the Farrow image above
+reads -50.0 dBc measured, a miss of 0.04 dB. At 12 lanes the ranges from
+0.625 to 1.0 (8-lane) ``Rs`` fall on 0.42 to 0.67 ``Rs`` of the carrier
+itself, at -0.1 and -3.0 dBc, 40 to 44 dB above the limits.
+
+With the present filters, 4, 8 and 12 lanes therefore all meet the mask
+as far as the digital output reaches, with the least margin at 4 lanes.
+Only the 8-lane build has its sets and test cases. A 4- or 12-lane build
+needs the following first:
+
+* its own 20 sets from the script with ``--lanes``, and test cases
+  generated for that lane count,
+* at 4 lanes, a Farrow on six points if the 8-lane margin is wanted,
+  which puts the image at -71.5 dBc,
+* at 12 lanes, a check of 8 to 12 ``Rs`` with the DAC's hold and the
+  image filter, or an HB2 of 15 taps (four distinct coefficients), which
+  lowers its image to -64.2 dBc.
 
 Limits of these figures
 -----------------------
