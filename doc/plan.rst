@@ -19,9 +19,17 @@ Sizing
 ------
 
 ``LANES`` is the number of complex multiply-accumulate lanes of the mask
-filter. The architecture supports 4, 8 and 12, the values that divide
-both the 192 taps and the four coefficient macros evenly, and the top
-level rejects any other value at elaboration. We build 8 lanes.
+filter. The RTL elaborates at 4, 8 and 12, the values that divide both
+the 192 taps and the four coefficient macros evenly, and the top level
+rejects any other value at elaboration. The lane count also sets the
+symbol rate against the fixed Farrow and DAC rates, so a lane count is
+supported only where the present filters meet the emission mask.
+"Vacaville-TXF filter design", section "Lane counts", shows that they
+meet it at all three. The least margin is at 4 lanes (2.6 dB measured,
+set by the Farrow's image), and at 12 lanes the check reaches only 8
+symbol rates, the DAC's Nyquist frequency. We build 8 lanes. Only 8 lanes
+has its coefficient sets and test cases, and a 4- or 12-lane build needs
+its own sets first.
 
 With ``S = 192 / LANES`` cycles a symbol, each lane performs ``4T = S``
 complex products a slot, one a cycle, so the filter accepts one symbol
