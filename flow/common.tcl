@@ -308,3 +308,47 @@ proc restore_port_buffers {} {
     }
     puts "port buffers restored: [llength $restored] [lrange $restored 0 19]"
 }
+
+# Cell density of each of the outline's regions: the area of the standard cells whose middle lies in the region
+# (taps and spares included) over the area of the rows in it, which the SRAMs and their halos have already cut.
+proc report_regions {name} {
+    if {![info exists ::outline]} { source $::env(OUTLINE_FILE) }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core_x [[$block getCoreArea] xMin]
+    set bounds {}
+    foreach {region west east} [dict get $::outline regions] {
+        lappend bounds $region [expr {$core_x + round($west * $dbu)}] [expr {$core_x + round($east * $dbu)}]
+    }
+    set cells {}
+    set rows {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+        foreach {region x0 x1} $bounds {
+            if {$middle >= $x0 && $middle < $x1} {
+                dict incr cells $region [expr {[$box dx] * [$box dy]}]
+                break
+            }
+        }
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach {region x0 x1} $bounds {
+            set overlap [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+            if {$overlap > 0} { dict incr rows $region [expr {$overlap * [$box dy]}] }
+        }
+    }
+    set report [open $::env(FLOW_DIR)/reports/${name}_regions.txt w]
+    puts $report "outline [dict get $::outline name]"
+    puts $report [format "%-10s %9s %9s %9s %9s" region x0_um x1_um cells_um2 density]
+    foreach {region x0 x1} $bounds {
+        set cell_area [expr {[dict exists $cells $region] ? double([dict get $cells $region]) / $dbu / $dbu : 0.0}]
+        set row_area [expr {[dict exists $rows $region] ? double([dict get $rows $region]) / $dbu / $dbu : 0.0}]
+        puts $report [format "%-10s %9.2f %9.2f %9.0f %8.1f%%" $region [expr {double($x0 - $core_x) / $dbu}] \
+            [expr {double($x1 - $core_x) / $dbu}] $cell_area [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]]
+    }
+    close $report
+}

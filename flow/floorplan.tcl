@@ -39,20 +39,16 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core is a 5:1 strip at 62% utilization, and at least 312 rows tall so that the 84 um coefficient
-# SRAMs stand upright inside it. The outline was derived from the synthesized area with scan (12,863 um2
-# of cells and 10,674 um2 of SRAMs) and frozen at RTL freeze: 323 rows of 8,075 sites, a core of
-# 436.050 x 87.210 um in a die of 440.370 x 91.530 um.
+# Rows, sites and margin come from the outline's file, which also gives the SRAM places, halos and pin plan.
+if {![info exists ::env(OUTLINE_FILE)]} { error "OUTLINE_FILE is not set" }
+source $::env(OUTLINE_FILE)
 set row_height 0.27
 set site_width 0.054
-set rows 323
-set sites 8075
+set rows [dict get $::outline rows]
+set sites [dict get $::outline sites]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
-
-# The margin is a whole number of rows, sites and M4 tracks, so an SRAM placed flush with the core's south
-# edge has its pins on track.
-set margin 2.16
+set margin [dict get $::outline margin]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -61,19 +57,15 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 set summary [open $::env(FLOW_DIR)/reports/floorplan.txt w]
+puts $summary "outline [dict get $::outline name]"
 puts $summary [format "cell_area_with_scan_um2 %.1f" $cell_area]
 puts $summary [format "macro_area_um2 %.1f" $macro_area]
 puts $summary [format "core_um %.3f x %.3f (%d rows, %d sites)" $core_width $core_height $rows $sites]
 puts $summary [format "die_um %.3f x %.3f" $die_width $die_height]
-puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $summary [format "die_area_um2 %.1f" [expr {$die_width * $die_height}]]
+puts $summary [format "aspect %.3f" [expr {$core_width / $core_height}]]
+puts $summary [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $summary
-
-# Regions, west to east, as shares of the core width
-set west_end [expr {$margin + 0.15 * $core_width}]
-set lanes_start $west_end
-set lanes_end [expr {$margin + 0.65 * $core_width}]
-set east_start [expr {$margin + 0.80 * $core_width}]
-set south $margin
 
 proc macros_of {macros master count} {
     if {![dict exists $macros $master]} { error "no $master in the netlist" }
@@ -88,61 +80,29 @@ proc place_at {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-# SRAM pins all lie on the west edge in R0; MY turns them east. Pairs stand back to back, pins outward, with a
-# channel between pairs for the pins of both.
-set pin_channel 8.64
-
-# Burst buffer: two rows of four in the west region, the modem pins above them
-# The pins of fakeregfile_128x64 are 24 nm squares beside the ends of its M4 supply bars. Where a pin's middle
-# came within 5 nm of an M3 track, the router could not reach it without breaking spacing to the bars (about
-# 600 violations at each such pin edge), so the block start and the channel between pairs are chosen to put
-# every pin edge at least 14 nm off the M3 and M5 tracks. The westmost pins also get a channel about as wide as
-# a pair's share of the channel between pairs.
-set regfile_width 8.36
-set regfile_height 33.6
-set row_gap 2.16
-set pair_start [expr {$margin + 6.463}]
-set regfile_channel 8.624
-set index 0
-foreach inst [macros_of $macros fakeregfile_128x64 8] {
-    set row [expr {$index / 4}]
-    set column [expr {$index % 4}]
-    set pair [expr {$column / 2}]
-    set x [expr {$pair_start + $pair * (2 * $regfile_width + $regfile_channel) + ($column % 2) * $regfile_width}]
-    set y [expr {$south + $row * ($regfile_height + $row_gap)}]
-    place_at $inst $x $y [expr {$column % 2 ? "MY" : "R0"}]
-    incr index
+# SRAMs, each kind in the dictionary order of its instance names, at the outline's places
+set placed_masters 0
+dict for {master places} [dict get $::outline macros] {
+    foreach inst [macros_of $macros $master [llength $places]] place $places {
+        lassign $place x y orientation
+        if {$orientation ni {R0 MY}} { error "$master at $x $y: orientation $orientation, not upright" }
+        place_at $inst $x $y $orientation
+    }
+    incr placed_masters
 }
+if {$placed_masters != [dict size $macros]} { error "the outline places [dict keys [dict get $::outline macros]], the netlist has [dict keys $macros]" }
 
-# Coefficient store: one upright SRAM at the west end of each lane group, flush south, pins facing its lanes
-set group_width [expr {($lanes_end - $lanes_start) / 4}]
-set group 0
-foreach inst [macros_of $macros fakeram_256x128 4] {
-    place_at $inst [expr {$lanes_start + $group * $group_width + 1.08}] $south MY
-    incr group
-}
-
-# LMS capture: four in the east region, flush south
-set capture_width 16.72
-set index 0
-foreach inst [macros_of $macros fakeram_256x64 4] {
-    set pair [expr {$index / 2}]
-    set x [expr {$east_start + 4.32 + $pair * (2 * $capture_width + $pin_channel) + ($index % 2) * $capture_width}]
-    place_at $inst $x $south [expr {$index % 2 ? "MY" : "R0"}]
-    incr index
-}
-
-# Rows give way around the SRAMs before the grid follows them. The halo keeps cells 1.08 um off the long edges,
-# which carry the pins. The short edges have none and keep one row free, because a rail that touches an SRAM
-# gets no via to the straps that the SRAM cuts short.
-cut_rows -halo_width_x 1.08 -halo_width_y 0.27
+# Rows give way around the SRAMs before the grid follows them, by the outline's halo: beside the long edges, which
+# carry the pins, and beyond the short edges.
+lassign [dict get $::outline halo] halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Pins
-# The pins keep release 1.1's places, layers and shapes, which the chip was laid out around, so each signal pin is
-# placed from the pin plan written from release 1.1's abstract. Release 1.1 placed them by edge from the port
-# names (modem links north over the west region, APB, time and scan west, DAC and loopback east) with place_pins,
-# which moves them with every netlist. A port missing from the plan, or a planned pin without a port, stops here.
-set plan_path flow/pins_release_1_1.tsv
+# Each signal pin is placed from the outline's pin plan, by edge from the port names (modem links north over the
+# west region, APB, time and scan west, DAC and loopback east). The strip keeps release 1.1's places, layers and
+# shapes, which the chip was laid out around; release 1.1 had placed them with place_pins, which moves them with
+# every netlist. A port missing from the plan, or a planned pin without a port, stops here.
+set plan_path [dict get $::outline pin_table]
 set plan [open $plan_path r]
 set planned {}
 while {[gets $plan line] >= 0} {

@@ -1,7 +1,21 @@
 # Implementation flow: seven-layer platform, synthesis and layout to GDS
 
 SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
+
+# Outlines: the strip of releases 1.0 to 1.3 and the compact derivative of release 2.0, built from one netlist.
+# OUTLINE selects one; its file holds every number in which the outlines differ, and its layout, stamps, views,
+# checks and sign-off runs go to folders of their own, so that building one never rebuilds or overwrites the other.
+# The strip's folders keep their names.
+OUTLINES := strip compact
+OUTLINE ?= strip
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE is '$(OUTLINE)'; the outlines are $(OUTLINES))
+endif
+OUTLINE_FILE := flow/outline_$(OUTLINE).tcl
+OUTLINE_TAG := $(if $(filter strip,$(OUTLINE)),,_$(OUTLINE))
+outline_value = $(shell tclsh scripts/outline_value.tcl $(OUTLINE_FILE) $(1))
+FLOW_DIR := build/flow$(OUTLINE_TAG)
+LAYOUT_STAMP_DIR := $(STAMP_DIR)$(OUTLINE_TAG)
 
 DESIGN_JSON ?= design.json
 DESIGN_FILES ?= $(shell tclsh scripts/design_files.tcl files $(DESIGN_JSON))
@@ -54,21 +68,24 @@ synth: $(NETLIST)
 # 11.999 ps at the fast corner, so the flow aims 1 ps higher.
 HOLD_MARGIN := 13
 
-# Pin places, layers and shapes of release 1.1, which the floorplan keeps
-PIN_PLAN := flow/pins_release_1_1.tsv
+# Pin places, layers and shapes that the floorplan places: release 1.1's for the strip
+PIN_PLAN := $(call outline_value,pin_table)
+ifeq ($(PIN_PLAN),)
+$(error no pin table from $(OUTLINE_FILE))
+endif
 
 # Layout stages: database, script, input
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) NETLIST=$(NETLIST) \
     SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) SPARE_CELLS_TCL=$(SPARE_CELLS_TCL) \
-    HOLD_MARGIN=$(HOLD_MARGIN)
+    HOLD_MARGIN=$(HOLD_MARGIN) OUTLINE_FILE=$(OUTLINE_FILE)
 
 define layout_stage
-$(STAMP_DIR)/$(1).sha: $(3) FORCE
+$(LAYOUT_STAMP_DIR)/$(1).sha: $(3) FORCE
 	$$(call content_stamp,$(3) flow/common.tcl flow/extract.tcl flow/timing_view.tcl flow/$(2).tcl $(SDC_FILES) \
-	    $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL) $(SCAN_RULES_TCL) $(SPARE_CELLS_TCL) $(PIN_PLAN) tools/tools.mk \
+	    $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL) $(SCAN_RULES_TCL) $(SPARE_CELLS_TCL) $(PIN_PLAN) $(OUTLINE_FILE) tools/tools.mk \
 	    $(STAMP_DIR)/platform.sha,$(HOLD_MARGIN) $(CORE_CLK_PERIOD))
 
-$(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
+$(FLOW_DIR)/$(1).odb: $(LAYOUT_STAMP_DIR)/$(1).sha
 	@mkdir -p $(FLOW_DIR)/reports
 	$$(call timed,$(LAYOUT_ENV) $$(LAYOUT_RUN) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	    || { tail -30 $(FLOW_DIR)/$(1).log; false; },$(1))
@@ -95,10 +112,10 @@ GDS_LEFS := asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t
 GDS_CELLS := asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds
 GDS_EMPTY := fake(ram|regfile)_.*
 
-$(STAMP_DIR)/gds.sha: $(FLOW_DIR)/final.odb FORCE
+$(LAYOUT_STAMP_DIR)/gds.sha: $(FLOW_DIR)/final.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/final.def flow/stream_gds.py $(STAMP_DIR)/platform.sha,$(GDS_LEFS) $(GDS_CELLS) $(GDS_EMPTY))
 
-$(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sha
+$(FLOW_DIR)/final.gds: $(LAYOUT_STAMP_DIR)/gds.sha
 	$(call timed,klayout -zz -r flow/stream_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FLOW_DIR)/final.def \
 	    -rd gds_file=$@ -rd top=txf -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd allow_empty='$(GDS_EMPTY)' \
 	    > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; false; },gds)
@@ -117,4 +134,4 @@ BLOCK_RTL_TOP ?= rtl/txf.sv
 BLOCK_TAG ?=
 
 clean_flow:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(LAYOUT_STAMP_DIR) $(HANDOFF_DIR)

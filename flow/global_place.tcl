@@ -87,4 +87,5 @@ puts $repair_report "hb_delay_cells [llength [get_cells -filter {ref_name =~ HB*
 close $repair_report
 
 report_stage 4_global_place
+report_regions 4_global_place
 save_stage 4_global_place

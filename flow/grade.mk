@@ -1,6 +1,6 @@
 # Setup paths of a routed block at each speed grade's period, slow corner, func mode: make grade_paths grade_causes
 
-GRADE_DIR ?= build/grade
+GRADE_DIR ?= build/grade$(OUTLINE_TAG)
 GRADE_DB ?= $(FLOW_DIR)/final.def
 GRADE_SPEF ?= $(FLOW_DIR)/8_eco.spef
 GRADE_THREADS ?= 2

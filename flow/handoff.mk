@@ -1,6 +1,6 @@
 # Hand-off views of the routed block, their read-back at a top level, and the integration figures
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff$(OUTLINE_TAG)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_PERIODS := $(foreach grade,$(GRADES),$(grade):$(GRADE_PERIOD_$(grade)))
@@ -18,11 +18,11 @@ HANDOFF_SOURCES := flow/common.tcl flow/abstract.tcl flow/handoff.tcl flow/hando
 # Views: GDS, netlist, LEF abstract, the final extraction (the kit has one RC model, so it serves every corner),
 # Liberty per corner, SDC per speed grade and mode, each corner, grade and mode in a session of its own, and the
 # script that cuts the kit to the seven-layer stack
-$(STAMP_DIR)/handoff$(BLOCK_TAG).sha: $(BLOCK_DIR)/final.gds FORCE
+$(LAYOUT_STAMP_DIR)/handoff$(BLOCK_TAG).sha: $(BLOCK_DIR)/final.gds FORCE
 	$(call content_stamp,$(BLOCK_DIR)/final.def $(BLOCK_DIR)/final.v $(BLOCK_DIR)/final.gds $(BLOCK_DIR)/$(BLOCK_STAGE).spef $(HANDOFF_SOURCES) \
 	    $(STAMP_DIR)/platform.sha,$(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_PERIODS) $(HANDOFF_LIBERTY_PERIOD))
 
-$(HANDOFF_DIR)/.built: $(STAMP_DIR)/handoff$(BLOCK_TAG).sha
+$(HANDOFF_DIR)/.built: $(LAYOUT_STAMP_DIR)/handoff$(BLOCK_TAG).sha
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(BLOCK_DIR)/final.gds $(HANDOFF_DIR)/txf.gds
@@ -49,10 +49,10 @@ $(HANDOFF_DIR)/.built: $(STAMP_DIR)/handoff$(BLOCK_TAG).sha
 handoff: $(HANDOFF_DIR)/.built
 
 # Read-back at a top level: the views against each other, the RTL and the routed block, the pins against the
-# table of the release whose pins this one keeps, and the Liberty views against flat timing at every corner under
+# outline's pin table (for the strip, release 1.1's, whose pins it keeps), and the Liberty views against flat timing at every corner under
 # one speed grade's SDC. make check_handoff reads back both grades.
 HANDOFF_CHECK_DIR ?= $(CHECK_DIR)/handoff
-HANDOFF_PIN_TABLE ?= flow/pins_release_1_1.tsv
+HANDOFF_PIN_TABLE ?= $(PIN_PLAN)
 HANDOFF_STA = sta -threads $(CHECK_THREADS) -no_splash -exit
 HANDOFF_OPENROAD = openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit
 HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(BLOCK_DIR)/final.def --rtl $(BLOCK_RTL_TOP) --platform $(PLATFORM_DIR) \

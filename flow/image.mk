@@ -5,18 +5,19 @@
 
 IMAGE_DIR ?= $(FLOW_DIR)
 IMAGE_REPORT ?=
-IMAGE_TITLE ?= txf, routed block
+IMAGE_TITLE ?= txf, routed block$(if $(OUTLINE_TAG), ($(OUTLINE) outline))
+IMAGE_FILE := doc/txf$(OUTLINE_TAG)_layout.png
 
 .PHONY: image
 
-$(STAMP_DIR)/image.sha: $(IMAGE_DIR)/final.odb FORCE
+$(LAYOUT_STAMP_DIR)/image.sha: $(IMAGE_DIR)/final.odb FORCE
 	$(call content_stamp,$(IMAGE_DIR)/final.def $(IMAGE_REPORT) flow/image.py,$(GDS_LEFS) $(IMAGE_TITLE))
 
-doc/txf_layout.png: $(STAMP_DIR)/image.sha
+$(IMAGE_FILE): $(LAYOUT_STAMP_DIR)/image.sha
 	@rm -f $(IMAGE_DIR)/layout.png
 	klayout -zz -r flow/image.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(IMAGE_DIR)/final.def \
 	    -rd report='$(IMAGE_REPORT)' -rd title='$(IMAGE_TITLE)' -rd png=$(IMAGE_DIR)/layout.png -rd lef_files="$(GDS_LEFS)" \
 	    > $(IMAGE_DIR)/image.log 2>&1 || { tail -20 $(IMAGE_DIR)/image.log; false; }
 	convert $(IMAGE_DIR)/layout.png -resize 1200x -colors 32 -strip $@
 
-image: doc/txf_layout.png
+image: $(IMAGE_FILE)

@@ -1,6 +1,6 @@
 # The project's own checks beside sign-off: make own_checks
 
-CHECK_DIR ?= build/checks
+CHECK_DIR ?= build/checks$(OUTLINE_TAG)
 CHECK_THREADS ?= 4
 CELL_MODEL_DIR := $(CHECK_DIR)/cells
 KIT_CELLS = $(PLATFORM_SOURCE)/verilog/stdcell
@@ -16,9 +16,10 @@ include tools/checks.mk
 
 # The clock check and the hand-off read-back time the ports with core_clk's period, so they run once for each
 # speed grade.
+# The metal-change demos and the base checksum belong to the strip, whose signed-off base takes metal changes.
 OWN_CHECKS := check_reset4 check_scan check_equiv check_targets check_layers check_floorplan check_scan_rules_demo check_sram_gates_demo \
-    check_routed $(addprefix check_clocks_,$(GRADES)) $(addprefix check_handoff_,$(GRADES)) check_handoff_demo \
-    check_eco_wiring_demo check_eco_map_demo eco_base_check_demo
+    check_routed check_power_sources $(addprefix check_clocks_,$(GRADES)) $(addprefix check_handoff_,$(GRADES)) check_handoff_demo \
+    $(if $(OUTLINE_TAG),,check_eco_wiring_demo check_eco_map_demo eco_base_check_demo)
 
 .PHONY: own_checks check_reset4 check_scan check_targets check_layers check_clocks $(addprefix check_clocks_,$(GRADES))
 
@@ -56,7 +57,7 @@ check_scan: $(PLACED_NETLIST) $(CELL_MODEL_DIR)/cells.f
 
 # SLVT share and utilization
 check_targets: $(PLACED_DB)
-	TARGET_DEF=$(TARGET_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	TARGET_DEF=$(TARGET_DEF) PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE_FILE=$(OUTLINE_FILE) \
 	    openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/check_targets.tcl
 
 # No shape above M7 in the LEF abstract and the GDS
@@ -77,6 +78,7 @@ $(addprefix check_clocks_,$(GRADES)): private THREADS = $(CHECK_THREADS)
 $(addprefix check_clocks_,$(GRADES)): check_clocks_%: $(CLOCK_DB)
 	@mkdir -p $(CHECK_DIR)
 	@CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) \
+	    OUTLINE_FILE=$(OUTLINE_FILE) \
 	    CORE_CLK_PERIOD=$(GRADE_PERIOD_$*) $(LAYOUT_RUN) scripts/check_clocks.tcl > $(CHECK_DIR)/clocks_$*.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|NOTE|clock|core_clk|mdm_clk|apb_clk) ' $(CHECK_DIR)/clocks_$*.log; \
 	grep -q '^clock check: ' $(CHECK_DIR)/clocks_$*.log || tail -20 $(CHECK_DIR)/clocks_$*.log; \

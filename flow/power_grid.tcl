@@ -12,16 +12,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # The chip feeds the M7 straps only at the north and south edges, so they run out to the die boundary there and
-# carry the current north-south. They are the widest M7 the kit allows, VDD and VSS alternating 0.096 um apart,
-# which leaves no room for signals on M7. M6 pairs every 90 tracks leave 77% of M6 to the east-west signals across
-# the SRAMs, and the offsets put the M6 and M7 straps on routing tracks. The M5 pitch gives every channel beside an
-# SRAM straps of both nets.
+# carry the current north-south, and M7 carries no signal. The M5, M6 and M7 straps' widths, spacings, pitches
+# and offsets are the outline's (flow/outline_*.tcl gives the reasons for each).
+source $::env(OUTLINE_FILE)
+proc strap {layer args} {
+    lassign [dict get $::outline straps $layer] width spacing pitch offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$args
+}
 define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.76 -offset 1.056
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 1.28 -offset 0.288 -extend_to_boundary
+strap M5
+strap M6
+strap M7 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

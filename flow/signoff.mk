@@ -1,15 +1,18 @@
 # Sign-off of the committed design: layout, hand-off views, the whole sign-off runs and the own checks
 #
 # make signoff signs off the block at both speed grades, with signoff/txf.toml (1.4 GHz) and
-# signoff/txf_1600.toml (1.6 GHz), on one layout and one set of views. make eco_signoff signs off a metal change
+# signoff/txf_1600.toml (1.6 GHz), on one layout and one set of views. With OUTLINE=compact it signs off the
+# compact outline the same way, with signoff/txf_compact.toml and signoff/txf_compact_1600.toml, each run in a
+# folder of its own under build/signoff. make eco_signoff signs off a metal change
 # on the signed-off base with the change's own configuration (ECO_CONFIG), whose [frozen] table holds it to the
 # base.
 
 # SIGNOFF_ARGS applies to every run: --release for the release bars, under which nothing may stay open, and
 # --record to write each configuration's figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIG := signoff/txf.toml
-SIGNOFF_CONFIG_1600 := signoff/txf_1600.toml
+SIGNOFF_NAME := txf$(OUTLINE_TAG)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_CONFIG_1600 := signoff/$(SIGNOFF_NAME)_1600.toml
 ECO_CONFIG ?=
 ECO_NAME = $(basename $(notdir $(ECO_CONFIG)))
 
@@ -63,10 +66,10 @@ OWN_CHECKS_RUN = $(MAKE) --no-print-directory
 signoff:
 	$(sources_committed)
 	$(MAKE) --no-print-directory layout handoff
-	$(call signoff_config,txf,$(SIGNOFF_CONFIG),$(GRADE_PERIOD_1400))
-	$(call signoff_config,txf_1600,$(SIGNOFF_CONFIG_1600),$(GRADE_PERIOD_1600))
-	$(call own_checks_run,txf,own_checks)
-	$(call signoff_summary,txf txf_1600,txf)
+	$(call signoff_config,$(SIGNOFF_NAME),$(SIGNOFF_CONFIG),$(GRADE_PERIOD_1400))
+	$(call signoff_config,$(SIGNOFF_NAME)_1600,$(SIGNOFF_CONFIG_1600),$(GRADE_PERIOD_1600))
+	$(call own_checks_run,$(SIGNOFF_NAME),own_checks)
+	$(call signoff_summary,$(SIGNOFF_NAME) $(SIGNOFF_NAME)_1600,$(SIGNOFF_NAME))
 
 eco_config_given:
 	@test -n "$(ECO_CONFIG)" || { echo "eco: name the change's sign-off configuration, make eco_signoff ECO_CONFIG=signoff/NAME.toml"; exit 1; }
@@ -80,6 +83,18 @@ eco_signoff: eco_config_given eco_change_given
 	$(call signoff_config,$(ECO_NAME),$(ECO_CONFIG))
 	$(call own_checks_run,$(ECO_NAME),eco_own_checks)
 	$(call signoff_summary,$(ECO_NAME),$(ECO_NAME))
+
+# Feed points of sign-off's drop analysis: both ends of every M7 strap of the outline's final DEF, in a file that
+# only that outline's configurations include. make power_sources writes it; check_power_sources, one of the own
+# checks, fails when the file differs from what the DEF gives.
+POWER_SOURCES := signoff/$(SIGNOFF_NAME)_power.toml
+.PHONY: power_sources check_power_sources
+
+power_sources: $(FLOW_DIR)/final.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/final.def $(POWER_SOURCES)
+
+check_power_sources: $(FLOW_DIR)/final.odb
+	python3 scripts/power_sources.py --check $(FLOW_DIR)/final.def $(POWER_SOURCES)
 
 # The 1.6 GHz grade's design file is design.json with core_clk at the grade's period.
 .PHONY: grade_designs check_grade_designs

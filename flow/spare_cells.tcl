@@ -24,10 +24,10 @@ set spare_mix {
 set tie_master TIELOx1_ASAP7_75t_L
 
 # Grid
-# Sixteen columns of four clusters put the centres 27.3 um apart along the strip and 21.8 um across it, so no
-# point of the core lies more than 17.5 um from a grid point.
-set columns 16
-set grid_rows 4
+# The outline's columns and rows of clusters, 64 in all, spread evenly over the core
+source $::env(OUTLINE_FILE)
+lassign [dict get $::outline spare_grid] columns grid_rows
+if {$columns * $grid_rows != 64} { error "the outline's spare grid holds [expr {$columns * $grid_rows}] clusters, not 64" }
 set pitch_x [expr {double([$spare_core dx]) / $columns}]
 set pitch_y [expr {double([$spare_core dy]) / $grid_rows}]
 

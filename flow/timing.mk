@@ -7,12 +7,12 @@ FINAL_TIMING := $(FLOW_DIR)/reports/final_timing.txt
 
 .PHONY: final_timing
 
-$(STAMP_DIR)/final_timing.sha: $(FLOW_DIR)/final.odb FORCE
+$(LAYOUT_STAMP_DIR)/final_timing.sha: $(FLOW_DIR)/final.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/final.def $(FLOW_DIR)/8_eco.spef flow/common.tcl flow/timing_view.tcl $(SDC_FILES),$(TIMING_VIEWS) $(HOLD_MARGIN) $(CORE_CLK_PERIOD))
 
 # The six sessions run side by side on two threads each.
 $(FINAL_TIMING): private THREADS = 2
-$(FINAL_TIMING): $(STAMP_DIR)/final_timing.sha
+$(FINAL_TIMING): $(LAYOUT_STAMP_DIR)/final_timing.sha
 	@rm -f $@
 	@start=$$(date +%s); pids=""; \
 	for view in $(TIMING_VIEWS); do \

@@ -39,7 +39,12 @@ foreach path [list $::env(CLOCK_DB) $::env(CLOCK_SPEF) $::env(FLOW_SDC)] {
 # Limits in ps; the environment can tighten them to see the check fail
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 30.0}]
 set port_limit [expr {[info exists ::env(CLOCK_PORT_LIMIT)] ? $::env(CLOCK_PORT_LIMIT) : 30.0}]
+# The plan's insertion for core_clk is the outline's (300 ps on the strip), noted against the measured mean
 set insertion_aim 300.0
+if {[info exists ::env(OUTLINE_FILE)]} {
+    source $::env(OUTLINE_FILE)
+    set insertion_aim [dict get $::outline insertion_aim]
+}
 set clocks {core_clk mdm_clk apb_clk}
 
 if {[catch {

@@ -1,7 +1,10 @@
 # Floorplan and scan targets of the placed block, from its DEF: exits 1 on any miss
 #
-#   FLOORPLAN_DEF=build/flow/5_detail_place.def PLATFORM_DIR=build/platform/asap7_m7 \
+#   FLOORPLAN_DEF=build/flow/5_detail_place.def PLATFORM_DIR=build/platform/asap7_m7 OUTLINE_FILE=flow/outline_strip.tcl \
 #       openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+#
+# The rules that differ between the outlines (aspect, least height, starting utilization, SRAM rows and regions,
+# halos) come from the outline's file.
 
 set failures 0
 set passes 0
@@ -26,7 +29,7 @@ proc finish {} {
 }
 
 # Inputs
-foreach name {FLOORPLAN_DEF PLATFORM_DIR} {
+foreach name {FLOORPLAN_DEF PLATFORM_DIR OUTLINE_FILE} {
     if {![info exists ::env($name)]} {
         verdict 0 inputs "$name is not set"
         finish
@@ -34,6 +37,17 @@ foreach name {FLOORPLAN_DEF PLATFORM_DIR} {
 }
 set def_path $::env(FLOORPLAN_DEF)
 set platform $::env(PLATFORM_DIR)
+if {[catch {source $::env(OUTLINE_FILE)} message] || ![info exists ::outline]} {
+    verdict 0 inputs "can't read the outline $::env(OUTLINE_FILE): $message"
+    finish
+}
+foreach key {name aspect least_height utilization regions macros south_macros west_macros halo} {
+    if {![dict exists $::outline $key]} {
+        verdict 0 inputs "the outline $::env(OUTLINE_FILE) gives no $key"
+        finish
+    }
+}
+note outline "[dict get $::outline name] ($::env(OUTLINE_FILE))"
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
@@ -80,16 +94,19 @@ set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 
 # Outline
-# The strip is 5:1 within 1%, and at least 312 rows (84.24 um) tall so that the coefficient SRAMs stand in it.
+# Width to height within the outline's bounds (the strip 5:1 within 1%, the compact 1.9 to 2.1), and tall enough
+# that the coefficient SRAMs stand in the core.
 set aspect [expr {$core_width / $core_height}]
-verdict [expr {abs($aspect - 5.0) <= 0.05}] aspect [format "core %.3f x %.3f um, %.3f:1 (5:1 within 1%%)" $core_width $core_height $aspect]
-set least_height 84.24
+lassign [dict get $::outline aspect] aspect_low aspect_high
+verdict [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] aspect \
+    [format "core %.3f x %.3f um, %.3f:1 (%s to %s)" $core_width $core_height $aspect $aspect_low $aspect_high]
+set least_height [dict get $::outline least_height]
 verdict [expr {$core_height >= $least_height - 1e-6}] height [format "core height %.3f um (at least %.2f)" $core_height $least_height]
 
 # Utilization
 # The starting figure counts the synthesized cells (as scan flops) and the SRAMs, not the buffers and taps that
-# layout added. The target is 62%, one point over fails. Below 62% is reported, and fails only when the core
-# is taller than the SRAMs need, which would mean the outline is oversized for the cells.
+# layout added, and must lie within the outline's bounds: the strip the specification's 62% within one point,
+# the compact at least 70%.
 set netlist_area 0.0
 set placed_area 0.0
 set macro_area 0.0
@@ -107,25 +124,15 @@ foreach inst [$block getInsts] {
 set core_area [expr {$core_width * $core_height}]
 set starting [expr {100.0 * ($netlist_area + $macro_area) / $core_area}]
 set placed [expr {100.0 * ($placed_area + $macro_area) / $core_area}]
-set target 62.0
 note utilization [format "placed %.1f%% with the layout's buffers (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
     $placed $placed_area $macro_area $core_area]
-set at_least_height [expr {$core_height < $least_height + 0.27 + 1e-6}]
-if {$starting > $target + 1.0} {
-    verdict 0 utilization [format "starting %.1f%%, over the 62%% target by more than one point" $starting]
-} elseif {$starting >= $target} {
-    verdict 1 utilization [format "starting %.1f%% (target 62%%, at most 63%%)" $starting]
-} elseif {$at_least_height} {
-    verdict 1 utilization [format "starting %.1f%%, below the 62%% target by %.1f points, height set by the SRAMs" \
-        $starting [expr {$target - $starting}]]
-} else {
-    verdict [expr {$starting >= $target - 1.0}] utilization [format "starting %.1f%%, below the 62%% target by %.1f points" \
-        $starting [expr {$target - $starting}]]
-}
+lassign [dict get $::outline utilization] utilization_low utilization_high
+verdict [expr {$starting >= $utilization_low && $starting <= $utilization_high}] utilization \
+    [format "starting %.2f%% (%s%% to %s%%)" $starting $utilization_low $utilization_high]
 
 # SRAMs
-# Each stands upright (R0 or MY), inside the core. The coefficient and capture SRAMs are flush with the south
-# edge, and the burst buffer's register files lie in the west region (15% of the width).
+# Each stands upright (R0 or MY), inside the core. The outline's south SRAMs (coefficient and capture) are flush
+# with the south edge, and its west SRAMs (the burst buffer's register files) lie in the west region.
 proc box_text {box} {
     global dbu
     format "(%.3f %.3f) (%.3f %.3f)" [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
@@ -133,7 +140,9 @@ proc box_text {box} {
 }
 
 set planned_macros {fakeram_256x128 4 fakeram_256x64 4 fakeregfile_128x64 8}
-set west_end [expr {[$core xMin] + 0.15 * [$core dx]}]
+set west_end [expr {[$core xMin] + round([lindex [dict get $::outline regions] 2] * $dbu)}]
+set south_macros [dict get $::outline south_macros]
+set west_macros [dict get $::outline west_macros]
 set macros {}
 set found {}
 foreach inst [$block getInsts] {
@@ -149,8 +158,8 @@ foreach inst [$block getInsts] {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend problems "outside the core"
     }
-    if {$master in {fakeram_256x128 fakeram_256x64} && [$box yMin] != [$core yMin]} { lappend problems "not flush with the south edge" }
-    if {$master eq "fakeregfile_128x64" && [$box xMax] > $west_end} { lappend problems "east of the west region" }
+    if {$master in $south_macros && [$box yMin] != [$core yMin]} { lappend problems "not flush with the south edge" }
+    if {$master in $west_macros && [$box xMax] > $west_end} { lappend problems "east of the west region" }
     if {![dict exists $planned_macros $master]} { lappend problems "not a planned SRAM" }
     verdict [expr {![llength $problems]}] macro "$name [$inst getOrient] at [box_text $box][expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
 }
@@ -165,9 +174,10 @@ lassign [sram_gate_problems $block] gated_pins gate_problems
 verdict [expr {$gated_pins == 24 && ![llength $gate_problems]}] sram_gates \
     "$gated_pins SRAM clock pins (24 planned)[expr {[llength $gate_problems] ? ", [llength $gate_problems] not through their own gate: [join [lrange $gate_problems 0 5] {; }]" : " each through its own wrapper's gate"}]"
 
-# Halos: 1.08 um beside the pin edges and one row beyond the short edges stay free of cells, taps included.
-set halo_x [expr {round(1.08 * $dbu)}]
-set halo_y [expr {round(0.27 * $dbu)}]
+# Halos: the outline's halo beside the pin edges and beyond the short edges stays free of cells, taps included.
+lassign [dict get $::outline halo] halo_x_um halo_y_um
+set halo_x [expr {round($halo_x_um * $dbu)}]
+set halo_y [expr {round($halo_y_um * $dbu)}]
 set keepouts {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -199,7 +209,7 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {![llength $intruders]}] halos \
-    "[llength $intruders] cells within 1.08 um of an SRAM's pin edge or one row of its short edge[expr {[llength $intruders] ? ": [join [lrange $intruders 0 9] {; }]" : ""}]"
+    "[llength $intruders] cells within $halo_x_um um of an SRAM's pin edge or $halo_y_um um of its short edge[expr {[llength $intruders] ? ": [join [lrange $intruders 0 9] {; }]" : ""}]"
 
 # Pins by edge, from the port names; the supply pins reach the north and south edges and are not judged
 proc planned_edge {name} {

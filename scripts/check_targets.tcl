@@ -1,6 +1,6 @@
 # SLVT share and utilization of a placed or routed block, from its DEF: exits 1 on a miss or a missing input
 #
-#   TARGET_DEF=build/flow/5_detail_place.def PLATFORM_DIR=build/platform/asap7_m7 \
+#   TARGET_DEF=build/flow/5_detail_place.def PLATFORM_DIR=build/platform/asap7_m7 OUTLINE_FILE=flow/outline_strip.tcl \
 #       openroad -no_init -no_splash -exit scripts/check_targets.tcl
 
 set failures 0
@@ -24,7 +24,7 @@ proc finish {} {
 }
 
 # Inputs
-foreach name {TARGET_DEF PLATFORM_DIR} {
+foreach name {TARGET_DEF PLATFORM_DIR OUTLINE_FILE} {
     if {![info exists ::env($name)]} {
         verdict 0 inputs "$name is not set"
         finish
@@ -32,6 +32,10 @@ foreach name {TARGET_DEF PLATFORM_DIR} {
 }
 set def_path $::env(TARGET_DEF)
 set platform $::env(PLATFORM_DIR)
+if {[catch {source $::env(OUTLINE_FILE)} message] || ![info exists ::outline] || ![dict exists $::outline utilization]} {
+    verdict 0 inputs "no starting utilization from the outline $::env(OUTLINE_FILE)"
+    finish
+}
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
@@ -91,7 +95,8 @@ verdict [expr {$cells > 0 && $share <= 32.0}] slvt_share [format "%d of %d cells
 
 # Utilization
 # The starting figure counts the synthesized cells and the SRAMs against the core, as the floorplan derives it,
-# and must lie within one point of the specification's 62%. The figure with layout's buffers is reported.
+# and must lie within the outline's bounds: the strip the specification's 62% within one point, the compact at
+# least 70%. The figure with layout's buffers is reported.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 if {$core_area <= 0} {
@@ -100,8 +105,9 @@ if {$core_area <= 0} {
 }
 set starting [expr {100.0 * ($netlist_area + $macro_area) / $core_area}]
 set placed [expr {100.0 * ($placed_area + $macro_area) / $core_area}]
-verdict [expr {abs($starting - 62.0) <= 1.0}] utilization \
-    [format "starting %.1f%% (62%% within one point), %.1f%% with layout's cells; cells %.0f um2, SRAMs %.0f um2, core %.0f um2" \
-        $starting $placed $placed_area $macro_area $core_area]
+lassign [dict get $::outline utilization] utilization_low utilization_high
+verdict [expr {$starting >= $utilization_low && $starting <= $utilization_high}] utilization \
+    [format "starting %.2f%% (%s%% to %s%%), %.1f%% with layout's cells; cells %.0f um2, SRAMs %.0f um2, core %.0f um2" \
+        $starting $utilization_low $utilization_high $placed $placed_area $macro_area $core_area]
 
 finish
