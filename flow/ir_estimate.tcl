@@ -1,9 +1,13 @@
-# Static drop of one supply net of the routed block, fed and loaded as sign-off does it
+# Static drop of one supply net of the routed block, fed and loaded as sign-off does it. IR_STAGE names an
+# earlier stage's DEF (5_detail_place) to judge the grid on a placement, with wires estimated from it.
 
 set platform $::env(PLATFORM_DIR)
 set net $::env(IR_NET)
 set limit_mv $::env(IR_LIMIT_MV)
 set reports $::env(FLOW_DIR)/reports
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "final"}]
+if {$stage ne "final"} { set reports $::env(FLOW_DIR)/reports/ir_$stage }
+file mkdir $reports
 
 # Typical corner
 # The drop is judged at the typical corner, where the SRAMs' single view also belongs.
@@ -23,10 +27,15 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
     read_lef $platform/lef/$lef.lef
 }
-read_def $::env(FLOW_DIR)/final.def
+read_def $::env(FLOW_DIR)/$stage.def
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_DIR)/8_eco.spef
+if {$stage eq "final"} {
+    read_spef $::env(FLOW_DIR)/8_eco.spef
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
