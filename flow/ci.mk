@@ -6,13 +6,19 @@ UNIT_NAMES := $(foreach test,$(UNIT_TESTS),$(notdir $(patsubst %/run.sh,%,$(test
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_CHECKS_1600 ?= lock,design,bench
 
-CI_STEPS := model $(addprefix unit_,$(UNIT_NAMES)) grade_designs signoff_function signoff_function_1600 eco_demos layout \
-    signoff_early signoff_early_1600 floorplan_targets routed equivalence eco_base_demo
+# Each outline's layout steps carry the outline's tag in their names (none for the strip).
+CI_LAYOUT_STEPS := layout signoff_early signoff_early_1600 floorplan_targets routed equivalence
+CI_STEPS := model $(addprefix unit_,$(UNIT_NAMES)) grade_designs signoff_function signoff_function_1600 eco_demos \
+    $(foreach outline,$(OUTLINES),$(addsuffix $(if $(filter strip,$(outline)),,_$(outline)),$(CI_LAYOUT_STEPS))) \
+    strip_checksum eco_base_demo
 
 # The checks after the layout take its final database and netlist as they are, so that none of them builds a
 # stage again.
 CI_BASE_BUILT = -o $(abspath $(FLOW_DIR)/final.odb) -o $(FLOW_DIR)/final.odb -o $(NETLIST) -o $(PLATFORM_DIR)/.built
 CI_MAKE = $(MAKE) --no-print-directory $(CI_BASE_BUILT)
+# The outlines' layouts run side by side on the one netlist, built before them: each takes it and the platform as
+# they are, so that neither checks their stamps while the other does.
+CI_SHARED_BUILT = -o $(NETLIST) -o $(PLATFORM_DIR)/.built
 
 .PHONY: ci ci_function ci_layout ci_units
 
@@ -47,23 +53,31 @@ ci_function:
 	@$(call ci_step,signoff_function_1600,signoff run $(SIGNOFF_CONFIG_1600) --only $(CI_SIGNOFF_CHECKS_1600) --out build/signoff/ci_1600)
 	@$(call ci_step,eco_demos,$(MAKE) --no-print-directory check_eco_wiring_demo check_eco_map_demo CHECK_DIR=$(CI_DIR)/checks)
 
-# Layout: the block to GDS with its checks. The final timing reports are left to make layout and make signoff
-# to keep the landing checks within their 30 minutes.
+# Layout: one outline's block to GDS with its checks, run once for each outline (OUTLINE=...). The final timing
+# reports are left to make layout and make signoff to keep the landing checks within their 40 minutes. The strip
+# also checks its final DEF against the signed-off base of eco/base.txt, so that no change for another outline
+# moves it unseen, and the base check's demo, which refuses a moved copy against that record and a record of its own.
 ci_layout:
-	@$(call ci_step,layout,$(MAKE) --no-print-directory gds)
-	@$(call ci_step,signoff_early,signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_detail_place.def --out build/signoff/early)
-	@$(call ci_step,signoff_early_1600,signoff run $(SIGNOFF_CONFIG_1600) --early $(FLOW_DIR)/5_detail_place.def --out build/signoff/early_1600)
-	@$(call ci_step,floorplan_targets,$(FLOORPLAN_CHECK))
-	@$(call ci_step,routed,$(ROUTED_CHECK))
-	@$(call ci_step,equivalence,$(CI_MAKE) check_equiv)
-	@$(call ci_step,eco_base_demo,$(CI_MAKE) eco_base_check_demo CHECK_DIR=$(CI_DIR)/checks)
+	@$(call ci_step,layout$(OUTLINE_TAG),$(MAKE) --no-print-directory $(CI_SHARED_BUILT) gds)
+	@$(call ci_step,signoff_early$(OUTLINE_TAG),signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_detail_place.def --out build/signoff/early$(OUTLINE_TAG))
+	@$(call ci_step,signoff_early_1600$(OUTLINE_TAG),signoff run $(SIGNOFF_CONFIG_1600) --early $(FLOW_DIR)/5_detail_place.def --out build/signoff/early_1600$(OUTLINE_TAG))
+	@$(call ci_step,floorplan_targets$(OUTLINE_TAG),$(FLOORPLAN_CHECK))
+	@$(call ci_step,routed$(OUTLINE_TAG),$(ROUTED_CHECK))
+	@$(call ci_step,equivalence$(OUTLINE_TAG),$(CI_MAKE) check_equiv)
+	@$(if $(OUTLINE_TAG),,$(call ci_step,strip_checksum,$(CI_MAKE) eco_base_check))
+	@$(if $(OUTLINE_TAG),,$(call ci_step,eco_base_demo,$(CI_MAKE) eco_base_check_demo CHECK_DIR=$(CI_DIR)/checks))
 
-# The two groups run side by side once the platform is built
+# The function group and the two outlines' layouts run side by side once the platform and the one netlist that
+# both outlines lay out are built
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); touch $(CI_DIR)/verdicts.txt
 	@$(MAKE) --no-print-directory platform > $(CI_DIR)/platform.log 2>&1 || { tail -20 $(CI_DIR)/platform.log; exit 1; }
 	@$(MAKE) --no-print-directory ci_function > $(CI_DIR)/function.out 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory ci_layout; \
+	if $(MAKE) --no-print-directory synth > $(CI_DIR)/synth.log 2>&1; then \
+	    $(MAKE) --no-print-directory ci_layout OUTLINE=compact > $(CI_DIR)/layout_compact.out 2>&1 & compact=$$!; \
+	    $(MAKE) --no-print-directory ci_layout OUTLINE=strip; \
+	    wait $$compact; cat $(CI_DIR)/layout_compact.out; \
+	else echo "synthesis failed, so neither outline is laid out"; tail -20 $(CI_DIR)/synth.log; fi; \
 	wait $$function; cat $(CI_DIR)/function.out
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -50,6 +50,9 @@ eco_base_check_demo: $(FLOW_DIR)/final.odb
 	@if ( $(call check_base,$(ECO_DEMO_DIR)/base.txt,$(ECO_DEMO_DIR)/moved_base.def) ); then \
 	    echo "eco demo: FAIL, a moved base passed the check"; exit 1; \
 	else echo "eco demo: PASS, the moved base was refused"; fi
+	@if ( $(call check_base,$(ECO_BASE_RECORD),$(ECO_DEMO_DIR)/moved_base.def) ); then \
+	    echo "eco demo: FAIL, a moved base passed the check against $(ECO_BASE_RECORD)"; exit 1; \
+	else echo "eco demo: PASS, the moved base was refused against $(ECO_BASE_RECORD)"; fi
 
 # A change is built only with its script, and it stops here before the base is built
 eco_change_given:
