@@ -43,7 +43,7 @@ $(CELL_MODEL_DIR)/cells.f $(CELL_MODEL_DIR)/cells_gate_shut.f &: scripts/cell_mo
 # Four-state reset
 check_reset4: $(BLOCK_NETLIST) $(CELL_MODEL_DIR)/cells.f $(CELL_MODEL_DIR)/cells_gate_shut.f
 	SIM="$(SIM_FOUR_STATE)" GATE_SIM="$(SIM_GATES)" NETLIST=$(BLOCK_NETLIST) CELL_MODELS=$(CELL_MODEL_DIR) \
-	    sh tests/reset4/run.sh
+	    CHECK_OUT=$(CHECK_DIR) sh tests/reset4/run.sh
 
 # Scan shift through every chain
 $(CHECK_DIR)/txf_placed.v: $(PLACED_DB)
@@ -53,7 +53,7 @@ $(CHECK_DIR)/txf_placed.v: $(PLACED_DB)
 
 check_scan: $(PLACED_NETLIST) $(CELL_MODEL_DIR)/cells.f
 	GATE_SIM="$(SIM_GATES)" SCAN_NETLIST=$(PLACED_NETLIST) STITCH_REPORT=$(STITCH_REPORT) KIT_CELLS=$(KIT_CELLS) \
-	    CELL_MODELS=$(CELL_MODEL_DIR) sh tests/scan/run.sh
+	    CELL_MODELS=$(CELL_MODEL_DIR) CHECK_OUT=$(CHECK_DIR) sh tests/scan/run.sh
 
 # SLVT share and utilization
 check_targets: $(PLACED_DB)

@@ -26,10 +26,10 @@ check_routed: $(BLOCK_DIR)/final.odb
 # stitch's rules, while the clean copy passes both
 .PHONY: check_scan_rules_demo
 check_scan_rules_demo: $(FLOW_DIR)/5_detail_place.odb
-	LAYOUT_RUN="$(LAYOUT_RUN)" FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE_FILE=$(OUTLINE_FILE) sh tests/scan_rules/run.sh
+	LAYOUT_RUN="$(LAYOUT_RUN)" FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE_FILE=$(OUTLINE_FILE) CHECK_OUT=$(CHECK_DIR) sh tests/scan_rules/run.sh
 
 # The SRAM gate rule seen to fail: copies of the placed block with an SRAM clock pin on its gate's input net or
 # on another wrapper's gate must fail the floorplan check's item, while the clean copy passes
 .PHONY: check_sram_gates_demo
 check_sram_gates_demo: $(FLOW_DIR)/5_detail_place.odb $(FLOW_DIR)/final.odb
-	LAYOUT_RUN="$(LAYOUT_RUN)" FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE_FILE=$(OUTLINE_FILE) sh tests/sram_gates/run.sh
+	LAYOUT_RUN="$(LAYOUT_RUN)" FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE_FILE=$(OUTLINE_FILE) CHECK_OUT=$(CHECK_DIR) sh tests/sram_gates/run.sh

@@ -67,9 +67,9 @@ def targets(net, instances, loads, ports):
             found.append(("port", current, inverted))
         for name, pin in loads.get(current, []):
             master, pins = instances[name]
-            if re.match(r"(BUF|HB)", master) and pin == "A":
+            if re.match(r"(BUF|HB|CKBUF)", master) and pin == "A":
                 queue.append((pins["Y"], inverted))
-            elif master.startswith("INV") and pin == "A":
+            elif re.match(r"(INV|CKINV)", master) and pin == "A":
                 queue.append((pins["Y"], 1 - inverted))
             elif master.startswith("SDF") and pin == "SI":
                 found.append(("flop", name, inverted))

@@ -3,7 +3,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-out=build/checks/reset4
+out=${CHECK_OUT:-build/checks}/reset4
 netlist=${NETLIST:-build/synth/txf.v}
 cells=${CELL_MODELS:-build/checks/cells}
 mkdir -p "$out"

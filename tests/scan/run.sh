@@ -3,7 +3,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-out=build/checks/scan
+out=${CHECK_OUT:-build/checks}/scan
 cells=${CELL_MODELS:-build/checks/cells}
 mkdir -p "$out"
 rm -f "$out/chains.txt" "$out/trace.log" "$out/sim.log"

@@ -4,7 +4,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-out=build/checks/scan_rules_demo
+out=${CHECK_OUT:-build/checks}/scan_rules_demo
 rm -rf "$out"
 mkdir -p "$out"
 status=0

@@ -6,7 +6,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-out=build/checks/sram_gates_demo
+out=${CHECK_OUT:-build/checks}/sram_gates_demo
 rm -rf "$out"
 mkdir -p "$out"
 status=0
