@@ -53,9 +53,11 @@ dict for {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
 }
 
 # Load
-# Sign-off loads the grid with the workload's power, 39 mW in the cells on the last routed block. An activity of
-# 0.02 on every net gives the cells about that (the default of 0.1 gives 262 mW) and the SRAMs their Liberty
-# power, as the workload does within 1%.
+# Sign-off loads the grid with the workload's power. On release 1.1's block an activity of 0.02 on every net gave
+# the cells about sign-off's 39 mW (the default of 0.1 gave 262 mW). Since the clock gates of release 1.2 the
+# workload leaves most registers idle, and at 625 ps the same activity loads the grid with about 163 mW against
+# sign-off's 81, so the estimate reads about twice sign-off's drop: compare outlines or grids read the same way
+# (the strip's routed block read 13.8 mV at its clock-tree stage where sign-off read 6.24 mV).
 set_power_activity -global -activity 0.02
 with_output_to_variable power_text { report_power }
 if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_text -> cell_watts]} {
