@@ -4,8 +4,9 @@ Checks beside sign-off
 Sign-off runs the testbench, equivalence with the layout, crossings and
 timing, but it does not simulate the scan chains, look for unknown values
 after reset, measure the SLVT share and utilization or hold the clock
-trees to the design plan, nor read the hand-off views back. ``make own_checks`` covers these with seventeen
-checks of our own, and each one fails when its input is missing or its
+trees to the design plan, nor read the hand-off views back. ``make own_checks`` covers these with eighteen
+checks of our own on the strip and fifteen on the compact outline (``OUTLINE=compact``, which leaves out the
+three metal-change demos that belong to the strip's signed-off base), and each one fails when its input is missing or its
 run does not end with a verdict. The clock check and the read-back time
 the ports against core_clk's period, so each runs once for the 1.4 GHz
 grade (714.3 ps) and once for the 1.6 GHz grade (625 ps), as
@@ -27,6 +28,19 @@ configuration's rows of ``runs/signoff.csv``. The tree is compared with
 the commit once, before the first run, since a run with ``--record``
 changes that file. A whole run of one configuration takes about 40
 minutes and 36 GB.
+
+``make OUTLINE=compact signoff`` does the same for the compact outline:
+its layout in ``build/flow_compact``, its views in
+``build/handoff_compact``, the whole sign-off of
+``signoff/txf_compact.toml`` and ``signoff/txf_compact_1600.toml`` into
+``build/signoff/txf_compact`` and ``build/signoff/txf_compact_1600``, and
+its own checks in ``build/checks_compact``. The checks that differ by
+outline take their rules from the outline's file (``OUTLINE_FILE``):
+``check_floorplan`` and ``check_targets`` its aspect, least height,
+starting utilization (the strip 61% to 63%, the compact 70% to 72%),
+SRAM rows and west region and halos, ``check_handoff_*`` its pin table
+(``flow/pins_compact.tsv``), and ``check_power_sources`` its feed file. A
+check started without an outline file fails on its inputs.
 
 A metal change on the signed-off base is signed off with
 ``make eco_signoff`` and a configuration of its own ("Metal ECO route",
@@ -71,12 +85,16 @@ exactly the changed ones, and no cell, fill, pin or special net moved).
      - router and antenna violations, slack, slew and load counts, macros, SRAM clock pins behind their own gates, supply pins and unrouted nets of the final block
      - 17 s
      - reports with three DRC markers and a setup miss
+   * - ``check_power_sources``
+     - the outline's sign-off feed points (``signoff/txf_power.toml``, ``signoff/txf_compact_power.toml``) against both ends of every M7 strap of its final DEF, as ``make power_sources`` writes them
+     - 1 s
+     - the strip's feed file against the compact's final DEF
    * - ``check_clocks_1400``, ``check_clocks_1600``
      - insertion delay and skew of each clock over every sink with the SRAM clock pins, and the port-path registers' offset, at the slow and fast corners, with core_clk at the grade's period
      - 10 s
      - an SRAM clock pin taken off its tree, and the skew limit set to 5 ps
    * - ``check_handoff_1400``, ``check_handoff_1600``
-     - the hand-off views against the RTL, the floorplan, the routed DEF, release 1.1's pin table and each other, the grade's SDC files against its period and budgets, and the Liberty views at a top against flat timing at SS, TT and FF under the grade's SDC
+     - the hand-off views against the RTL, the floorplan, the routed DEF, the outline's pin table (release 1.1's for the strip) and each other, the grade's SDC files against its period and budgets, and the Liberty views at a top against flat timing at SS, TT and FF under the grade's SDC
      - 3 min
      - ``check_handoff_demo``
    * - ``check_handoff_demo``
@@ -100,7 +118,7 @@ exactly the changed ones, and no cell, fill, pin or special net moved).
      - 1 s
      - a function that no net computes, a flop that stores its register's complement, and a description that reads registers without a reset check
    * - ``eco_base_check_demo``
-     - the base check against a record of the built base, which must pass, and against a copy of its final DEF with one cell moved by a site, which must fail
+     - the base check against a record of the built base, which must pass, and a copy of its final DEF with one cell moved by a site, which must fail against that record and against ``eco/base.txt``
      - 1 s
      - (passes only when the moved copy is refused)
 
@@ -344,3 +362,29 @@ The route stage stops when SLVT exceeds 30% of the standard cells, so
 that the routed ECO keeps room under the specification's 32%. The same
 code with its limit set to 10% stopped on release 1.3's routed database
 (17.5%) with its error.
+
+Outlines
+--------
+
+Each outline's file holds every number in which the outlines differ, and
+the checks that judge them read it. Started on the strip's placed DEF with
+the compact outline's file, the floorplan check failed on the aspect
+(5.000:1 against 1.9 to 2.1), the starting utilization (62.56% against
+70% to 72%) and the halos (881 cells within the compact's 1.08 um of a
+short edge), and passed the other 48 items. ``scripts/outline_value.tcl``,
+through which make reads an outline's pin table, exits 1 on a missing key,
+and make stops when it gives no pin table.
+
+CI checks the strip's final DEF against the SHA-256 of the signed-off
+base in ``eco/base.txt`` (step ``strip_checksum``, ``make
+eco_base_check``), so that a change made for the compact cannot move the
+strip's layout unseen. The base check's demo refuses a copy of the final
+DEF with one cell moved by a site, both against a record written for the
+demo and against ``eco/base.txt``; on the strip's DEF it printed
+``eco demo: PASS, the moved base was refused against eco/base.txt``.
+
+``scripts/pin_plan.py`` writes the compact's pin plan from the strip's
+table. Given the strip's own outline it returns the strip's 355 signal
+pins unchanged, and with ``--supply-from`` it stops when the abstract's
+signal pins differ from the plan. ``make check_power_sources`` failed on
+the strip's feed file against the compact's final DEF.

@@ -8,7 +8,8 @@ were reported. A second reading of the
 plan added DR-11 to DR-16, and the plan for release 1.1 (spare cells in
 the base layers and the transmit inhibit as a metal change) added DR-17 to
 DR-20. The plan for release 1.3, which adds a 1.6 GHz grade of core_clk
-on the same block, added DR-23 to DR-26. Every finding below held for the plan and was fixed in it. The last column names the bench run (``+test=NAME`` of the
+on the same block, added DR-23 to DR-26, and the plan for release 2.0, a compact derivative of the block in a
+2:1 outline beside the strip, added DR-27 to DR-29. Every finding below held for the plan and was fixed in it. The last column names the bench run (``+test=NAME`` of the
 top-level testbench), unit test or flow run that covers it, and
 ``runs/`` records the flow runs.
 
@@ -151,3 +152,18 @@ top-level testbench), unit test or flow run that covers it, and
      - low
      - ``signoff/txf_1600.toml`` names its own design file, ``design_1600.json``, with core_clk at 0.625 ns. ``scripts/grade_design.py`` writes it from ``design.json``, and CI fails unless the file equals ``design.json`` with that period (``make check_grade_designs``).
      - sign-off ``bench`` and ``gatesim`` of ``signoff/txf_1600.toml`` at 625 ps
+   * - DR-27
+     - At the strip's shares of the width, the compact east 30% (about 78 um) keeps about 6,600 um2 of rows beside the capture SRAMs for the resampler, corrector and LMS engine, which hold about 6,100 um2 of cells: about 93% density against the placer's target of about 77%.
+     - high
+     - Each region is sized from its units' synthesized area and SRAMs (``flow/outline_compact.tcl``): the west region is the register files' 51 um, the lanes start at their east side and take 115 um, and the resampler and east units take the remaining 94 um. The capture SRAMs stand in a row in the south-east corner, which leaves the east units 88 um of full rows above them. The flow reports each region's density after global and detailed placement.
+     - region densities of the trial placement and the congestion map at global route (``runs/2026-12-26_compact_closure.rst``)
+   * - DR-28
+     - Release 1.3's grid pattern on straps 135 um long, in place of 91.5, was estimated at about 15.3 mV of the block's own drop at 1.6 GHz, over the 15 mV (2.14%) design share, and ``signoff/txf_power.toml`` holds the strip's feed points, about 135 a net outside the compact die and its northern points 44 um inside it.
+     - high
+     - The compact's feed points are written from its own final DEF (``make OUTLINE=compact power_sources``) into ``signoff/txf_compact_power.toml``, which only the compact configurations include, and the own check ``check_power_sources`` fails when an outline's feed file differs from what its DEF gives. The grid is judged on the first compact placement with the flow's drop estimate, against the strip's placement read the same way, before the straps are chosen.
+     - the flow's drop estimate on the first compact placement and sign-off ``ir`` of ``signoff/txf_compact.toml`` and ``signoff/txf_compact_1600.toml`` (``runs/2026-12-26_compact_closure.rst``, ``runs/2026-12-26_release_2_0.rst``)
+   * - DR-29
+     - The floorplan and grid scripts hard-code the strip's numbers, both outlines would share the stamp and hand-off folders, and the base check's demo records the DEF that it has just built, so a change for the compact could rebuild or move the strip's layout unseen.
+     - medium
+     - Every number in which the outlines differ lives in one file per outline (``flow/outline_strip.tcl``, ``flow/outline_compact.tcl``). ``OUTLINE`` selects the file and with it the flow, stamp, hand-off, check and sign-off folders; the strip's keep their names. CI checks the strip's final DEF against the checksum of the signed-off base in ``eco/base.txt``, and the base check's demo refuses a copy with one cell moved against that record as well as against its own.
+     - CI steps ``strip_checksum`` and ``eco_base_demo``; the strip's final DEF rebuilt byte for byte after the change (``runs/2026-12-26_compact_closure.rst``)

@@ -897,6 +897,93 @@ core synchronizer alone pulled the other domains' handshake registers
 east and stretched their clock trees across the strip. The runs are in
 ``runs/2026-12-26_grade_1600_closure.rst``.
 
+Release 2.0: a compact outline
+------------------------------
+
+A second chip, a single-chip terminal, takes the same filter in a slot of
+2:1, width to height, whose area is 10% smaller than the strip's. The
+strip stays in production for the current chip, so the tree builds both
+outlines from the same RTL, the same synthesized netlist and the same
+locked bench, each at both speed grades. The edges keep their roles:
+modem links north, APB, network time and scan west, DAC output and
+loopback east, no pins south. The ports, registers, cycle behaviour, the
+16 SRAMs and their 44 clock gates, the 64 spare clusters and the reset
+synchronizers at their pins are release 1.3's; the scan chains are
+stitched again from the compact placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - core
+     - die
+     - utilization at the start
+     - configurations
+   * - strip
+     - 436.050 x 87.210 um, 5.0:1
+     - 440.370 x 91.530 um, 40,307 um2
+     - 62.5%
+     - ``signoff/txf.toml``, ``signoff/txf_1600.toml``
+   * - compact
+     - 260.280 x 129.870 um, 2.004:1
+     - 264.600 x 134.190 um, 35,507 um2 (goal at most 36,276)
+     - 70.3%
+     - ``signoff/txf_compact.toml``, ``signoff/txf_compact_1600.toml``
+
+**Two outlines in one tree.** Every number in which the outlines differ
+lives in one file per outline, ``flow/outline_strip.tcl`` and
+``flow/outline_compact.tcl``: rows, sites and margin, the regions, the
+SRAM places and halos, the pin table, the grid's strap widths and
+pitches, the spare grid, the starting utilization and the floorplan
+check's aspect and height. The make variable ``OUTLINE`` (``strip``, the
+default, or ``compact``) selects the file, and with it the layout, stamp,
+hand-off, check and sign-off folders (``build/flow_compact``,
+``build/stamps_compact``, ``build/handoff_compact``,
+``build/checks_compact``, ``build/signoff/txf_compact*``), so building
+one outline never rebuilds or overwrites the other. The strip's folders
+keep their names, and its final DEF stays release 1.3's byte for byte,
+which CI checks against the checksum in ``eco/base.txt``. Synthesis is
+shared: both outlines lay out ``build/synth/txf.v``.
+
+**Floorplan.** The core holds the synthesized cells with scan (13,089.5
+um2) and the SRAMs (10,674.0 um2) at 70.3%, 0.3 points over the bar, so
+that no count of tie or spare cells can take the start under 70%. The
+regions are sized from their units' cells and SRAMs (DR-27), not from
+the strip's shares of the width: the west region is the burst buffer's
+two rows of four register files with their pin channels (51 um), under
+the modem pins; the lanes start at the register files' east side and take
+115 um in four groups of 28.75 um, each with its coefficient SRAM upright
+and flush south at the group's west end, pins facing the group, so that
+the delay line, the cascade and the register bus pass north of the SRAMs
+in cell rows; the resampler and the east units take the remaining 94 um,
+with the four capture SRAMs in a row in the south-east corner, which
+leaves them 88 um of full rows above. The SRAMs keep the strip's 1.08 um
+halo beside their pin edges and get four rows (1.08 um) beyond their
+short edges, since the coefficient SRAMs no longer span the core. The
+pin plan (``flow/pins_compact.tsv``) is written by
+``scripts/pin_plan.py`` from the strip's table: the north pins keep
+their places along the edge, and the west and east pins keep their order
+and relative places, scaled by the ratio of the die heights onto the M4
+pitch. Applied to the strip's own outline, the script gives the strip's
+pins back unchanged. The 64 spare clusters stand on an 8 x 8 grid.
+
+**Grid and feed points.** The compact grid keeps the strip's pattern:
+M7 all supply, M6 pairs every 5.76 um and M5 pairs every 2.7 um. The
+review's estimate of 15.3 mV scaled the strip's drop by the square of the
+strap length, but the drop is set by the burst buffer's corner in the
+west region in both outlines (DR-28). The feed points are written from
+the compact's own final DEF into ``signoff/txf_compact_power.toml``,
+which only the compact configurations include.
+
+**Clocks.** core_clk enters on the east edge; the tree builder's tree,
+the SRAM clock gates and the routed ECO's balancing are the strip's.
+mdm_clk and apb_clk keep local trees in the west region.
+
+**Closure.** The compact layout is closed at 625 ps with the strip's
+flow and levers: the same netlist, SLVT only where the repair puts it (at
+most 30% at the route stage) and the routed ECO with its margins. The
+runs are in ``runs/2026-12-26_compact_closure.rst``.
+
 Metal changes
 -------------
 
