@@ -90,5 +90,5 @@ integration_figures:
 	    test "$$(cat $(HANDOFF_CHECK_DIR)_$$grade/status 2>/dev/null)" = 0 \
 	        || { echo "integration_figures: no passing make check_handoff_$$grade"; exit 1; }; \
 	done
-	python3 scripts/integration_figures.py $(FLOW_DIR)/reports/scan_chains.txt doc/integration.rst \
+	python3 scripts/integration_figures.py $(if $(OUTLINE_TAG),--prefix $(OUTLINE)_) $(FLOW_DIR)/reports/scan_chains.txt doc/integration.rst \
 	    $(foreach grade,$(GRADES),$(HANDOFF_CHECK_DIR)_$(grade)/figures.json)

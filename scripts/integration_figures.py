@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Write the figures of the read-back into the integration notes, each between its pair of marker comments.
 
-    integration_figures.py SCAN_REPORT NOTES.rst FIGURES.json [FIGURES.json ...]
+    integration_figures.py [--prefix NAME_] SCAN_REPORT NOTES.rst FIGURES.json [FIGURES.json ...]
 
-Each figures file is one speed grade's read-back of the same views. The port timing is given for every grade,
+Each figures file is one speed grade's read-back of the same views. With --prefix, the blocks are those whose
+marker names start with it (another outline's section of the same notes); without, those whose names have no
+underscore. The port timing is given for every grade,
 and the outline, pins, supply and clock trees, which do not depend on the period, from the first.
 """
 
@@ -47,14 +49,21 @@ def port_groups(pins):
 
 
 def main():
-    if len(sys.argv) < 4:
+    arguments = sys.argv[1:]
+    prefix = ""
+    if arguments[:1] == ["--prefix"]:
+        if len(arguments) < 2 or not re.fullmatch(r"[a-z]+_", arguments[1]):
+            sys.exit("--prefix takes a name of lower-case letters ending in an underscore")
+        prefix, arguments = arguments[1], arguments[2:]
+    if len(arguments) < 3:
         sys.exit(__doc__)
-    scan = Path(sys.argv[1]).read_text().splitlines()
-    notes = Path(sys.argv[2])
+    scan_path = arguments[0]
+    scan = Path(scan_path).read_text().splitlines()
+    notes = Path(arguments[1])
     text = notes.read_text()
-    grades = [json.loads(Path(path).read_text()) for path in sys.argv[3:]]
+    grades = [json.loads(Path(path).read_text()) for path in arguments[2:]]
     corners = ["slow", "typical", "fast"]
-    for path, figures in zip(sys.argv[3:], grades):
+    for path, figures in zip(arguments[2:], grades):
         if not figures.get("commit") or not figures.get("grade") or set(figures["corners"]) != set(corners) \
                 or "pins" not in figures or "supply" not in figures:
             sys.exit(f"{path} lacks the commit, the grade, a corner, the pins or the supply")
@@ -113,14 +122,15 @@ def main():
     for line in scan[1:]:
         fields = line.split()
         if len(fields) < 4 or not fields[0].isdigit():
-            sys.exit(f"unparsed line in {sys.argv[1]}: {line}")
+            sys.exit(f"unparsed line in {scan_path}: {line}")
         rows.append([fields[0], fields[1], fields[2], f"``scan_in[{fields[0]}]``", f"``scan_out[{fields[0]}]``"])
     if len(rows) != 16:
-        sys.exit(f"{sys.argv[1]} lists {len(rows)} chains, not 16")
+        sys.exit(f"{scan_path} lists {len(rows)} chains, not 16")
     blocks["scan"] = table(["chain", "clock", "flops", "input", "output"], rows)
 
     # Each block between its markers
-    found = BEGIN.findall(text)
+    blocks = {prefix + name: lines for name, lines in blocks.items()}
+    found = [name for name in BEGIN.findall(text) if (name.startswith(prefix) if prefix else "_" not in name)]
     if sorted(found) != sorted(blocks):
         sys.exit(f"{notes} has the blocks {sorted(found)}, not {sorted(blocks)}")
     for name, lines in blocks.items():
