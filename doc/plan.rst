@@ -969,20 +969,37 @@ pins back unchanged. The 64 spare clusters stand on an 8 x 8 grid.
 
 **Grid and feed points.** The compact grid keeps the strip's pattern:
 M7 all supply, M6 pairs every 5.76 um and M5 pairs every 2.7 um. The
-review's estimate of 15.3 mV scaled the strip's drop by the square of the
-strap length, but the drop is set by the burst buffer's corner in the
-west region in both outlines (DR-28). The feed points are written from
-the compact's own final DEF into ``signoff/txf_compact_power.toml``,
-which only the compact configurations include.
+review's estimate of 15.3 mV scaled the strip's whole drop by the square
+of the strap length, but in both outlines the worst drop lies over the
+burst buffer's register files in the west region, which change little
+between them (DR-28). On the first compact placement with its trees, the
+flow's drop estimate read 18.3 mV against the strip's 13.8 mV read the
+same way, where sign-off had read the strip at 6.24 mV, so the compact
+came to about 8.3 mV, well inside the 15 mV design share, and no strap
+was widened or added. Sign-off then read the first routed compact block
+at 7.22 mV (VDD) and 7.37 mV (VSS) at 1.6 GHz. The feed points are
+written from the compact's own final DEF into
+``signoff/txf_compact_power.toml``, which only the compact
+configurations include, and an own check holds each outline's feed file
+to its DEF.
 
 **Clocks.** core_clk enters on the east edge; the tree builder's tree,
 the SRAM clock gates and the routed ECO's balancing are the strip's.
-mdm_clk and apb_clk keep local trees in the west region.
+mdm_clk and apb_clk keep local trees in the west region. The compact's
+core_clk insertion is 272.7 ps at SS, 38 ps under the strip's but over
+the 220 to 260 ps that the plan expected from the shorter distances: the
+tree builder's depth follows the 15,313 sinks more than the distance.
+Skew over all sinks with the SRAM clock pins is 13.6 ps at SS and 12.9 ps
+at FF, within the 22 ps bar.
 
 **Closure.** The compact layout is closed at 625 ps with the strip's
 flow and levers: the same netlist, SLVT only where the repair puts it (at
 most 30% at the route stage) and the routed ECO with its margins. The
-runs are in ``runs/2026-12-26_compact_closure.rst``.
+first layout closed: setup +25.4 ps at SS at 625 ps, hold +27.2 / +18.9 /
++12.9 ps at SS / TT / FF, 9.5% SLVT at the route stage against the
+strip's 17.5%, and every unit's worst path as good as the strip's or
+better; the shorter wires left the repair less to do. The runs are in
+``runs/2026-12-26_compact_closure.rst``.
 
 Metal changes
 -------------
