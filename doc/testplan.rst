@@ -670,9 +670,9 @@ interface specification gives for that grade.
 
 CI also runs ``make check_grade_designs``, which fails unless
 ``design_1600.json`` equals ``design.json`` with core_clk at 0.625 ns.
-No run at 625 ps is recorded here yet. The 1.6 GHz sign-off record in
-``runs/`` will give its outcome, and with it whether every bench run,
-``longshort`` and ``resets`` among them, passes at the shorter period.
+Release 1.3's release run (``runs/2026-12-26_release_1_3.rst``) passed
+sign-off's bench and gate-level checks at 625 ps with every bench run,
+``longshort`` and ``resets`` among them.
 
 The burst buffer's unit test ``inhibit``, at 8 and 12 lanes, keeps the
 release on the edges that the specification gives, from the register
@@ -692,3 +692,23 @@ while the scheduler in ``rtl/`` passes it (both built from the RTL of
 commit a8d5de7). The reading in *Release 1.1* that the specification
 allows an inhibit seen one edge late holds only for a toggle that
 crosses at edge 1.
+
+Release 2.0: a compact outline
+------------------------------
+
+Release 2.0 lays the same netlist out in a second outline, so the RTL,
+the bench, the model, the cases, the unit tests and the proofs are
+unchanged, and coverage and mutants, which run on the RTL, give the same
+figures in every configuration. What differs is the layout under
+sign-off's gate-level checks. Each of the four configurations runs the
+bench on the RTL and the gate-level simulations (``gatesim``) on its own
+outline's routed netlist at its grade's period: ``signoff/txf.toml`` and
+``signoff/txf_1600.toml`` on the strip, ``signoff/txf_compact.toml`` and
+``signoff/txf_compact_1600.toml`` on the compact block. The own checks
+add the scan shift of the compact's chains, which were stitched again
+from its placement (16 chains, 15,806 flops, core_clk chains of 1,090 or
+1,091), the four-state reset on the netlist, and the equivalence of the
+compact's placed netlist with the RTL. CI runs the function group once,
+since it does not depend on the outline, and each outline's early check
+on its placed block.
+
