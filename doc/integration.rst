@@ -51,6 +51,106 @@ are those of release 1.1, as in release 1.2, and the RTL is release
      - 5.8 mV, 0.82%
      - 6.2 mV, 0.89%
 
+Compact outline (release 2.0)
+-----------------------------
+
+Release 2.0 adds a second outline of the same block for a single-chip
+terminal: a 2:1 slot whose area is 10% smaller than the strip's. The
+strip stays as release 1.3 left it, and this section serves only a chip
+that takes the compact outline. Both are built from the same RTL and
+synthesized netlist and signed off at both speed grades, so the ports,
+registers, cycle behaviour, the set of Liberty arcs and the SDC's
+constraints are the same; the layout, and with it every view, is the
+compact's own. ``make OUTLINE=compact handoff`` writes the views into
+``build/handoff_compact/`` with the strip's file names, and
+``make OUTLINE=compact check_handoff`` reads them back against the
+compact's pin table (``flow/pins_compact.tsv``).
+
+.. figures: compact_run
+.. end figures
+
+**Outline and pins.** The edges keep their roles: the modem links and
+``mdm_clk`` on the north edge on M5, APB, ``net_time``, scan and
+``apb_clk`` on the west edge on M4, the DAC output, the loopback input and
+``core_clk`` on the east edge on M4, and no signal pin on the south edge.
+Each edge holds its pins in the strip's order. The north pins stand at the
+strip's places along the edge, over the burst buffer and the first lanes,
+and the west and east pins at the strip's places scaled by the ratio of
+the die heights (134.190 / 91.530) onto the M4 pitch. Each pin is 24 nm
+wide along the edge and reaches 84 nm into the block, as in the strip.
+
+.. figures: compact_outline
+.. end figures
+
+.. figures: compact_pins
+.. end figures
+
+**Supply.** The straps are the strip's: M7 VDD and VSS straps 0.544 um
+wide, alternating 0.096 um apart, from the south to the north edge,
+each a pin of its net, fed by the chip at both ends on its own M7. They
+are 134.19 um long instead of 91.53, and there are fewer of them.
+
+.. figures: compact_supply
+.. end figures
+
+Sign-off read the block's own drop with the feed points at both ends of
+every strap 0.5 um inside the north and south edges
+(``signoff/txf_compact_power.toml``, written from the compact's final
+DEF), at the workload's power (estimates, as the SRAMs' power is their
+stated figure):
+
+.. list-table:: Compact block's own static drop (estimates)
+   :header-rows: 1
+
+   * - grade
+     - VDD
+     - VSS
+     - left to the chip's grid, VDD / VSS
+   * - 1.4 GHz
+     - 6.92 mV, 0.99%
+     - 7.08 mV, 1.01%
+     - 14.1 / 13.9 mV
+   * - 1.6 GHz
+     - 7.22 mV, 1.03%
+     - 7.37 mV, 1.05%
+     - 13.8 / 13.6 mV
+
+The figures come from the compact configurations' ``--record`` runs on
+the released layout (``runs/2026-12-26_release_2_0.rst`` gives the
+release run's).
+
+The design share of the block's own drop at the 1.6 GHz grade is 15 mV
+(2.14% of 0.7 V), which leaves the second chip at least 6 mV of the
+specification's 21 mV on each rail; the last column gives what the
+measured figure leaves.
+
+**Clocks.** ``core_clk`` enters on the east edge, ``mdm_clk`` on the north
+and ``apb_clk`` on the west edge, as in the strip, and the port budgets
+count from each clock's mean arrival at the registers in the same way
+(section "Clocks").
+
+.. figures: compact_clocks
+.. end figures
+
+**Port timing** at a top level from the views, against flat timing of the
+routed netlist, at each grade (section "Views" gives the method and the
+bounds):
+
+.. figures: compact_ports
+.. end figures
+
+**Power.** At the workload the compact block draws 77.2 mW at 1.4 GHz and
+80.7 mW at 1.6 GHz (estimates), against the strip's 77.4 and 80.9 mW; the
+SRAMs take about 42 mW of it, 36 mW their stated power. That is about 110
+and 115 mA on each rail.
+
+**Scan chains.** The chains are stitched again from the compact
+placement, so their lengths differ from the strip's; the ports are the
+same.
+
+.. figures: compact_scan
+.. end figures
+
 Release 1.2
 -----------
 
