@@ -381,7 +381,11 @@ eco_base_check``), so that a change made for the compact cannot move the
 strip's layout unseen. The base check's demo refuses a copy of the final
 DEF with one cell moved by a site, both against a record written for the
 demo and against ``eco/base.txt``; on the strip's DEF it printed
-``eco demo: PASS, the moved base was refused against eco/base.txt``.
+``eco demo: PASS, the moved base was refused against eco/base.txt``. The
+step's own command, ``make eco_base_check``, run once with ``FLOW_DIR``
+naming a folder that held that moved copy as ``final.def``, refused it
+(sha256 ``2e7281f8...`` against the recorded ``85c859ab...``) and exited
+with status 2, and on the strip's own DEF it passed.
 
 ``scripts/pin_plan.py`` writes the compact's pin plan from the strip's
 table. Given the strip's own outline it returns the strip's 355 signal

@@ -12,13 +12,14 @@ derived in the design plan.
 .. figures: run
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
 
-The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 8624619, 2026-12-26, at 1400 MHz and 1600 MHz.
+The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 9113c05, 2026-12-27, at 1400 MHz and 1600 MHz.
 
 .. end figures
 
-Commit 8624619 changes documents only after commit 210421e, so those
-figures are release 1.3's: its final DEF equals the release run's byte for
-byte.
+Commit 9113c05 is release 2.0's, whose release run rebuilt the strip's
+final DEF of release 1.3 byte for byte, so every figure of the strip in
+these notes is release 1.3's as well; the tables came out equal to those
+read back at release 1.3. The compact outline has a section of its own.
 
 Release 1.3
 -----------
@@ -67,6 +68,10 @@ compact's own. ``make OUTLINE=compact handoff`` writes the views into
 compact's pin table (``flow/pins_compact.tsv``).
 
 .. figures: compact_run
+.. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 9113c05, 2026-12-27, at 1400 MHz and 1600 MHz.
+
 .. end figures
 
 **Outline and pins.** The edges keep their roles: the modem links and
@@ -80,9 +85,159 @@ the die heights (134.190 / 91.530) onto the M4 pitch. Each pin is 24 nm
 wide along the edge and reaches 84 nm into the block, as in the strip.
 
 .. figures: compact_outline
+.. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+The outline is 264.600 x 134.190 um.
+
 .. end figures
 
 .. figures: compact_pins
+.. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - centres (um)
+   * - north
+     - ``desc_data[63:0]``
+     - M5
+     - 10.764 to 59.724
+   * - north
+     - ``sym_tdata[63:0]``
+     - M5
+     - 19.308 to 28.908
+   * - north
+     - ``sym_tlast``
+     - M5
+     - 29.004
+   * - north
+     - ``mdm_clk``
+     - M5
+     - 29.388
+   * - north
+     - ``desc_valid``
+     - M5
+     - 30.444
+   * - north
+     - ``sym_tvalid``
+     - M5
+     - 30.636
+   * - north
+     - ``sym_tready``
+     - M5
+     - 30.924
+   * - north
+     - ``desc_ready``
+     - M5
+     - 31.404
+   * - north
+     - ``mdm_rst_n``
+     - M5
+     - 32.844
+   * - west
+     - ``scan_in[15:0]``
+     - M4
+     - 2.988 to 5.100
+   * - west
+     - ``apb_pprot[2:0]``
+     - M4
+     - 5.196 to 5.484
+   * - west
+     - ``apb_prdata[31:0]``
+     - M4
+     - 24.204 to 128.652
+   * - west
+     - ``scan_out[15:0]``
+     - M4
+     - 52.524 to 119.340
+   * - west
+     - ``scan_en``
+     - M4
+     - 100.908
+   * - west
+     - ``apb_clk``
+     - M4
+     - 114.252
+   * - west
+     - ``net_time[31:0]``
+     - M4
+     - 114.444 to 121.164
+   * - west
+     - ``apb_pready``
+     - M4
+     - 115.692
+   * - west
+     - ``apb_pslverr``
+     - M4
+     - 115.980
+   * - west
+     - ``test_mode``
+     - M4
+     - 117.708
+   * - west
+     - ``apb_psel``
+     - M4
+     - 120.492
+   * - west
+     - ``apb_paddr[15:0]``
+     - M4
+     - 120.588 to 130.860
+   * - west
+     - ``apb_pwdata[31:0]``
+     - M4
+     - 120.780 to 131.148
+   * - west
+     - ``apb_penable``
+     - M4
+     - 120.876
+   * - west
+     - ``apb_pwrite``
+     - M4
+     - 122.028
+   * - west
+     - ``apb_rst_n``
+     - M4
+     - 122.988
+   * - west
+     - ``apb_pstrb[3:0]``
+     - M4
+     - 129.900 to 131.052
+   * - east
+     - ``lb_q[13:0]``
+     - M4
+     - 3.084 to 78.732
+   * - east
+     - ``lb_i[13:0]``
+     - M4
+     - 3.276 to 76.812
+   * - east
+     - ``dac_i[13:0]``
+     - M4
+     - 58.668 to 70.572
+   * - east
+     - ``dac_q[13:0]``
+     - M4
+     - 59.244 to 72.780
+   * - east
+     - ``lb_valid``
+     - M4
+     - 71.916
+   * - east
+     - ``dac_burst``
+     - M4
+     - 74.028
+   * - east
+     - ``core_clk``
+     - M4
+     - 97.836
+   * - east
+     - ``core_rst_n``
+     - M4
+     - 125.388
+
 .. end figures
 
 **Supply.** The straps are the strip's: M7 VDD and VSS straps 0.544 um
@@ -91,6 +246,27 @@ each a pin of its net, fed by the chip at both ends on its own M7. They
 are 134.19 um long instead of 91.53, and there are fewer of them.
 
 .. figures: compact_supply
+.. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M7 straps
+     - width (um)
+     - pitch (um)
+     - strap centres x (um)
+   * - VDD
+     - 204
+     - 0.544
+     - 1.28
+     - 2.448 to 262.288
+   * - VSS
+     - 203
+     - 0.544
+     - 1.28
+     - 3.088 to 261.648
+
 .. end figures
 
 Sign-off read the block's own drop with the feed points at both ends of
@@ -130,6 +306,72 @@ count from each clock's mean arrival at the registers in the same way
 (section "Clocks").
 
 .. figures: compact_clocks
+.. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion (ps)
+     - range over registers (ps)
+     - registers
+     - port registers from the mean (ps)
+   * - core_clk
+     - SS
+     - 243.2
+     - 238.3 to 251.8
+     - 15313
+     - -3.0 to +1.3
+   * - core_clk
+     - TT
+     - 189.3
+     - 184.0 to 196.7
+     - 15313
+     - -1.6 to +3.6
+   * - core_clk
+     - FF
+     - 160.9
+     - 155.2 to 168.0
+     - 15313
+     - -2.0 to +5.0
+   * - mdm_clk
+     - SS
+     - 121.1
+     - 118.8 to 122.5
+     - 475
+     - -2.3 to +1.3
+   * - mdm_clk
+     - TT
+     - 94.2
+     - 92.6 to 95.3
+     - 475
+     - -1.3 to +1.1
+   * - mdm_clk
+     - FF
+     - 79.8
+     - 78.7 to 80.9
+     - 475
+     - -0.9 to +1.1
+   * - apb_clk
+     - SS
+     - 94.7
+     - 93.3 to 95.7
+     - 98
+     - -1.4 to +1.0
+   * - apb_clk
+     - TT
+     - 76.2
+     - 74.7 to 77.3
+     - 98
+     - -1.6 to +1.1
+   * - apb_clk
+     - FF
+     - 66.7
+     - 65.0 to 67.9
+     - 98
+     - -1.7 to +1.3
+
 .. end figures
 
 **Port timing** at a top level from the views, against flat timing of the
@@ -137,6 +379,47 @@ routed netlist, at each grade (section "Views" gives the method and the
 bounds):
 
 .. figures: compact_ports
+.. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade (core_clk period)
+     - corner
+     - worst setup slack at a port (ps)
+     - worst hold slack at a port (ps)
+     - view less flat timing (ps)
+   * - 1400 MHz (714.3 ps)
+     - SS
+     - +111.1 (``scan_in[*]``)
+     - +51.3 (``desc_data``)
+     - -12.1 to +0.2
+   * - 1400 MHz (714.3 ps)
+     - TT
+     - +174.1 (``scan_out[*]``)
+     - +31.7 (``desc_data``)
+     - -8.8 to +0.8
+   * - 1400 MHz (714.3 ps)
+     - FF
+     - +208.7 (``scan_out[*]``)
+     - +20.9 (``sym_tlast``)
+     - -6.8 to +0.4
+   * - 1600 MHz (625 ps)
+     - SS
+     - +69.2 (``scan_in[*]``)
+     - +51.3 (``desc_data``)
+     - -12.1 to +0.2
+   * - 1600 MHz (625 ps)
+     - TT
+     - +132.2 (``scan_out[*]``)
+     - +31.7 (``desc_data``)
+     - -8.8 to +0.8
+   * - 1600 MHz (625 ps)
+     - FF
+     - +166.8 (``scan_out[*]``)
+     - +20.9 (``sym_tlast``)
+     - -6.8 to +0.4
+
 .. end figures
 
 **Power.** At the workload the compact block draws 77.2 mW at 1.4 GHz and
@@ -149,6 +432,97 @@ placement, so their lengths differ from the strip's; the ports are the
 same.
 
 .. figures: compact_scan
+.. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - input
+     - output
+   * - 0
+     - core_clk
+     - 1091
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1
+     - core_clk
+     - 1091
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+   * - 2
+     - core_clk
+     - 1091
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+   * - 3
+     - core_clk
+     - 1091
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+   * - 4
+     - core_clk
+     - 1091
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+   * - 5
+     - core_clk
+     - 1091
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+   * - 6
+     - core_clk
+     - 1091
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - core_clk
+     - 1091
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+   * - 8
+     - core_clk
+     - 1091
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+   * - 9
+     - core_clk
+     - 1090
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+   * - 10
+     - core_clk
+     - 1091
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+   * - 11
+     - core_clk
+     - 1091
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+   * - 12
+     - core_clk
+     - 1091
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+   * - 13
+     - core_clk
+     - 1091
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+   * - 14
+     - mdm_clk
+     - 443
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+   * - 15
+     - apb_clk
+     - 90
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+
 .. end figures
 
 Release 1.2

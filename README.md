@@ -31,7 +31,7 @@ final DEF.
 | 1.1 | 8fc7f3d | `TX_CTRL.inhibit` at 0x114, made in metal on the base's spare cells | M1 to M6 and V1 to V5 (11 masks); base layers, V6 and M7 unchanged | `runs/2026-12-26_release_1_1.rst` |
 | 1.2 | cf1b4c1 | power recovery: a clock gate on every SRAM clock pin and on each zone entry of the corrector; the inhibit folded into the RTL | all | `runs/2026-12-26_release_1_2.rst` |
 | 1.3 | 210421e | a 1.6 GHz speed grade beside the 1.4 GHz one, on one layout closed at 625 ps; RTL unchanged | all | `runs/2026-12-26_release_1_3.rst` |
-| 2.0 | see its record | a compact 2:1 outline beside the strip, from the same netlist, at both grades; the strip's layout is release 1.3's | compact: all (a new layout); strip: none | `runs/2026-12-26_release_2_0.rst` |
+| 2.0 | 9113c05 | a compact 2:1 outline beside the strip, from the same netlist, at both grades; the strip's layout is release 1.3's | compact: all (a new layout); strip: none | `runs/2026-12-26_release_2_0.rst` |
 
 Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits, each from an
 empty `build/`. For release 1.0, `git checkout a3c7b4f`, then
@@ -75,12 +75,15 @@ um2) and its own feed points. The strip is release 1.3's layout, byte for
 byte, signed off again with `signoff/txf.toml` and
 `signoff/txf_1600.toml`. The RTL, its ports, registers and cycle counts,
 the 16 SRAMs and their 44 clock gates, the 64 spare clusters and the
-reset synchronizers at their pins are release 1.3's. The release run, `make signoff SIGNOFF_ARGS=--release` for the strip and
-with `OUTLINE=compact` for the compact on one clean checkout, is recorded
-in `runs/2026-12-26_release_2_0.rst`. Until that record stands, the
-compact's figures below come from its configurations' whole `--record`
-runs on the same layout (SIGNOFF PASS, 28 checks each), and the strip's
-from release 1.3's run.
+reset synchronizers at their pins are release 1.3's. On a fresh clone of commit 9113c05 with an
+empty `build/`, `make signoff SIGNOFF_ARGS=--release` for the strip and
+then the same with `OUTLINE=compact` gave SIGNOFF PASS in release mode
+for all four configurations (29 checks each, the record among them), with
+the strip's 18 own checks and the compact's 15 all passing, one whole
+sign-off at a time (`runs/2026-12-26_release_2_0.rst`). The strip's final
+DEF there equals release 1.3's byte for byte. The figures below come from
+that run; the commits after 9113c05 change documents and run records
+only.
 
 | target (specification) | strip 1.4 GHz | strip 1.6 GHz | compact 1.4 GHz | compact 1.6 GHz |
 |---|---|---|---|---|
@@ -99,13 +102,13 @@ Each outline's layout figures hold at both grades:
 |---|---|---|
 | core, width to height (compact 1.9 to 2.1) | 436.050 x 87.210 um, 5.0:1 | 260.280 x 129.870 um, 2.004:1 |
 | die (goal at most 40,308 / 36,276 um2) | 440.370 x 91.530 um, 40,307 um2 | 264.600 x 134.190 um, 35,507 um2 |
-| utilization at the start (62% / at least 70%) | 62.5%, 65.3% routed | 70.2% (check's count; 70.3% at the floorplan), 73.6% routed |
+| utilization at the start (62% / at least 70%) | 62.5%, 65.3% routed | 70.2% (check's count; 70.3% at the floorplan), 73.0% routed |
 | SLVT at most 32% of cells (the flow holds 30% before the routed ECO) | 17.4% | 9.4% (8,776 of 92,923 cells) |
 | about 85,000 instances, 16 SRAMs | 81,797 synthesized cells; 94,436 placed | the same netlist; 92,923 placed |
 | clock tree: skew over all sinks with the SRAM pins at most 22 ps | core_clk 14.1 ps at SS, 15.5 at FF; insertion 311.0 ps | 13.6 ps at SS, 12.9 at FF; insertion 272.7 ps |
 | pins: the edges' roles, no pin south | all 357 from release 1.1's table | all 357 from `flow/pins_compact.tsv`, each edge in the strip's order |
 | DRC, LVS, routing | clean (ASAP7 stock rule classes not judged) | clean |
-| hand-off views read back at a top level, at both grades | 32 of 32 items at each grade; views -10.9 to +1.5 ps of flat timing at SS | every item at each grade; views -12.1 to +0.2 ps of flat timing at SS |
+| hand-off views read back at a top level, at both grades | 32 of 32 items at each grade; views -10.9 to +1.5 ps of flat timing at SS | 32 of 32 items at each grade; views -12.1 to +0.2 ps of flat timing at SS |
 
 Figures that rest on the SRAMs' typical-only views are estimates: power,
 the static drop and every SRAM path. The symbol rate is measured per
