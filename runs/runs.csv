@@ -45,7 +45,7 @@ date,run,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,area_um2
 2026-12-26,release 1.3 make signoff --release at 1.4 GHz (sign-off reading),final,68.6,0.0,13.0,0,0,25037
 2026-12-26,release 1.3 make signoff --release at 1.6 GHz (sign-off reading),final,24.1,0.0,13.0,0,0,25037
 2026-12-26,compact outline first layout (flow reading at 625 ps),final,25.4,0.0,12.9,,0,
-2026-12-26,release 2.0 make OUTLINE=compact signoff --release at 1.4 GHz (sign-off reading),final,86.5,0.0,12.9,0,0,24692
-2026-12-26,release 2.0 make OUTLINE=compact signoff --release at 1.6 GHz (sign-off reading),final,25.4,0.0,12.9,0,0,24692
+2026-12-26,release 2.0 make OUTLINE=compact signoff --release at 1.4 GHz (sign-off reading),final,86.5,0.0,12.9,0,0,24890
+2026-12-26,release 2.0 make OUTLINE=compact signoff --release at 1.6 GHz (sign-off reading),final,25.4,0.0,12.9,0,0,24890
 2026-12-26,release 2.0 make signoff --release at 1.4 GHz (sign-off reading),final,68.6,0.0,13.0,0,0,25037
 2026-12-26,release 2.0 make signoff --release at 1.6 GHz (sign-off reading),final,24.1,0.0,13.0,0,0,25037
