@@ -261,9 +261,11 @@ with its outline's rules (with each SRAM clock pin behind its own gate),
 the routed-block check and the equivalence of the netlists with the RTL.
 The strip also checks its final DEF against the signed-off base in
 `eco/base.txt` and runs the base check's demo. It ends with a line
-`ci: N passed, N failed` (27 steps). On a clean clone of commit ee40475 with an empty HOME it passed 27 of 27
-in 32.3 minutes on this machine, beside other runs; both outlines' final
-DEFs there equalled the ones laid out at other thread counts. Only `make signoff`
+`ci: N passed, N failed` (27 steps). On a clean clone of release commit 9113c05 with an empty HOME it passed
+27 of 27 in 33.0 minutes on this machine, its first 20 minutes beside the
+compact's own checks of the release run; both outlines' final DEFs there
+equalled the release's, laid out at 6 threads against 8. The commits after
+9113c05 change documents and run records only. Only `make signoff`
 runs the rest: timing at every corner and mode as sign-off reads it, DRC
 and LVS, power and the static drop, the gate-level simulations, `rtl`
 and the record, the hand-off views and their read-back, and the reset,
