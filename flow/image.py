@@ -248,3 +248,4 @@ height = round(width * extent.height() / extent.width())
 view.save_image_with_options(globals()["png"], width, height, 0, 2, 0, extent, False)
 print(f"wrote {globals()['png']}: {len(spares)} spare cells in {len(clusters)} clusters, {len(used)} of them used, "
       f"{len(srams)} SRAMs")
+print(f"extent {extent.width():.3f} x {extent.height():.3f} um")
