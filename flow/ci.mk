@@ -20,7 +20,7 @@ CI_MAKE = $(MAKE) --no-print-directory $(CI_BASE_BUILT)
 # they are, so that neither checks their stamps while the other does.
 CI_SHARED_BUILT = -o $(NETLIST) -o $(PLATFORM_DIR)/.built
 
-.PHONY: ci ci_function ci_layout ci_units
+.PHONY: ci ci_function ci_layout ci_placed ci_routed ci_units
 
 # Each step records its verdict; a step that leaves no verdict counts as failed
 define ci_step
@@ -54,18 +54,35 @@ ci_function:
 	@$(call ci_step,eco_demos,$(MAKE) --no-print-directory check_eco_wiring_demo check_eco_map_demo CHECK_DIR=$(CI_DIR)/checks)
 
 # Layout: one outline's block to GDS with its checks, run once for each outline (OUTLINE=...). The final timing
-# reports are left to make layout and make signoff to keep the landing checks within their 40 minutes. The strip
+# reports are left to make layout and make signoff. The checks of the placed block (the early sign-off at both
+# grades, the floorplan and target check) read only 5_detail_place.def, so they start as soon as detailed placement
+# ends and run beside the clock tree and routing; the checks of the routed block then run side by side. The strip
 # also checks its final DEF against the signed-off base of eco/base.txt, so that no change for another outline
-# moves it unseen, and the base check's demo, which refuses a moved copy against that record and a record of its own.
+# moves it unseen, and runs the base check's demo, which refuses a moved copy against that record and a record of
+# its own. Placement that fails leaves the placed block's checks without a verdict, so they count as failed.
+CI_ROUTED_STEPS = routed$(OUTLINE_TAG) equivalence$(OUTLINE_TAG) $(if $(OUTLINE_TAG),,strip_checksum eco_base_demo)
+
 ci_layout:
-	@$(call ci_step,layout$(OUTLINE_TAG),$(MAKE) --no-print-directory $(CI_SHARED_BUILT) gds)
+	@if $(MAKE) --no-print-directory $(CI_SHARED_BUILT) detail_place > $(CI_DIR)/placement$(OUTLINE_TAG).log 2>&1; then \
+	    $(MAKE) --no-print-directory ci_placed > $(CI_DIR)/placed$(OUTLINE_TAG).out 2>&1 & placed=$$!; \
+	else echo "placement failed, so the placed block's checks did not run"; tail -20 $(CI_DIR)/placement$(OUTLINE_TAG).log; placed=; fi; \
+	$(call ci_step,layout$(OUTLINE_TAG),$(MAKE) --no-print-directory $(CI_SHARED_BUILT) gds); \
+	$(MAKE) --no-print-directory ci_routed; \
+	if [ -n "$$placed" ]; then wait $$placed; cat $(CI_DIR)/placed$(OUTLINE_TAG).out; fi
+
+ci_placed:
 	@$(call ci_step,signoff_early$(OUTLINE_TAG),signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_detail_place.def --out build/signoff/early$(OUTLINE_TAG))
 	@$(call ci_step,signoff_early_1600$(OUTLINE_TAG),signoff run $(SIGNOFF_CONFIG_1600) --early $(FLOW_DIR)/5_detail_place.def --out build/signoff/early_1600$(OUTLINE_TAG))
 	@$(call ci_step,floorplan_targets$(OUTLINE_TAG),$(FLOORPLAN_CHECK))
-	@$(call ci_step,routed$(OUTLINE_TAG),$(ROUTED_CHECK))
-	@$(call ci_step,equivalence$(OUTLINE_TAG),$(CI_MAKE) check_equiv)
-	@$(if $(OUTLINE_TAG),,$(call ci_step,strip_checksum,$(CI_MAKE) eco_base_check))
-	@$(if $(OUTLINE_TAG),,$(call ci_step,eco_base_demo,$(CI_MAKE) eco_base_check_demo CHECK_DIR=$(CI_DIR)/checks))
+
+# Each step's console lines go to a file of their own while the steps run, and are shown in order after.
+ci_routed:
+	@{ $(call ci_step,routed$(OUTLINE_TAG),$(ROUTED_CHECK)); } > $(CI_DIR)/routed$(OUTLINE_TAG).out 2>&1 & \
+	{ $(call ci_step,equivalence$(OUTLINE_TAG),$(CI_MAKE) check_equiv); } > $(CI_DIR)/equivalence$(OUTLINE_TAG).out 2>&1 & \
+	$(if $(OUTLINE_TAG),,{ $(call ci_step,strip_checksum,$(CI_MAKE) eco_base_check); } > $(CI_DIR)/strip_checksum.out 2>&1 &) \
+	$(if $(OUTLINE_TAG),,{ $(call ci_step,eco_base_demo,$(CI_MAKE) eco_base_check_demo CHECK_DIR=$(CI_DIR)/checks); } > $(CI_DIR)/eco_base_demo.out 2>&1 &) \
+	wait; \
+	for step in $(CI_ROUTED_STEPS); do cat $(CI_DIR)/$$step.out; done
 
 # The function group and the two outlines' layouts run side by side once the platform and the one netlist that
 # both outlines lay out are built
