@@ -333,8 +333,8 @@ Commands
     make grade_causes          # grade_paths first: paths_625.tsv and paths_714.3.tsv in build/grade/
     python3 scripts/grade_causes.py build/grade/paths_625.tsv --wire-share W --ocv-reference R
     make grade_causes_demo
-    flock /work/notes/heavy.lock signoff run signoff/txf_1600.toml --only power --out build/so_power_1600
-    flock /work/notes/heavy.lock signoff run signoff/txf.toml --only power --out build/so_power_1400
+    signoff run signoff/txf_1600.toml --only power --out build/so_power_1600
+    signoff run signoff/txf.toml --only power --out build/so_power_1400
 
 Here ``build/flow``, ``build/platform`` and ``build/synth`` were links to
 the release clone's folders.

@@ -2,7 +2,7 @@ Release 1.2 sign-off, 2026-12-26
 ================================
 
 ``make signoff SIGNOFF_ARGS=--release`` ran once on a fresh clone of
-commit cf1b4c1 at ``/work/rel12`` with an empty ``build/``. In one target
+commit cf1b4c1 with an empty ``build/``. In one target
 it rebuilt the platform and the block from the committed RTL and flow
 (synthesis, layout to GDS with the gated SRAM clocks, final timing,
 hand-off views), ran the whole sign-off of ``signoff/txf.toml`` with the

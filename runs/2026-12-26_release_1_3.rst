@@ -2,7 +2,7 @@ Release 1.3 sign-off, 2026-12-26
 ================================
 
 ``make signoff SIGNOFF_ARGS=--release`` ran once on a fresh clone of
-commit 210421e at ``/work/rel13`` with an empty ``build/``. In one target
+commit 210421e with an empty ``build/``. In one target
 it rebuilt the platform and the block from the committed RTL and flow
 (synthesis at 625 ps, layout to GDS, final timing, hand-off views with the
 SDC of both grades), ran the whole sign-off of ``signoff/txf.toml`` (the

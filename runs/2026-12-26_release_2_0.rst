@@ -3,8 +3,8 @@ Release 2.0 sign-off, 2026-12-26
 
 Release 2.0 signs off two outlines of the block from one netlist, each at
 both speed grades: the strip of release 1.3 and the compact 2:1 outline.
-Both ran on one fresh clone of commit 9113c05 at ``/work/rel20`` with an
-empty ``build/``, with these commands in turn:
+Both ran on one fresh clone of commit 9113c05 with an empty ``build/``,
+with these commands in turn:
 
 1. ``make THREADS=8 synth``, the one netlist of both outlines (1 minute);
 2. beside the next step, ``make OUTLINE=compact THREADS=8 layout handoff``,
