@@ -348,6 +348,80 @@ What is not covered
   out, and its allowance of 15 ps for a view that reads worse than flat
   timing was set from the modem inputs' hold at SS.
 
+Landing checks
+--------------
+
+``.ci/run`` installs what the checks use and runs ``make ci``, which
+builds the platform and then runs the function group beside synthesis and
+the two outlines' layouts. Each step records its verdict, and a step that
+leaves none counts as failed. The run ends with ``ci: N passed, N
+failed`` over 27 steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - steps
+   * - function
+     - the reference model's self-check (``model``), the eight unit tests side by side (``unit_*``), ``grade_designs`` (``design_1600.json`` against ``design.json``), ``signoff run signoff/txf.toml --only lock,design,bench,coverage,mutants`` (``signoff_function``), ``signoff run signoff/txf_1600.toml --only lock,design,bench`` (``signoff_function_1600``), and the metal change's wiring check and search for nets by function on their small inputs (``eco_demos``)
+   * - each outline, once detailed placement ends
+     - ``signoff run --early`` of the outline's two configurations on its placed DEF (``signoff_early``, ``signoff_early_1600``), and the floorplan and scan target check with the outline's rules, each SRAM clock pin behind its own gate among them (``floorplan_targets``)
+   * - each outline, to GDS
+     - ``layout``
+   * - each outline, once the block is routed
+     - the routed-block check (``routed``) and the equivalence of the synthesized and placed netlists with the RTL (``equivalence``) side by side, and for the strip the final DEF against ``eco/base.txt`` (``strip_checksum``) and the base check's demo (``eco_base_demo``)
+
+The compact's layout steps carry the suffix ``_compact``. The two outlines
+are laid out side by side from the one netlist, the layout at six threads
+and the router at eight. The placed block's checks read only
+``5_detail_place.def``, so they run beside the clock tree and routing,
+which leaves the routed block's checks, about two and a half minutes, on
+the critical path after routing. Everything else, timing at every corner
+and mode as sign-off reads it, DRC and LVS, power and the static drop,
+the gate-level simulations, the hand-off views and the own checks, runs
+only in ``make signoff``.
+
+A clean clone with an empty HOME, alone on the machine, passed 27 of 27
+in 19.2 minutes, of which detailed routing and the ECO took about 10,
+against 28.3 minutes when every layout check ran after the layout
+(``runs/2026-12-27_ci_time.rst``).
+
+Estimates and reports
+---------------------
+
+These targets give figures ahead of sign-off or break a sign-off run's
+figures down. None of them is a check of the design, and none runs in
+CI or in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it gives
+     - how far it is from sign-off
+   * - ``make power_estimate POWER_STAGE=place|cts|final POWER_GRADE=1400|1600``
+     - power of a stage on the workload, with the RTL workload's activity mapped onto the stage's netlist
+     - 2.1% (release 1.1) and 4.1% (release 1.2) above sign-off's total; the clock tree and SRAMs within 0.03 mW, the logic about 24% high, because its cycle model takes a cell's inputs as independent
+   * - ``make ir_estimate IR_STAGE=final|6_cts|5_detail_place``
+     - static drop of each rail from OpenROAD's solver, with sign-off's resistances and feed points and the cells at a uniform activity
+     - within 4% of sign-off on release 1.0's grids (design plan, "Power grid"); since the clock gates of release 1.2 about twice sign-off's drop (strip at 1.6 GHz: 13.8 mV at ``6_cts`` against 6.24 mV), so it serves only to compare grids and outlines read the same way
+   * - ``make power_breakdown POWER_SIGNOFF=DIR``
+     - a sign-off run's power by group, SRAM kind, clock gate and unit
+     - its groups must add up to sign-off's total within 0.1 mW, or it stops
+   * - ``make grade_causes``
+     - setup endpoints of the routed block at both grades' periods, counted by unit and cause
+     - timed in OpenROAD from the final extraction
+   * - ``make power_sources``
+     - the outline's sign-off feed points, from both ends of every M7 strap of its final DEF
+     - written into ``signoff/txf_power.toml`` or ``signoff/txf_compact_power.toml``, which ``check_power_sources`` holds to the DEF
+
+Each reader has a demo that must stop it on a damaged input:
+``make power_activity_demo`` (an activity table without the corrector's
+bits), ``make power_breakdown_demo`` (a table cut short, a table without
+its leakage column, and a total 0.5 mW off its groups) and ``make
+grade_causes_demo`` (an endpoint line that lost its wire delay). Like the
+estimates, the demos run outside CI and ``make signoff``.
+
 Speed grade inputs
 ------------------
 

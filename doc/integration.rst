@@ -67,6 +67,15 @@ compact's own. ``make OUTLINE=compact handoff`` writes the views into
 ``make OUTLINE=compact check_handoff`` reads them back against the
 compact's pin table (``flow/pins_compact.tsv``).
 
+.. figure:: txf_compact_layout.png
+   :width: 100%
+
+   The compact block as routed, signal wiring left out: the burst buffer
+   in the south-west corner, the coefficient SRAMs flush south at each
+   lane group, the capture SRAMs in a row in the south-east corner and
+   the 64 spare clusters on an 8 x 8 grid (``make OUTLINE=compact
+   image``).
+
 .. figures: compact_run
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
 
@@ -83,6 +92,10 @@ strip's places along the edge, over the burst buffer and the first lanes,
 and the west and east pins at the strip's places scaled by the ratio of
 the die heights (134.190 / 91.530) onto the M4 pitch. Each pin is 24 nm
 wide along the edge and reaches 84 nm into the block, as in the strip.
+This plan was not laid out against the second chip's own floorplan,
+which the project does not have, so the chip team should check the
+west and east pins against their neighbours before the outline is
+frozen there.
 
 .. figures: compact_outline
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
@@ -626,7 +639,9 @@ A3 of an AO32, which then falls 11.8 ps sooner at SS, so the views' hold
 and setup at the modem inputs read up to 13.5 ps worse than flat timing
 at SS (9.8 at TT, 7.5 at FF) in release 1.1's views, against 12.9 in
 release 1.0's. That costs the chip margin only, and leaves 0.5 ps under
-the read-back's bound. Views
+the read-back's bound. In release 2.0's views the ports read at most
+10.9 ps (strip) and 12.1 ps (compact) worse than flat timing at SS
+("Port budgets" and the compact outline's section). Views
 written without the effect agree with flat timing within 1 ps at every
 port and corner. ``make check_handoff_demo`` runs it on a copy with one pin moved
 to M3, another moved 0.192 um along its edge and one setup arc removed,
@@ -651,6 +666,15 @@ The south edge has no signal pins. The table is read from the LEF by the
 read-back, which also checks that every pin equals its shape in the
 routed DEF. Each pin is 24 nm wide along the edge and reaches 84 nm
 into the block.
+
+.. figure:: txf_layout.png
+   :width: 100%
+
+   The strip as routed, signal wiring left out: M7 supply straps over the
+   whole block and pairs of M6 straps across it, the burst buffer SRAMs
+   at the west end, the four coefficient SRAMs among the lanes, the LMS
+   capture SRAMs at the east end and the 64 spare clusters (``make
+   image``).
 
 .. figures: pins
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
@@ -1196,6 +1220,80 @@ views of the block time them from that view with 10% derates, and their
 power is the stated figure. Every figure that rests on them is an
 estimate: the power, the static drop, and timing inside the block through
 an SRAM.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - change
+     - masks that changed
+     - run record
+   * - 1.0
+     - a3c7b4f
+     - first release
+     - all
+     - ``runs/2026-12-26_release.rst``
+   * - 1.1 base
+     - 9c3a6b9
+     - 896 spare cells in 64 clusters in the base layers, no change of function
+     - all (base layers)
+     - ``runs/2026-12-26_base_signoff.rst``
+   * - 1.1
+     - 8fc7f3d
+     - ``TX_CTRL.inhibit`` at 0x114, made in metal on the base's spare cells
+     - M1 to M6 and V1 to V5 (11 masks); base layers, V6 and M7 unchanged
+     - ``runs/2026-12-26_release_1_1.rst``
+   * - 1.2
+     - cf1b4c1
+     - power recovery: a clock gate on every SRAM clock pin and on each zone entry of the corrector; the inhibit folded into the RTL
+     - all
+     - ``runs/2026-12-26_release_1_2.rst``
+   * - 1.3
+     - 210421e
+     - a 1.6 GHz speed grade beside the 1.4 GHz one, on one layout closed at 625 ps; RTL unchanged
+     - all
+     - ``runs/2026-12-26_release_1_3.rst``
+   * - 2.0
+     - 9113c05
+     - a compact 2:1 outline beside the strip, from the same netlist, at both grades; the strip's layout is release 1.3's
+     - compact: all (a new layout); strip: none
+     - ``runs/2026-12-26_release_2_0.rst``
+
+Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits, each from
+an empty ``build/``. For release 1.0, check out a3c7b4f and run ``make
+signoff SIGNOFF_ARGS=--release``; its flow reproduced its final DEF byte
+for byte. For release 1.1, check out 8fc7f3d and run the same target,
+which at that commit builds the base, applies the patches and the metal
+change, and signs off the changed block with ``signoff/txf_eco.toml`` and
+its own checks (``make signoff_base`` there signs off the base alone). For
+release 1.2, check out cf1b4c1 and run the same target, which signs off
+the 1.4 GHz block with ``signoff/txf.toml`` and its 15 own checks; its
+final DEF is ``36b9c099...`` (``runs/2026-12-26_release_1_2.rst``).
+
+Release 1.3's strip needs no checkout of its own. ``make signoff`` on the
+current commit builds release 1.3's final DEF byte for byte (the checksum
+in ``eco/base.txt``) and signs it off under the current locked limits, as
+release 2.0's run did.
+
+The sign-off command holds the testbench and the limits to the
+specification's locked copies, which now include the 1.6 GHz grade's
+limits and the compact outline's two files. At every older commit
+``signoff lock`` therefore fails, and a sign-off run there fails its
+``lock`` item. At 210421e it prints::
+
+    fail files: 2 of 7 locked files are missing or changed: signoff/txf_compact.limits.toml, signoff/txf_compact_1600.limits.toml
+    pass pending: 0 pending rows are not on the locked list
+    LOCK FAIL
+
+and exits with status 1 (seen in a clone of 210421e). At cf1b4c1 it also
+names ``signoff/txf_1600.limits.toml``, and at a3c7b4f and 8fc7f3d
+``signoff/txf.limits.toml`` and ``tb/txf_tb.sv``, which changed with
+release 1.2. The verdicts recorded for those releases were given before
+the lock.
 
 Not checked
 -----------

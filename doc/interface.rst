@@ -323,6 +323,9 @@ those from edge ``M + j2 + 3`` on, so the releases at edges ``j1 + 3`` to
      - edges 3 and 75
      - edges 3 and 85
 
+An earlier version of this text ended the releases inhibited in every case
+at edge 72 at 1.4 GHz. The window above gives 73, one edge later.
+
 Slots and drain
 ~~~~~~~~~~~~~~~
 

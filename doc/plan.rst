@@ -948,6 +948,9 @@ shared: both outlines lay out ``build/synth/txf.v``.
 **Floorplan.** The core holds the synthesized cells with scan (13,089.5
 um2) and the SRAMs (10,674.0 um2) at 70.3%, 0.3 points over the bar, so
 that no count of tie or spare cells can take the start under 70%. The
+target check counts the placed block's cells that came from the
+netlist, at their placed sizes, and reads 70.24%, 0.24 points over the
+bar. The
 regions are sized from their units' cells and SRAMs (DR-27), not from
 the strip's shares of the width: the west region is the burst buffer's
 two rows of four register files with their pin channels (51 um), under
