@@ -401,10 +401,10 @@ CI or in ``make signoff``.
      - how far it is from sign-off
    * - ``make power_estimate POWER_STAGE=place|cts|final POWER_GRADE=1400|1600``
      - power of a stage on the workload, with the RTL workload's activity mapped onto the stage's netlist
-     - 2.1% (release 1.1) and 4.1% (release 1.2) above sign-off's total; the clock tree and SRAMs within 0.03 mW, the logic about 24% high, because its cycle model takes a cell's inputs as independent
+     - 2.1% (release 1.1) and 4.1% (release 1.2) above sign-off's total. The clock tree and SRAMs agree within 0.03 mW, and the logic reads about 24% high, because its cycle model takes a cell's inputs as independent
    * - ``make ir_estimate IR_STAGE=final|6_cts|5_detail_place``
      - static drop of each rail from OpenROAD's solver, with sign-off's resistances and feed points and the cells at a uniform activity
-     - within 4% of sign-off on release 1.0's grids (design plan, "Power grid"); since the clock gates of release 1.2 about twice sign-off's drop (strip at 1.6 GHz: 13.8 mV at ``6_cts`` against 6.24 mV), so it serves only to compare grids and outlines read the same way
+     - within 4% of sign-off on release 1.0's grids (design plan, "Power grid"). Since the clock gates of release 1.2 it reads about twice sign-off's drop (the strip at 1.6 GHz 13.8 mV at ``6_cts`` against 6.24 mV), so it serves only to compare grids and outlines read the same way
    * - ``make power_breakdown POWER_SIGNOFF=DIR``
      - a sign-off run's power by group, SRAM kind, clock gate and unit
      - its groups must add up to sign-off's total within 0.1 mW, or it stops

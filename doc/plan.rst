@@ -433,6 +433,10 @@ and fails above 15 mV. It reads within 4% of sign-off:
 
 In both grids the worst point is at the register file
 ``u_burst_buf.g_mem[5]`` or an SRAM clock buffer in the west channel.
+The estimate's uniform activity and SRAM power do not follow the clock
+gates of release 1.2, and since then it reads about twice sign-off's
+drop, so it now serves to compare grids and outlines read the same way
+(checks note, "Estimates and reports").
 
 Clock structure
 ---------------
