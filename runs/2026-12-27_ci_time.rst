@@ -77,6 +77,10 @@ machine, passed 27 of 27 in 1,154 s (19.2 minutes):
      - 21, 24.3 GB
      - 25, 22.4 GB
 
+A second clean clone, of commit 03cf947 (the README and documents on
+top of 3fbcbab), passed 27 of 27 in 1,229 s (20.5 minutes) with the same
+two final DEFs.
+
 The early checks slowed the clock tree stage by about 20 s, and the
 router's stage was unchanged within its spread. Both final DEFs equalled
 release 2.0's (sha256 ``85c859ab...`` and ``b468a624...``). The run

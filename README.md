@@ -99,9 +99,9 @@ the design plan, section "Metal changes", the steps of a change in metal.
 model, unit tests and sign-off's function checks beside both outlines'
 layouts to GDS, with the early sign-off and the floorplan check running
 beside routing and the routed-block check, equivalence and the strip's
-checksum after it. A clean clone of commit 3fbcbab passed 27 of 27 in
-19.2 minutes on this machine, with both final DEFs equal to release
-2.0's (checks note, "Landing checks"; `runs/2026-12-27_ci_time.rst`).
+checksum after it. Clean clones of commits 3fbcbab and 03cf947 passed
+27 of 27 in 19.2 and 20.5 minutes on this machine, with both final DEFs
+equal to release 2.0's (checks note, "Landing checks"; `runs/2026-12-27_ci_time.rst`).
 
 ## Releases
 
