@@ -184,7 +184,9 @@ Where the specification leaves room, the bench takes these readings:
 * A burst cut by a modem reset must equal the model's output with its
   symbols replaced by zeros from some slot on, found near the first
   differing sample.
-* A capture is discarded only when a reference is missing. Loopback
+* A capture is discarded when its burst ends before its last reference.
+  The burst ends after its sample ``(N + D) * S - 1``, where ``dac_burst``
+  falls or where a back-to-back burst of any zone begins. Loopback
   samples that are still taken after the burst has ended do not make it
   fail.
 * "Up to six descriptors" is the depth of the queue, so with no burst
@@ -193,6 +195,67 @@ Where the specification leaves room, the bench takes these readings:
   every pair it did not reach as the last complete capture wrote it. A
   capture takes at most one reference every second sample of its burst,
   and the bench checks pairs from half the burst's samples plus four on.
+
+Unit tests
+----------
+
+The unit tests in ``tests/unit/`` check single blocks and run in CI
+beside the bench. Two of them hold cases that the bench's runs do not
+reach: a descriptor rejected long before its stream burst arrives, and a
+capture whose burst is followed back to back by the next one.
+
+The LMS engine's test plays cycle timelines that ``lms_ref.py`` writes,
+with one DAC sample a cycle. Its back-to-back cases are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - case
+     - bursts and capture
+     - expected
+   * - ``back_to_back``
+     - 1,400 samples of zone 9, then 2,000 of zone 4
+     - failed
+   * - ``back_to_back_zone``
+     - 1,992 samples of zone 13 (``N`` = 31 at 8 lanes), then 3,648 of zone 6, ``Δ`` = 2, shift 10, one pass. Reference 996 falls on the next burst's first sample.
+     - failed
+   * - ``back_to_back_same``
+     - 1,993 samples of zone 13, then 3,648 of zone 13. The next burst begins between two references.
+     - failed
+   * - ``back_to_back_fits``
+     - 2,047 samples of zone 9, then 600 of zone 9, references from ``m = 0``. The last reference is the burst's last sample, and the last loopback samples are taken during the next burst.
+     - done
+   * - ``back_to_back_start``
+     - 30 samples of zone 4, then 2,200 of zone 11 captured. ``C0`` is the second burst's first sample, at which ``dac_burst`` does not rise.
+     - done
+
+A failed case must end with ``LMS_EVENTS`` at 2 and ``LMS_STATUS`` at
+zero, with no adaptation sample and no entry copied, and the engine must
+never be seen adapting or with a copy pending.
+
+The burst buffer's test runs at 8 and 12 lanes with ``coef_valid``
+driven by the testbench. In the tests below a rejected descriptor must
+be counted in ``INVALID_COUNT`` within 100 core_clk cycles of its
+handshake on the modem side, or of its stream's last beat when only the
+length is wrong. In ``run.sh`` with seed 1, at both lane counts, the
+first register read already shows the count, 9 cycles after the
+handshake and 11 after the short stream's last beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - test
+     - what it checks
+   * - ``invalid_held``
+     - Zone 25, ``N`` = 40, start 4,000 cycles ahead and its 20 beats held back until 1,000 cycles after the start. Counted with ``SCHED_EVENTS.invalid`` set when it reaches the head, and ``LATE_COUNT`` still zero after the start edge and after the stream has arrived.
+   * - ``invalid_early``
+     - Set 9, not valid, 30,000 cycles ahead with its stream held back for 6,000. Counted at the head and once only. The next descriptor has a stream one beat short. It waits at the head uncounted until its stream ends and is counted then.
+   * - ``invalid_set``
+     - Set 7, not valid when the descriptor reaches the head 62,000 cycles before its start. The set becomes valid 20,000 cycles later and the stream arrives about 40,000 cycles after the head. The descriptor stays rejected and is never released, and a later burst of set 7 plays.
+   * - ``invalid_reset``
+     - A rejected head whose last beat is held back, then a modem reset. The head was counted on arrival, so ``INVALID_COUNT`` stays at 1, and the burst sent after the reset plays.
 
 Coverage and mutants
 --------------------

@@ -418,17 +418,23 @@ def adapt(ref_i, ref_q, lb_i, lb_q, entry, shift, passes):
     return (w00 >> 8, w01 >> 8, w10 >> 8, w11 >> 8, sat_int(b_i >> 10, 16), sat_int(b_q >> 10, 16))
 
 
-def capture_pairs(dac_i, dac_q, burst_start, delay, lb_i, lb_q, lb_phase, dac_burst):
-    """Pairs of one capture on a session timeline; None if a reference falls outside the burst.
+def capture_pairs(dac_i, dac_q, burst_start, delay, lb_i, lb_q, lb_phase, dac_burst, dac_first=None):
+    """Pairs of one capture on a session timeline; None if a reference falls after the burst.
 
-    lb_* and dac_* are indexed by cycle, lb_valid is high in cycles of parity lb_phase.
+    lb_* and dac_* are indexed by cycle, lb_valid is high in cycles of parity lb_phase. The
+    burst ends where dac_burst falls or, with dac_first given, at the first sample of a burst
+    that follows it back to back.
     """
     first = burst_start + delay
     if first % 2 != lb_phase:
         first += 1
     cycles = first + 2 * np.arange(CAPTURE_PAIRS)
     refs = cycles - delay
-    if refs[-1] >= len(dac_burst) or not np.all(dac_burst[refs]):
+    ended = ~dac_burst[burst_start + 1:]
+    if dac_first is not None:
+        ended = ended | dac_first[burst_start + 1:]
+    end = burst_start + 1 + (int(np.argmax(ended)) if np.any(ended) else len(ended))
+    if refs[-1] >= end:
         return None
     return dac_i[refs], dac_q[refs], lb_i[cycles], lb_q[cycles]
 
@@ -495,10 +501,10 @@ class Session:
             # head of the descriptor queue
             if head is None and queue and (queue[0].desc_time is None or queue[0].desc_time <= t):
                 head = queue.pop(0)
-                if not self.fields_valid(head):
-                    head.outcome = "rejected"
-                elif signed(head.start - t, 32) < 0:
+                if signed(head.start - t, 32) < 0:
                     head.outcome = "late"
+                elif not self.fields_valid(head):
+                    head.outcome = "rejected"
                 if head.outcome:
                     self.log.append((t, head.outcome, head))
                     head = None
@@ -586,7 +592,7 @@ class Capture:
         lb_i, lb_q = loopback(delayed_i, delayed_q, self.matrix, self.offset)
         self.variant = 0 if (start + self.delay) % 2 == self.lb_phase else 1
         pairs = capture_pairs(session.dac_i, session.dac_q, start, self.delay, lb_i, lb_q,
-                              self.lb_phase, session.dac_burst)
+                              self.lb_phase, session.dac_burst, session.dac_first)
         if pairs is None:
             self.outcome = "failed"
             return None

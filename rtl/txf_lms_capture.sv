@@ -52,6 +52,7 @@ module txf_lms_capture (
   logic        ref_now;
   logic        ref_take;
   logic        lb_take;
+  logic        burst_over;
 
   // The registered lb_valid at C0 is the pin value of cycle C0 - 1, so the
   // pins are high in cycle C0 + delay when it is low and delay is even.
@@ -60,7 +61,7 @@ module txf_lms_capture (
     ref_now = ~lb_valid ^ delay[0];
     ref_take = (trig & ref_now) | (capturing & ref_due & (ref_cnt != PAIRS));
     lb_take = capturing & (wait_cnt == 10'd0) & lb_valid & (lb_cnt != PAIRS);
-    fail = capturing & ref_take & ~cr_burst;
+    fail = capturing & ref_take & (burst_over | cr_first | ~cr_burst);
     done = capturing & (ref_cnt == PAIRS) & (lb_cnt == PAIRS);
     ref_wr = ref_take & ref_cnt[0];
     ref_widx = ref_cnt[9:1];
@@ -89,6 +90,18 @@ module txf_lms_capture (
       lb_cnt <= '0;
       ref_due <= ~ref_now;
       wait_cnt <= delay;
+    end
+  end
+
+  // End of the trigger burst
+  // dac_burst stays high into a back-to-back burst, so the capture also ends at
+  // the next burst's first sample. References come every second cycle, and the
+  // flag holds a boundary that falls between two of them.
+  always_ff @(posedge core_clk) begin
+    if (rst || !capturing) begin
+      burst_over <= 1'b0;
+    end else if (cr_first || !cr_burst) begin
+      burst_over <= 1'b1;
     end
   end
 

@@ -3,9 +3,9 @@
 // replaced in the next cycle. The checks run in registers for both the head and the
 // prefetched descriptor, against the network time registered at the port, and the registered
 // promotion picks one. The head is late if its start is already past when it arrives,
-// rejected once its stream burst is complete and a field, its set or its length is wrong,
-// released when the time equals its start, the burst is complete, the previous drain has
-// ended and the transmit inhibit is clear, and late otherwise.
+// rejected as soon as a field or its set is wrong, or once its stream burst is complete with
+// another length, released when the time equals its start, the burst is complete, the
+// previous drain has ended and the transmit inhibit is clear, and late otherwise.
 module txf_scheduler (
   input  logic        clk,
   input  logic        rst,
@@ -197,10 +197,10 @@ module txf_scheduler (
   // follows in the second.
   assign equal = equal_q[head_ptr];
   assign ok = stream_ok[stream_bank];
-  assign bad = fields_bad_q[head_ptr] | length_bad_q[{head_ptr, stream_bank}];
+  assign bad = fields_bad_q[head_ptr] | (ok & length_bad_q[{head_ptr, stream_bank}]);
   assign judge = head_valid & ~head_drop;
   assign late_head = (head_age == 2'd1) & past_q;
-  assign rejected = ok & bad & ((head_age != 2'd0) | equal);
+  assign rejected = bad & ((head_age != 2'd0) | equal);
   assign release_open = ok & drain_ok & ~inhibit;
   assign take_release = judge & ~late_head & ~rejected & equal & release_open;
   assign late = judge & (late_head | (~rejected & equal & ~release_open));

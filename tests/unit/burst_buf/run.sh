@@ -14,8 +14,8 @@ sources="$rtl/txf_pkg.sv $rtl/txf_sync.sv $rtl/txf_reset_sync.sv
   $rtl/txf_bank_read.sv $rtl/txf_scheduler.sv $rtl/txf_slot_gen.sv
   $rtl/txf_burst_buf.sv $here/tb_burst_buf.sv"
 
-tests8="basic offsets longshort late invalid inhibit regs backpressure mdm_reset core_reset reset_sweep saturate"
-tests12="basic offsets longshort late invalid inhibit mdm_reset reset_sweep"
+tests8="basic offsets longshort late invalid invalid_held invalid_early invalid_set invalid_reset inhibit regs backpressure mdm_reset core_reset reset_sweep saturate"
+tests12="basic offsets longshort late invalid invalid_held invalid_early invalid_set invalid_reset inhibit mdm_reset reset_sweep"
 status=0
 
 for lanes in 8 12; do

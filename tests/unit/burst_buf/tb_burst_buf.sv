@@ -8,6 +8,8 @@ module tb_burst_buf;
   localparam int S = 192 / LANES;
   localparam int D = 52;
   localparam int LAT_SCHED = 5;
+  // Core cycles from a rejected descriptor's handshake, or its stream's last beat, to its count
+  localparam int REJECT_CYCLES = 100;
   localparam realtime CORE_HALF = 0.357;
   localparam realtime MDM_HALF = 1.4285;
   localparam realtime APB_HALF = 5.0;
@@ -835,6 +837,143 @@ module tb_burst_buf;
     run_until_done(3000);
   endtask
 
+  // Polls INVALID_COUNT until it reads want, for at most REJECT_CYCLES from now
+  task automatic expect_invalid(input string what, input int want);
+    logic [31:0] value;
+    logic err;
+    longint from;
+    from = cycle;
+    do begin
+      reg_access(1'b0, 12'h10C, 32'd0, value, err);
+    end while (value != 32'(want) && cycle < from + REJECT_CYCLES);
+    if (value != 32'(want)) begin
+      fail($sformatf("INVALID_COUNT %0d %0d cycles after %s, expected %0d", value, cycle - from, what, want));
+    end else begin
+      $display("INVALID_COUNT %0d within %0d cycles after %s", want, cycle - from, what);
+    end
+  endtask
+
+  task automatic wait_descriptor(input int index);
+    while (desc_next <= index) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_stream(input int index);
+    while (stream_next <= index) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Rejected at the head while its stream is held back past the start time
+  task automatic test_invalid_held();
+    logic [31:0] start;
+    int index;
+    start = time_at(cycle + 4000);
+    index = add_burst(start, 40, 0, 25, 1, 20, REJECTED);
+    bursts[index].stream_after = int'(edge_of(start)) + 1000;
+    void'(add_sent(start + 3000, 12));
+    plan_returns(0, bursts.size() - 1);
+    wait_descriptor(index);
+    expect_invalid("the descriptor", 1);
+    reg_check(12'h104, 32'h2);
+    reg_check(12'h108, 32'd0);
+
+    // no late count at the start edge, nor once the stream is in
+    wait_stream(index);
+    repeat (20) @(posedge core_clk);
+    reg_check(12'h108, 32'd0);
+    reg_check(12'h10C, 32'd1);
+    reg_check(12'h104, 32'h2);
+    run_until_done(200);
+  endtask
+
+  // A set judged at the head far ahead of its start and stream, a length only on its stream
+  task automatic test_invalid_early();
+    logic [31:0] start;
+    logic [31:0] value;
+    logic err;
+    int first;
+    int second;
+    coef_valid[9] = 1'b0;
+    start = time_at(cycle + 30000);
+    first = add_burst(start, 40, 9, 0, 1, 20, REJECTED);
+    bursts[first].stream_after = int'(cycle) + 6000;
+    second = add_burst(start + 3000, 10, 0, 0, 1, 4, REJECTED);
+    bursts[second].stream_after = int'(cycle) + 12000;
+    void'(add_sent(start + 6000, 12));
+    plan_returns(0, bursts.size() - 1);
+    wait_descriptor(first);
+    expect_invalid("the descriptor", 1);
+    reg_check(12'h104, 32'h2);
+    repeat (3000) @(posedge core_clk);
+    reg_check(12'h10C, 32'd1);
+    reg_check(12'h108, 32'd0);
+    reg_access(1'b1, 12'h104, 32'h2, value, err);
+
+    // the second head waits for its short stream
+    while (cycle < bursts[second].stream_after - 50) begin
+      @(posedge core_clk);
+    end
+    if (stream_next != second || desc_next <= second) begin
+      fail($sformatf("stream at burst %0d and descriptors at %0d before the short stream", stream_next, desc_next));
+    end
+    reg_check(12'h10C, 32'd1);
+    reg_check(12'h104, 32'h0);
+    wait_stream(second);
+    expect_invalid("the short stream", 2);
+    reg_check(12'h104, 32'h2);
+    reg_check(12'h108, 32'd0);
+    run_until_done(200);
+  endtask
+
+  // A head naming a set that is loaded while the head waits for its stream
+  task automatic test_invalid_set();
+    logic [31:0] start;
+    int index;
+    longint taken;
+    coef_valid[7] = 1'b0;
+    start = time_at(cycle + 62000);
+    index = add_burst(start, 40, 7, 3, 1, 20, REJECTED);
+    bursts[index].stream_after = int'(cycle) + 40000;
+    void'(add_burst(start + 3000, 16, 7, 3, 500, 8, SENT));
+    plan_returns(0, bursts.size() - 1);
+    wait_descriptor(index);
+    taken = cycle;
+    expect_invalid("the descriptor", 1);
+    while (cycle < taken + 20000) begin
+      @(posedge core_clk);
+    end
+    coef_valid[7] = 1'b1;
+    wait_stream(index);
+    repeat (20) @(posedge core_clk);
+    reg_check(12'h10C, 32'd1);
+    reg_check(12'h108, 32'd0);
+    run_until_done(200);
+  endtask
+
+  // Modem reset while a rejected head waits for the last beat of its stream
+  task automatic test_invalid_reset();
+    int index;
+    int resume;
+    index = add_burst(time_at(cycle + 20000), 40, 0, 25, 1, 20, REJECTED);
+    bursts[index].hold_last = 1'b1;
+    wait_descriptor(index);
+    expect_invalid("the descriptor", 1);
+    repeat (500) @(posedge core_clk);
+    if (stream_next != index || handshakes != 19) begin
+      fail($sformatf("stream at burst %0d after %0d beats, not waiting for its last beat", stream_next, handshakes));
+    end
+
+    // counted once, at the head
+    resume = bursts.size();
+    void'(add_sent(time_at(cycle + 3000), 30));
+    modem_reset(40.0, resume);
+    plan_returns(resume, bursts.size() - 1);
+    run_until_done(200);
+    check_counters();
+  endtask
+
   // Register map and events
   task automatic test_regs();
     logic [31:0] value;
@@ -1244,6 +1383,10 @@ module tb_burst_buf;
       "longshort": test_longshort();
       "late": test_late();
       "invalid": test_invalid();
+      "invalid_held": test_invalid_held();
+      "invalid_early": test_invalid_early();
+      "invalid_set": test_invalid_set();
+      "invalid_reset": test_invalid_reset();
       "inhibit": test_inhibit();
       "regs": test_regs();
       "backpressure": test_backpressure();

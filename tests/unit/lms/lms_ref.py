@@ -32,11 +32,12 @@ def loopback(dac_i, dac_q, matrix, offset):
 
 
 def capture(timeline, arm_cycle, zone, delta):
-    """Pairs of the capture, or None when a reference misses dac_burst.
+    """Pairs of the capture, or None when a reference comes after the end of its burst.
 
-    A cycle's loopback is the value at the pins in that cycle, sampled at
-    the edge that ends it, and its DAC sample is the one driven from the
-    edge that starts it.
+    The burst ends where dac_burst falls or where the next burst's first
+    sample follows it back to back. A cycle's loopback is the value at the
+    pins in that cycle, sampled at the edge that ends it, and its DAC
+    sample is the one driven from the edge that starts it.
     """
     c0 = None
     for n in range(arm_cycle + 1, len(timeline)):
@@ -46,12 +47,15 @@ def capture(timeline, arm_cycle, zone, delta):
             break
     if c0 is None:
         raise ValueError("no burst of the zone after arming")
+    end = c0 + 1
+    while timeline[end]["burst"] and not timeline[end]["first"]:
+        end += 1
     pairs = []
     n = c0 + delta
     while len(pairs) < PAIRS:
         if timeline[n]["lb_valid"]:
             ref = timeline[n - delta]
-            if not ref["burst"]:
+            if n - delta >= end:
                 return c0, None
             pairs.append((ref["i"], ref["q"], timeline[n]["lb_i"], timeline[n]["lb_q"]))
         n += 1
@@ -107,6 +111,15 @@ CASES = {
     # a step far too large: errors and weights run into their saturation
     "saturate": dict(delta=3, path=3, variant=1, shift=1, passes=1, length=2200, zone=2,
                      entry=(-32768, 32767, 32767, -32768, -32768, 32767)),
+    # back-to-back bursts after and before the captured one
+    "back_to_back_zone": dict(delta=2, path=2, variant=0, shift=10, passes=1, length=1992, zone=13,
+                              next_zone=6, next_length=3648),
+    "back_to_back_same": dict(delta=2, path=2, variant=0, shift=10, passes=1, length=1993, zone=13,
+                              next_zone=13, next_length=3648),
+    "back_to_back_fits": dict(delta=8, path=8, variant=0, shift=9, passes=1, length=2047, zone=9,
+                              next_zone=9, next_length=600),
+    "back_to_back_start": dict(delta=5, path=5, variant=1, shift=9, passes=1, length=2200, zone=11,
+                               before_zone=4, before_length=30),
 }
 
 
@@ -120,6 +133,8 @@ def build(name, seed):
     arm_cycle = 20 if cfg["zone"] != 1 else 100
     start = 200 + rng.randrange(0, 7)
     bursts = [(60, 1, 100), (start, cfg["zone"], cfg["length"])]
+    if "before_zone" in cfg:
+        bursts.insert(1, (start - cfg["before_length"], cfg["before_zone"], cfg["before_length"]))
     if "next_zone" in cfg:
         bursts.append((start + cfg["length"], cfg["next_zone"], cfg["next_length"]))
     # a burst of another zone and then a later burst of the zone after the capture

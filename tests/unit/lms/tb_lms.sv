@@ -375,6 +375,9 @@ module tb_lms;
     if (outcome == 1 && (!saw_adapting || !saw_copy)) begin
       fail("adaptation or copy not seen");
     end
+    if (outcome != 1 && (saw_adapting || saw_copy)) begin
+      fail("a failed capture seen adapting or copying");
+    end
 
     // outcome
     rd(12'h410, 32'(outcome), 1'b0);
