@@ -4,11 +4,8 @@ Vacaville-TXF interface specification
 This is what the block does as seen at its ports and registers. The
 reference model (``model/``) and the testbench are written from it, and
 every number that verification needs is given here once. Figures are for
-``LANES = 8`` unless a formula is given. This is release 1.3. Release 1.1
-added the transmit inhibit (``TX_CTRL``) to release 1.0. Release 1.2
-changes nothing that the ports and registers show, and release 1.3 adds a
-second speed grade with core_clk at 1.6 GHz on the same ports and
-registers.
+``LANES = 8`` unless a formula is given. The two speed grades, with
+core_clk at 1.4 GHz and at 1.6 GHz, have the same ports and registers.
 
 Notation
 --------
@@ -201,9 +198,9 @@ Burst timing
 Release
 ~~~~~~~
 
-The head burst is released at the edge at which ``net_time`` sampled at
-the port equals its start time, provided that its stream burst has fully
-arrived, the previous burst's drain has ended and the transmit inhibit
+The head burst is released at its start edge, the edge at which
+``net_time`` sampled at the port equals its start time, provided that its
+stream burst has fully arrived, the previous burst's drain has ended and the transmit inhibit
 (``TX_CTRL.inhibit``) is 0 for that edge. If any of these is missing at
 that edge, or the start time is already past (``start - net_time``, as a
 signed 32-bit number, is negative) when the descriptor reaches the head,
@@ -211,22 +208,108 @@ the burst is late. A late burst is dropped with its symbols,
 ``LATE_COUNT`` counts it and ``SCHED_EVENTS.late`` is set.
 
 A descriptor is judged in this order. It is late on arrival if its start
-time is already past at the edge at which it reaches the head (a start
-time equal to that edge's ``net_time`` is released, not late). It is
-rejected as soon as its fields are out of range, its set is not valid, or
-its stream burst is complete with another length. Otherwise it is
-released, or found late, at its start time. A rejected or late head
-whose stream burst has arrived is replaced by the next descriptor in the
-following cycle. Up to six descriptors are taken before ``desc_ready``
-falls. An overlong stream burst ends at its ``sym_tlast``, and the next
-stream burst starts with the following beat.
+time is already past at the edge at which it reaches the head, its
+arrival edge (a start time equal to that edge's ``net_time`` is released,
+not late). It is rejected as soon as its fields are out of range or its
+set is not valid, and once its stream burst is complete with another
+length. Otherwise it is released, or found late, at its start time. An
+overlong stream burst ends at its ``sym_tlast``, and the next stream
+burst starts with the following beat.
+
+A rejected or late head is replaced once its stream burst has arrived.
+The next descriptor, if it has been taken by then, reaches the head at
+the edge after the latest of three edges: the edge after the old head's
+arrival edge, the old head's start edge if it was found late there, and
+the edge from which the old head's stream burst counts as arrived
+(*Arrival*). With the old head's stream burst there, the descriptor
+after a head that waited and was found late at its start edge can
+therefore be released from the edge after that start edge on, and the
+descriptor after a head that was late on arrival, or rejected for a
+field or its set, from the second edge after that head's arrival edge.
+
+While the head waits, six descriptors, the head among them, are taken,
+and ``desc_ready`` then stays low until the head leaves. Depending on the
+phase of the clocks, ``desc_ready`` can also be low for a single mdm_clk
+cycle after the fourth.
+
+Arrival
+~~~~~~~
+
+Descriptors and stream bursts cross from mdm_clk to core_clk. Number the
+core_clk edges after the mdm_clk edge that accepts a descriptor, or the
+last beat (``sym_tlast``) of a stream burst, from 1. A descriptor reaches
+the head of an empty queue at edge ``j + 3``, which is its arrival edge,
+and a stream burst counts as arrived for the releases from edge ``j' +
+2`` on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - descriptor
+     - stream burst
+   * - modem side, FIFO write pointer or the bank's done toggle
+     - the accepting edge (mdm_clk)
+     - the next mdm_clk edge
+   * - synchronizer, first flop
+     - core_clk edge ``j``, 1 or 2
+     - ``j'``, the first or second core_clk edge after that mdm_clk edge
+   * - synchronizer, second flop
+     - ``j + 1``
+     - ``j' + 1``
+   * - FIFO fill, or the bank's burst information
+     - ``j + 2``
+     - ``j' + 2``
+   * - prefetch slot, or burst complete in the scheduler
+     - ``j + 3``
+     - ``j' + 3``
+
+As in *Transmit inhibit*, each synchronizer samples a value at its first
+edge when the value settles before it and at the second edge otherwise,
+because the crossing is constrained to one core_clk period. The release
+of edge ``k`` is decided in the cycle after edge ``k + 1``, from a start
+time compare against a descriptor loaded at edge ``k`` at the latest and
+from a burst completed at edge ``k + 1`` at the latest. This gives ``k >=
+j + 3`` and ``k >= j' + 2``. One mdm_clk cycle (2.857 ns) holds 4.0
+core_clk cycles at 1.4 GHz and 4.57 at 1.6 GHz, which sets the latest
+``j'``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.4 GHz
+     - 1.6 GHz
+   * - core_clk edges in the mdm_clk cycle after the last beat
+     - 4
+     - 4 or 5
+   * - arrival edge of a descriptor, at the latest
+     - edge 5
+     - edge 5
+   * - ``j'`` of a last beat, at the latest
+     - edge 6
+     - edge 7
+   * - first release edge of a stream burst, at the latest
+     - edge 8
+     - edge 9
+   * - accept the descriptor at least
+     - 5 cycles (3.6 ns) before the start edge
+     - 5 cycles (3.1 ns) before the start edge
+   * - accept the last beat at least
+     - 8 cycles (5.7 ns) before the start edge
+     - 9 cycles (5.6 ns) before the start edge
+
+These hold when no earlier descriptor or stream burst is still waiting.
+A burst whose descriptor arrives after its start edge is late on
+arrival, and one whose stream burst has not arrived at its start edge is
+late.
 
 Transmit inhibit
 ~~~~~~~~~~~~~~~~
 
 A VSAT terminal must stop transmitting when the hub tells it to, or when
-it loses the forward link. Software does this with ``TX_CTRL.inhibit``
-(added in release 1.1). While it is 1 no burst is released. A head burst
+it loses the forward link. Software does this with ``TX_CTRL.inhibit``.
+While it is 1 no burst is released. A head burst
 whose release edge comes while inhibit is 1 is late, and it is dropped
 with its symbols, counted in ``LATE_COUNT`` and flagged in
 ``SCHED_EVENTS.late`` like any other late burst. A burst released earlier
@@ -283,20 +366,17 @@ one period of the grade's own core_clk, and every later stage counts
 core_clk edges, so nothing in it depends on the ratio of the two clocks.
 
 The shortest inhibit that APB allows is a write of 1 followed at once by
-a write of 0. A transfer to the scheduler page completes at the fourth
-apb_clk edge after its setup edge (three wait states) at both grades.
-Its response toggle leaves the core at edge ``j + 6``, at most 8 core_clk
-cycles after the setup edge, and is therefore sampled at the next apb_clk
-edge. Two synchronizer edges and the registered ``apb_pready`` follow.
-The second setup edge is then five apb_clk cycles (50 ns) after the
-first, which is ``M`` core_clk cycles at the nominal ratio of the clocks
-(10 ns / 0.7143 ns = 14 at 1.4 GHz and 10 ns / 0.625 ns = 16 at 1.6 GHz,
-so ``M`` is 70 and 80). With ``j1`` and ``j2`` the two writes' ``j``,
-inhibit is 1 for ``M + j2 - j1`` cycles, exactly ``M`` when both writes
-cross alike. Counted from the first setup edge, the window gives the
-first write to the releases from edge ``j1 + 3`` on and the second to
-those from edge ``M + j2 + 3`` on, so the releases at edges ``j1 + 3`` to
-``M + j2 + 2`` are inhibited.
+a write of 0. A transfer to the scheduler page has three wait states at
+both grades (*Access timing*), so it completes at the fourth apb_clk edge
+after its setup edge, and the second setup edge is five apb_clk cycles
+(50 ns) after the first. This is ``M`` core_clk cycles at the nominal
+ratio of the clocks (10 ns / 0.7143 ns = 14 at 1.4 GHz and 10 ns / 0.625
+ns = 16 at 1.6 GHz, so ``M`` is 70 and 80). With ``j1`` and ``j2`` the
+two writes' ``j``, inhibit is 1 for ``M + j2 - j1`` cycles, exactly ``M``
+when both writes cross alike. Counted from the first setup edge, the
+window gives the first write to the releases from edge ``j1 + 3`` on and
+the second to those from edge ``M + j2 + 3`` on, so the releases at edges
+``j1 + 3`` to ``M + j2 + 2`` are inhibited.
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +384,6 @@ those from edge ``M + j2 + 3`` on, so the releases at edges ``j1 + 3`` to
    * - figure
      - 1.4 GHz
      - 1.6 GHz
-   * - response toggle after the setup edge, at most
-     - 8 cycles (5.7 ns)
-     - 8 cycles (5.0 ns)
    * - second setup edge after the first, ``M``
      - 70 cycles
      - 80 cycles
@@ -323,9 +400,6 @@ those from edge ``M + j2 + 3`` on, so the releases at edges ``j1 + 3`` to
      - edges 3 and 75
      - edges 3 and 85
 
-An earlier version of this text ended the releases inhibited in every case
-at edge 72 at 1.4 GHz. The window above gives 73, one edge later.
-
 Slots and drain
 ~~~~~~~~~~~~~~~
 
@@ -340,9 +414,28 @@ DAC latency
 
 Sample ``m`` of a burst appears on ``dac_i``/``dac_q`` in cycle ``R + L +
 m``, where ``R`` is the release edge and ``L`` is the release-to-DAC
-latency, 73 cycles at 8 lanes and at both grades: ``dac_burst`` is first
-sampled high at the 73rd edge after the edge that samples ``net_time``
-equal to the start time. ``dac_burst`` is high for ``0 <= m < (N + D) * S``. Outside bursts ``dac_i``, ``dac_q`` and ``dac_burst`` are zero.
+latency. ``dac_burst`` is first sampled high at the ``L``-th edge after
+the edge that samples ``net_time`` equal to the start time. ``dac_burst``
+is high for ``0 <= m < (N + D) * S``. Outside bursts ``dac_i``, ``dac_q``
+and ``dac_burst`` are zero.
+
+``L = LANES + 3T + 47``, the same at both grades. From the release edge it
+takes 5 cycles to the first slot strobe, ``LANES + T + 12`` through the
+mask filter, ``2T + 23`` through the resampler and 6 through the
+corrector to the DAC port register, and ``dac_burst`` is sampled at the
+edge after that register is loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - 4
+     - 8
+     - 12
+   * - ``L`` (cycles)
+     - 87
+     - 73
+     - 71
 
 Signal chain
 ------------
@@ -455,12 +548,14 @@ into the spare slot. After all 48 words (four macros, 12 words) write
 ``COEF_COMMIT`` with the set. The commit swaps the set's map entry with
 the spare at the first cycle in which no burst with that set is playing
 or draining. A burst released in that same cycle does not hold the commit
-back, and it uses the new set. The set is
-valid from then on.
+back, and it uses the new set. The set is valid from then on.
 
-While a commit is pending, writes to ``COEF_DATA*``, ``COEF_WRITE`` and
-``COEF_COMMIT`` end with PSLVERR and change nothing. A commit while a
-word write is still in progress waits for it.
+Each ``COEF_WRITE`` writes the holding word as it stood at that write.
+The word write is done within a few cycles, before the next APB access
+can reach the store, so every later access finds it done (``COEF_STATUS``
+bit 1 is 0) and a commit never waits for it. While a commit is pending,
+writes to ``COEF_DATA*``, ``COEF_WRITE`` and ``COEF_COMMIT`` end with
+PSLVERR and change nothing.
 
 Corrector zones
 ---------------
@@ -532,10 +627,12 @@ A read returns zero in unused bits, and a write-only register reads as
 zero. After a core reset every register is zero unless stated otherwise;
 with ``LMS_CTRL`` at zero an armed capture runs no pass and copies the
 zone's entry back unchanged. ``CAP_DATA`` returns the macro's contents,
-which are undefined before the first capture. An access ends with PSLVERR, and a
-write then changes nothing, for an unmapped address, a write to a
-read-only register, a write with ``apb_pstrb`` other than ``4'b1111``, a
-core domain in reset, and the cases named for each register.
+which are undefined before the first capture. An access ends with
+PSLVERR, and a write then changes nothing, for an unmapped address, a
+write to a read-only register, a write with ``apb_pstrb`` other than
+``4'b1111``, a core domain in reset, and the cases named for each
+register. An address that the table does not list is unmapped, and so is
+an address whose bits ``[1:0]`` are not 0.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +648,7 @@ core domain in reset, and the cases named for each register.
    * - 0x100
      - SCHED_STATUS
      - RO
-     - [0] burst active (released or draining), [1] link locked after a core reset, [2] head descriptor waiting
+     - [0] burst active, high for the ``(N + D) * S`` cycles of the burst's slots, from the fifth edge after its release edge until its drain ends, [1] link locked after a core reset (*Resets*), [2] a head descriptor waits to be judged, neither released nor found late or rejected
    * - 0x104
      - SCHED_EVENTS
      - R/W1C
@@ -571,7 +668,7 @@ core domain in reset, and the cases named for each register.
    * - 0x114
      - TX_CTRL
      - RW
-     - [0] inhibit, no burst is released while 1 (added in release 1.1)
+     - [0] inhibit, no burst is released while 1
    * - 0x200 to 0x20C
      - COEF_DATA0 to 3
      - RW
@@ -649,6 +746,70 @@ core domain in reset, and the cases named for each register.
      - RO
      - [13:0] I, [29:16] Q of the selected sample; PSLVERR while busy
 
+Access timing
+~~~~~~~~~~~~~
+
+An access to a core register crosses to core_clk, runs along the
+register bus to its unit and back, and its response toggle crosses back
+to apb_clk. With the core_clk edges numbered from the setup edge and
+``j`` as in *Transmit inhibit*, the toggle leaves the core at edge ``j +
+K``, at most ``K + 2`` cycles after the setup edge, and the crossing adds
+at most one core_clk period. The apb_clk edge that first samples it is
+followed by two synchronizer edges and the registered ``apb_pready``. The
+transfer therefore has three wait states when the toggle is sampled at
+the first apb_clk edge after the setup edge (10 ns later) and four when
+it is sampled at the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - ``K``
+     - toggle leaves, at most (1.4 GHz)
+     - toggle leaves, at most (1.6 GHz)
+     - wait states
+   * - ``ID`` read, and every access that ends with PSLVERR for its address or strobes alone (page 0 other than an ``ID`` read, 0x500 and above, bits ``[1:0]`` not 0, ``apb_pstrb``)
+     - 5
+     - 5.0 ns
+     - 4.4 ns
+     - 3
+   * - scheduler, 0x100 to 0x1FF
+     - 6
+     - 5.7 ns
+     - 5.0 ns
+     - 3
+   * - coefficient store, 0x200 to 0x2FF
+     - 9
+     - 7.9 ns
+     - 6.9 ns
+     - 3
+   * - corrector and LMS engine, 0x300 to 0x4FF
+     - 11
+     - 9.3 ns
+     - 8.1 ns
+     - 3 or 4 at 1.4 GHz, 3 at 1.6 GHz
+   * - read of ``CAP_DATA`` while the engine is not busy
+     - 13
+     - 10.7 ns
+     - 9.4 ns
+     - 3 or 4
+
+Four wait states need the toggle to reach the APB side after that first
+edge, at most ``K + 3`` core_clk cycles after the setup edge. That is
+possible at 1.4 GHz from ``K = 11`` on and at 1.6 GHz only at ``K = 13``.
+No unit holds an access back for other work. While the core is in reset
+an access ends in its first access cycle (*Resets*).
+
+Apart from ``TX_CTRL``, whose window is given in *Transmit inhibit*, a
+write takes effect at one core_clk edge between its setup edge and its
+completion. After a write to ``COEF_COMMIT`` or ``ZONE_COMMIT`` the
+commit or copy is pending from that edge on, and after a write to
+``LMS_CMD`` the capture is armed. A release, a burst's first DAC sample
+or an event that falls between the setup edge and the completion may
+come before or after that edge, and either order is allowed. An event
+set in the cycle of its write-one-to-clear stays set, in ``SCHED_EVENTS``
+and in ``LMS_EVENTS``.
+
 Resets
 ------
 
@@ -659,10 +820,15 @@ and the crossing state on both sides of its crossings, and nothing else.
   coefficient map and valid bits, zone entries, LMS state and counters.
   The coefficient macros keep their contents, but every set must be
   loaded again. The descriptor FIFO, the burst buffer's ownership and the
-  APB bridge are cleared on both sides. Afterwards ``sym_tready`` and
-  ``desc_ready`` stay low, and ``SCHED_STATUS.link_locked`` is set, until
-  ``mdm_rst_n`` has been asserted too. APB accesses end at once with
-  PSLVERR while the core is in reset.
+  APB bridge are cleared on both sides. APB accesses end at once with
+  PSLVERR while the core is in reset. A core reset can lock the modem
+  links. While the lock is set, ``sym_tready`` and ``desc_ready`` stay low
+  and ``SCHED_STATUS.link_locked`` is 1. The lock is set when
+  ``core_rst_n`` is asserted while ``mdm_rst_n`` is high, and cleared
+  whenever ``mdm_rst_n`` is asserted, so a modem reset that is asserted
+  together with a core reset, or overlaps it, leaves the links open. A
+  core reset asserted within four mdm_clk edges after ``mdm_rst_n``
+  rises may set the lock or not.
 * ``mdm_rst_n`` clears the modem side. A burst that is playing continues
   with zero symbols for the rest of its ``N + D`` slots, queued bursts and
   descriptors are dropped without being counted, and ownership of every

@@ -173,14 +173,9 @@ Where the specification leaves room, the bench takes these readings:
 
 * A port "closes within three edges" of a reset behind it, so no
   handshake may complete at the third edge or later.
-* After a core reset the modem links open once ``mdm_rst_n`` has been
-  asserted at any time since the core reset began, so all three resets
-  together need no second modem reset.
 * A set commit applies in the cycle in which the last burst of the set
   ends its drain, and a burst of the set released in that cycle uses the
   new contents, as the case files expect.
-* Reading a write-only register ends OKAY and returns zero, and an
-  address outside the map, above 0x0FFF included, ends with PSLVERR.
 * A burst cut by a modem reset must equal the model's output with its
   symbols replaced by zeros from some slot on, found near the first
   differing sample.
@@ -189,8 +184,6 @@ Where the specification leaves room, the bench takes these readings:
   falls or where a back-to-back burst of any zone begins. Loopback
   samples that are still taken after the burst has ended do not make it
   fail.
-* "Up to six descriptors" is the depth of the queue, so with no burst
-  released exactly six are taken before ``desc_ready`` falls.
 * ``CAP_DATA`` returns the macros' contents, so a failed capture leaves
   every pair it did not reach as the last complete capture wrote it. A
   capture takes at most one reference every second sample of its burst,
