@@ -153,7 +153,8 @@ Lane counts
 -----------
 
 The RTL elaborates at 4, 8 and 12 lanes, which the top-level unit test
-checks by linting the top at each. Every rate of the data path counts
+checks by linting the top at each. The specification also accepts 3 and
+6 lanes, which are not built (design plan, "Sizing"). Every rate of the data path counts
 core_clk cycles and a symbol takes ``192 / LANES`` of them, so the lane
 count sets the symbol rate, while the Farrow output stays at 350 MS/s and
 the DAC at 1.4 GS/s. The mask and every level are in symbol rates,

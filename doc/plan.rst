@@ -19,9 +19,17 @@ Sizing
 ------
 
 ``LANES`` is the number of complex multiply-accumulate lanes of the mask
-filter. The RTL elaborates at 4, 8 and 12, the values that divide both
-the 192 taps and the four coefficient macros evenly, and the top level
-rejects any other value at elaboration. The lane count also sets the
+filter. The specification accepts 3 to 12 lanes, and of these the counts
+that divide the 192 taps, and so give a whole slot length, are 3, 4, 6, 8
+and 12. The RTL elaborates only at 4, 8 and 12, and the top level rejects
+any other value at elaboration, so the required range is not met: 3 and 6
+lanes are not built. The cause is the coefficient store. Each lane reads
+one macro, ``G = LANES / 4`` lanes a macro, and a macro then holds 48
+coefficients of every set. At 3 or 6 lanes the lanes cannot be shared
+out evenly, and a macro that serves one or two whole lanes would have to
+hold 64 coefficients of every set, 16 words of each of the 21 slots, or
+336 words of its 256. Those counts need a store in which a lane reads
+from more than one macro. The lane count also sets the
 symbol rate against the fixed Farrow and DAC rates, so a lane count is
 supported only where the present filters meet the emission mask.
 "Vacaville-TXF filter design", section "Lane counts", shows that they

@@ -39,6 +39,7 @@ estimates.
 | core aspect, 5:1 / 1.9 to 2.1 | 5.0:1 | 2.004:1 |
 | utilization at the start, 62% / at least 70% | 62.5% | 70.2% |
 | SLVT, at most 32% of cells | 17.4% | 9.4% (8,776 of 92,923) |
+| lane counts accepted, 3 to 12 | 4, 8 and 12 only; 3 and 6 not built (missed) | the same |
 | about 85,000 instances, 16 SRAMs | 81,797 synthesized, 94,436 placed | 81,797 synthesized, 92,923 placed |
 | core_clk skew over all sinks, at most 22 ps (SS / FF) | 14.1 / 15.5 ps | 13.6 / 12.9 ps |
 | coverage of lines and branches, at least 90% | 100%, 99.3% | the same |
@@ -62,6 +63,7 @@ outline (`flow/`), the sign-off configurations (`signoff/`) and the
 hand-off views with their read-back. Open or thin, each in the document
 that carries it:
 
+* The lane count is met only in part: the RTL elaborates at 4, 8 and 12 lanes, and 3 and 6, which also divide the 192 taps, are not built, because each lane reads one coefficient macro and those counts need lanes that read from several (design plan, "Sizing").
 * The compact starts at 70.2% by the target check's count, 0.2 points over the bar (design plan, "Release 2.0: a compact outline").
 * The compact's core_clk insertion is 272.7 ps against the plan's expected 220 to 260 ps (design plan, "Release 2.0: a compact outline").
 * The compact's pin plan was not laid out against the second chip's floorplan (integration notes, "Compact outline (release 2.0)").
