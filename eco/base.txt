@@ -1,3 +1,3 @@
-# Signed-off base of release 1.3: the commit whose make signoff signed it off, and its final DEF
-commit 210421e
-final_def_sha256 85c859ab4bfba98712b24b74dc3b9606376e325778426eed8f5750d7722f230d
+# Signed-off base of release 2.1: the commit that holds its RTL and flow, and its final DEF
+commit f45c0e4
+final_def_sha256 6ef085431eb8086926959120fc7edb389b9265c1f10c75bf316b2b9142654ad0
