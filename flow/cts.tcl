@@ -296,6 +296,36 @@ dict for {name entry} $sram_buffers {
         [[[$gate findITerm CLK] getNet] getName] [lindex [dict get $settled $name] 0] [lindex [dict get $first $name] 0]]
 }
 
+# Tree buffers left without loads
+# A gate moved to another net can leave the tree buffer that drove it with nothing to drive, and such a buffer
+# would only load its parent and burn power. These buffers are removed from the leaves up.
+proc has_load {net} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] in {INPUT INOUT}} { return 1 }
+    }
+    return 0
+}
+
+set removed {}
+while 1 {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || ![has_load $output]} { lappend idle $inst }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+        set output [[$inst findITerm Y] getNet]
+        lappend removed [$inst getName]
+        foreach iterm [$inst getITerms] { $iterm disconnect }
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    }
+}
+puts "tree buffers without loads removed: [llength $removed] [lrange $removed 0 9]"
+
 # Constraints against the built trees
 # The port budgets count from each clock's mean arrival, which exists only now.
 set ::clock_tree_built 1
