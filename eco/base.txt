@@ -1,3 +1,3 @@
 # Signed-off base of release 2.1: the commit that holds its RTL and flow, and its final DEF
-commit f45c0e4
-final_def_sha256 6ef085431eb8086926959120fc7edb389b9265c1f10c75bf316b2b9142654ad0
+commit e9355f0
+final_def_sha256 bcdd19fbedc37250c1bb52994e767fef7135a7bae3ba8d4d8600677ff91af443
