@@ -12,45 +12,46 @@ derived in the design plan.
 .. figures: run
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
 
-The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 9113c05, 2026-12-27, at 1400 MHz and 1600 MHz.
+The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 6177ed0, 2026-12-27, at 1400 MHz and 1600 MHz.
 
 .. end figures
 
-Commit 9113c05 is release 2.0's, whose release run rebuilt the strip's
-final DEF of release 1.3 byte for byte, so every figure of the strip in
-these notes is release 1.3's as well; the tables came out equal to those
-read back at release 1.3. The compact outline has a section of its own.
+Commit 6177ed0 is release 2.1's, whose release run laid out both
+outlines from an empty ``build/``, so these tables are release 2.1's. The
+compact outline has a section of its own.
 
-Release 1.3
------------
+Speed grades
+------------
 
-Release 1.3 signs the block off at two speed grades: core_clk at 1.4 GHz
+The block is signed off at two speed grades: core_clk at 1.4 GHz
 (714.3 ps), the specification's, and at 1.6 GHz (625 ps) for a DAC that
 samples at 1.6 GS/s. mdm_clk and apb_clk are the same at both. One
 layout, closed at 625 ps, and one set of views serve both, and only the
 SDC files differ between the grades ("Views"). The pins, their layers and
 shapes, the ports and registers, the set of Liberty arcs and the outline
-are those of release 1.1, as in release 1.2, and the RTL is release
-1.2's. Every mask is made again, because the layout was closed anew.
+are those of release 1.1. Release 2.1 mends the RTL in two places that
+the ports show (the LMS capture at a back-to-back burst and the
+descriptor checks, interface specification, "Capture" and "Release"), so
+every mask of both outlines is made again.
 
-.. list-table:: Both grades on release 1.3's layout (release run)
+.. list-table:: Both grades on the strip's layout (release 2.1's release run)
    :header-rows: 1
 
    * - figure
      - 1.4 GHz
      - 1.6 GHz
    * - setup at SS, 5% OCV
-     - +68.6 ps
-     - +24.1 ps
+     - +72.1 ps
+     - +25.7 ps
    * - hold at SS / TT / FF, both modes
-     - +29.6 / +19.4 / +13.0 ps
-     - +29.6 / +19.4 / +13.0 ps
+     - +29.3 / +19.5 / +12.8 ps
+     - +29.3 / +19.5 / +12.8 ps
    * - power on the workload (estimate)
-     - 77.4 mW
-     - 80.9 mW
+     - 77.7 mW
+     - 81.2 mW
    * - block's own static drop, worst rail (estimate)
+     - 5.3 mV, 0.76%
      - 5.8 mV, 0.82%
-     - 6.2 mV, 0.89%
 
 Compact outline (release 2.0)
 -----------------------------
@@ -79,9 +80,15 @@ compact's pin table (``flow/pins_compact.tsv``).
 .. figures: compact_run
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
 
-The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 9113c05, 2026-12-27, at 1400 MHz and 1600 MHz.
+The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 6177ed0, 2026-12-27, at 1400 MHz and 1600 MHz.
 
 .. end figures
+
+The compact's read-back at that commit failed at both grades on one
+port: its views read ``apb_pslverr``'s setup at SS 15.1 ps worse than
+flat timing (+4,267.6 against +4,282.7 ps), past the read-back's bound of
+14 ps ("Views"). Every other item passed, and the tables below are that
+read-back's.
 
 **Outline and pins.** The edges keep their roles: the modem links and
 ``mdm_clk`` on the north edge on M5, APB, ``net_time``, scan and
@@ -296,17 +303,16 @@ stated figure):
      - VSS
      - left to the chip's grid, VDD / VSS
    * - 1.4 GHz
-     - 6.92 mV, 0.99%
-     - 7.08 mV, 1.01%
-     - 14.1 / 13.9 mV
+     - 6.80 mV, 0.97%
+     - 6.81 mV, 0.97%
+     - 14.2 / 14.2 mV
    * - 1.6 GHz
-     - 7.22 mV, 1.03%
-     - 7.37 mV, 1.05%
-     - 13.8 / 13.6 mV
+     - 7.09 mV, 1.01%
+     - 7.09 mV, 1.01%
+     - 13.9 / 13.9 mV
 
-The figures come from the compact configurations' ``--record`` runs on
-the released layout (``runs/2026-12-26_release_2_0.rst`` gives the
-release run's).
+The figures come from release 2.1's release run
+(``runs/2026-12-27_release_2_1.rst``).
 
 The design share of the block's own drop at the 1.6 GHz grade is 15 mV
 (2.14% of 0.7 V), which leaves the second chip at least 6 mV of the
@@ -332,58 +338,58 @@ count from each clock's mean arrival at the registers in the same way
      - port registers from the mean (ps)
    * - core_clk
      - SS
-     - 243.2
-     - 238.3 to 251.8
-     - 15313
-     - -3.0 to +1.3
+     - 236.5
+     - 230.3 to 248.1
+     - 15314
+     - -4.0 to +3.7
    * - core_clk
      - TT
-     - 189.3
-     - 184.0 to 196.7
-     - 15313
-     - -1.6 to +3.6
+     - 183.9
+     - 178.2 to 193.4
+     - 15314
+     - -1.9 to +4.4
    * - core_clk
      - FF
-     - 160.9
-     - 155.2 to 168.0
-     - 15313
-     - -2.0 to +5.0
+     - 156.1
+     - 150.2 to 165.0
+     - 15314
+     - -0.8 to +5.6
    * - mdm_clk
      - SS
-     - 121.1
-     - 118.8 to 122.5
+     - 118.6
+     - 117.5 to 120.0
      - 475
-     - -2.3 to +1.3
+     - -1.2 to +1.3
    * - mdm_clk
      - TT
-     - 94.2
-     - 92.6 to 95.3
+     - 93.0
+     - 91.4 to 94.8
      - 475
-     - -1.3 to +1.1
+     - -1.1 to +1.8
    * - mdm_clk
      - FF
-     - 79.8
-     - 78.7 to 80.9
+     - 79.6
+     - 77.2 to 81.7
      - 475
-     - -0.9 to +1.1
+     - -1.3 to +2.1
    * - apb_clk
      - SS
-     - 94.7
-     - 93.3 to 95.7
+     - 73.8
+     - 72.5 to 74.4
      - 98
-     - -1.4 to +1.0
+     - -1.3 to +0.5
    * - apb_clk
      - TT
-     - 76.2
-     - 74.7 to 77.3
+     - 58.6
+     - 57.3 to 59.2
      - 98
-     - -1.6 to +1.1
+     - -1.2 to +0.6
    * - apb_clk
      - FF
-     - 66.7
-     - 65.0 to 67.9
+     - 50.8
+     - 49.5 to 51.5
      - 98
-     - -1.7 to +1.3
+     - -1.3 to +0.7
 
 .. end figures
 
@@ -404,39 +410,39 @@ bounds):
      - view less flat timing (ps)
    * - 1400 MHz (714.3 ps)
      - SS
-     - +111.1 (``scan_in[*]``)
-     - +51.3 (``desc_data``)
-     - -12.1 to +0.2
+     - +91.6 (``scan_in[*]``)
+     - +52.3 (``desc_data``)
+     - -15.1 to +0.4
    * - 1400 MHz (714.3 ps)
      - TT
-     - +174.1 (``scan_out[*]``)
-     - +31.7 (``desc_data``)
-     - -8.8 to +0.8
+     - +170.0 (``scan_in[*]``)
+     - +32.0 (``desc_data``)
+     - -9.4 to +0.3
    * - 1400 MHz (714.3 ps)
      - FF
-     - +208.7 (``scan_out[*]``)
-     - +20.9 (``sym_tlast``)
-     - -6.8 to +0.4
+     - +212.9 (``scan_in[*]``)
+     - +20.7 (``desc_data``)
+     - -7.1 to +0.2
    * - 1600 MHz (625 ps)
      - SS
-     - +69.2 (``scan_in[*]``)
-     - +51.3 (``desc_data``)
-     - -12.1 to +0.2
+     - +49.7 (``scan_in[*]``)
+     - +52.3 (``desc_data``)
+     - -15.1 to +0.4
    * - 1600 MHz (625 ps)
      - TT
-     - +132.2 (``scan_out[*]``)
-     - +31.7 (``desc_data``)
-     - -8.8 to +0.8
+     - +128.2 (``scan_in[*]``)
+     - +32.0 (``desc_data``)
+     - -9.4 to +0.3
    * - 1600 MHz (625 ps)
      - FF
-     - +166.8 (``scan_out[*]``)
-     - +20.9 (``sym_tlast``)
-     - -6.8 to +0.4
+     - +171.0 (``scan_in[*]``)
+     - +20.7 (``desc_data``)
+     - -7.1 to +0.2
 
 .. end figures
 
-**Power.** At the workload the compact block draws 77.2 mW at 1.4 GHz and
-80.7 mW at 1.6 GHz (estimates), against the strip's 77.4 and 80.9 mW; the
+**Power.** At the workload the compact block draws 77.3 mW at 1.4 GHz and
+80.8 mW at 1.6 GHz (estimates), against the strip's 77.7 and 81.2 mW; the
 SRAMs take about 42 mW of it, 36 mW their stated power. That is about 110
 and 115 mA on each rail.
 
@@ -502,7 +508,7 @@ same.
      - ``scan_out[8]``
    * - 9
      - core_clk
-     - 1090
+     - 1091
      - ``scan_in[9]``
      - ``scan_out[9]``
    * - 10
@@ -639,9 +645,12 @@ A3 of an AO32, which then falls 11.8 ps sooner at SS, so the views' hold
 and setup at the modem inputs read up to 13.5 ps worse than flat timing
 at SS (9.8 at TT, 7.5 at FF) in release 1.1's views, against 12.9 in
 release 1.0's. That costs the chip margin only, and leaves 0.5 ps under
-the read-back's bound. In release 2.0's views the ports read at most
-10.9 ps (strip) and 12.1 ps (compact) worse than flat timing at SS
-("Port budgets" and the compact outline's section). Views
+the read-back's bound. In release 2.1's views the strip's ports read at
+most 10.8 ps worse than flat timing at SS ("Port budgets"). The
+compact's read at most 15.1 ps worse, at ``apb_pslverr``, so its
+read-back fails there at both grades, and the cause was not traced. The
+port has 4.27 ns of setup slack at SS, so the chip loses no margin that
+matters, but the compact's views are not signed off. Views
 written without the effect agree with flat timing within 1 ps at every
 port and corner. ``make check_handoff_demo`` runs it on a copy with one pin moved
 to M3, another moved 0.192 um along its edge and one setup arc removed,
@@ -865,7 +874,7 @@ rail from the chip's supply to the cells. Sign-off read the block's own
 share, from the strap ends to the cells, fed at both ends of every strap
 0.5 um inside the north and south edges, at the workload's power:
 
-.. list-table:: Block's own static drop (release 1.3's release run, estimates)
+.. list-table:: Block's own static drop (release 2.1's release run, estimates)
    :header-rows: 1
 
    * - grade
@@ -873,20 +882,21 @@ share, from the strap ends to the cells, fed at both ends of every strap
      - VSS
      - left to the chip's grid, VDD / VSS
    * - 1.4 GHz
-     - 5.76 mV, 0.82%
-     - 5.70 mV, 0.81%
-     - 15.2 / 15.3 mV
+     - 5.33 mV, 0.76%
+     - 5.24 mV, 0.75%
+     - 15.7 / 15.8 mV
    * - 1.6 GHz
-     - 6.24 mV, 0.89%
-     - 6.15 mV, 0.88%
-     - 14.8 / 14.9 mV
+     - 5.76 mV, 0.82%
+     - 5.63 mV, 0.80%
+     - 15.2 / 15.4 mV
 
 The drops add, so the chip's grid may lose at most the last column up to
-the strap ends, at the grade that the chip runs. Release 1.2 read 4.42
-and 4.25 mV, and release 1.1 11.5 and 11.9 mV. These are estimates,
+the strap ends, at the grade that the chip runs. Release 2.0 read 5.76
+and 5.70 mV at 1.4 GHz, release 1.2 4.42 and 4.25 mV, and release 1.1
+11.5 and 11.9 mV. These are estimates,
 because the SRAMs' power is their stated figure.
 
-At the workload the block draws 77.4 mW at 1.4 GHz and 80.9 mW at
+At the workload the block draws 77.7 mW at 1.4 GHz and 81.2 mW at
 1.6 GHz, of which the SRAMs take about 42 mW (36 mW of it their stated
 power; estimate), about 111 and 116 mA on each rail. Release 1.2 drew
 77.3 mW and release 1.1 145.6 mW at 1.4 GHz.
@@ -921,58 +931,58 @@ derates, in one session for each corner.
      - port registers from the mean (ps)
    * - core_clk
      - SS
-     - 281.1
-     - 276.1 to 290.3
-     - 15313
-     - -3.7 to +0.8
+     - 280.5
+     - 274.2 to 291.4
+     - 15314
+     - -4.2 to +3.1
    * - core_clk
      - TT
-     - 220.6
-     - 215.8 to 227.9
-     - 15313
-     - -0.9 to +3.1
+     - 218.2
+     - 212.5 to 227.3
+     - 15314
+     - -2.3 to +3.7
    * - core_clk
      - FF
-     - 188.6
-     - 183.4 to 198.9
-     - 15313
-     - -0.3 to +4.5
+     - 185.1
+     - 178.3 to 194.5
+     - 15314
+     - -1.4 to +5.6
    * - mdm_clk
      - SS
-     - 93.6
-     - 92.2 to 96.6
+     - 89.8
+     - 87.9 to 92.9
      - 475
-     - -1.4 to +0.9
+     - -1.8 to +2.9
    * - mdm_clk
      - TT
-     - 73.0
-     - 71.5 to 75.2
+     - 70.0
+     - 68.1 to 72.5
      - 475
-     - -1.5 to +0.8
+     - -1.9 to +2.3
    * - mdm_clk
      - FF
-     - 62.2
-     - 60.6 to 63.7
+     - 59.6
+     - 57.3 to 61.9
      - 475
-     - -1.6 to +1.1
+     - -2.3 to +1.9
    * - apb_clk
      - SS
-     - 62.9
-     - 62.1 to 63.7
+     - 73.3
+     - 70.2 to 75.8
      - 98
-     - -0.8 to +0.7
+     - -2.9 to +2.5
    * - apb_clk
      - TT
-     - 50.1
-     - 49.4 to 50.7
+     - 57.7
+     - 54.7 to 60.9
      - 98
-     - -0.7 to +0.6
+     - -2.8 to +3.2
    * - apb_clk
      - FF
-     - 43.4
-     - 42.7 to 44.0
+     - 49.7
+     - 46.7 to 53.3
      - 98
-     - -0.7 to +0.6
+     - -2.9 to +3.6
 
 .. end figures
 
@@ -1051,34 +1061,34 @@ spread of the views' slack less the slack of flat timing over all ports.
      - view less flat timing (ps)
    * - 1400 MHz (714.3 ps)
      - SS
-     - +94.3 (``scan_in[*]``)
-     - +45.4 (``sym_tdata``)
-     - -10.9 to +1.5
+     - +98.8 (``lb_i``)
+     - +46.3 (``scan_in[*]``)
+     - -10.8 to +0.2
    * - 1400 MHz (714.3 ps)
      - TT
-     - +171.5 (``scan_in[*]``)
-     - +28.7 (``sym_tdata``)
-     - -7.8 to +0.8
+     - +175.2 (``lb_i``)
+     - +28.9 (``desc_data``)
+     - -7.6 to +0.2
    * - 1400 MHz (714.3 ps)
      - FF
-     - +210.6 (``scan_in[*]``)
-     - +17.2 (``sym_tdata``)
-     - -6.1 to +0.3
+     - +213.9 (``lb_i``)
+     - +19.7 (``desc_data``)
+     - -5.9 to +0.2
    * - 1600 MHz (625 ps)
      - SS
-     - +49.9 (``net_time``)
-     - +45.4 (``sym_tdata``)
-     - -10.9 to +1.5
+     - +57.0 (``lb_i``)
+     - +46.3 (``scan_in[*]``)
+     - -10.8 to +0.2
    * - 1600 MHz (625 ps)
      - TT
-     - +129.7 (``scan_in[*]``)
-     - +28.7 (``sym_tdata``)
-     - -7.8 to +0.8
+     - +133.4 (``lb_i``)
+     - +28.9 (``desc_data``)
+     - -7.6 to +0.2
    * - 1600 MHz (625 ps)
      - FF
-     - +168.8 (``scan_in[*]``)
-     - +17.2 (``sym_tdata``)
-     - -6.1 to +0.3
+     - +172.1 (``lb_i``)
+     - +19.7 (``desc_data``)
+     - -5.9 to +0.2
 
 .. end figures
 
@@ -1175,7 +1185,7 @@ number of flops, since the scan flops have only an inverted output.
      - ``scan_out[8]``
    * - 9
      - core_clk
-     - 1090
+     - 1091
      - ``scan_in[9]``
      - ``scan_out[9]``
    * - 10
@@ -1262,6 +1272,11 @@ Releases
      - a compact 2:1 outline beside the strip, from the same netlist, at both grades; the strip's layout is release 1.3's
      - compact: all (a new layout); strip: none
      - ``runs/2026-12-26_release_2_0.rst``
+   * - 2.1
+     - 6177ed0
+     - RTL mends: an LMS capture ends at a back-to-back burst, and a descriptor with a bad field or set is rejected without waiting for its stream burst; both outlines laid out anew
+     - all, in both outlines
+     - ``runs/2026-12-27_release_2_1.rst``
 
 Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits, each from
 an empty ``build/``. For release 1.0, check out a3c7b4f and run ``make
@@ -1274,10 +1289,13 @@ release 1.2, check out cf1b4c1 and run the same target, which signs off
 the 1.4 GHz block with ``signoff/txf.toml`` and its 15 own checks; its
 final DEF is ``36b9c099...`` (``runs/2026-12-26_release_1_2.rst``).
 
-Release 1.3's strip needs no checkout of its own. ``make signoff`` on the
-current commit builds release 1.3's final DEF byte for byte (the checksum
-in ``eco/base.txt``) and signs it off under the current locked limits, as
-release 2.0's run did.
+Releases 1.3 and 2.0 are rebuilt from 9113c05, release 2.0's commit,
+whose ``make signoff`` builds release 1.3's strip byte for byte
+(``85c859ab...``) and whose ``make OUTLINE=compact signoff`` builds
+release 2.0's compact outline (``b468a624...``). ``signoff lock`` passes
+there, because the locked files have not changed since. The metal-change
+steps (design plan, "Metal changes") run on the base of ``eco/base.txt``,
+which is release 2.1's strip.
 
 The sign-off command holds the testbench and the limits to the
 specification's locked copies, which now include the 1.6 GHz grade's

@@ -1001,11 +1001,12 @@ to its DEF.
 **Clocks.** core_clk enters on the east edge; the tree builder's tree,
 the SRAM clock gates and the routed ECO's balancing are the strip's.
 mdm_clk and apb_clk keep local trees in the west region. The compact's
-core_clk insertion is 272.7 ps at SS, 38 ps under the strip's but over
-the 220 to 260 ps that the plan expected from the shorter distances: the
-tree builder's depth follows the 15,313 sinks more than the distance.
-Skew over all sinks with the SRAM clock pins is 13.6 ps at SS and 12.9 ps
-at FF, within the 22 ps bar.
+core_clk insertion is 266.1 ps at SS on release 2.1's layout (272.7 ps
+on release 2.0's), 44 ps under the strip's but over the 220 to 260 ps
+that the plan expected from the shorter distances: the tree builder's
+depth follows the 15,330 sinks more than the distance. Skew over all
+sinks with the SRAM clock pins is 17.7 ps at SS and 14.7 ps at FF, within
+the 22 ps bar.
 
 **Closure.** The compact layout is closed at 625 ps with the strip's
 flow and levers: the same netlist, SLVT only where the repair puts it (at

@@ -19,61 +19,70 @@ signal wiring left out (`make image_outlines`).
 
 ## Targets
 
-The figures come from release 2.0's sign-off run on a fresh clone of
-commit 9113c05 (`runs/2026-12-26_release_2_0.rst`). Power, the static
+The figures come from release 2.1's sign-off run on a fresh clone of
+commit 6177ed0 (`runs/2026-12-27_release_2_1.rst`). Power, the static
 drop and every SRAM path rest on the SRAMs' typical-only views and are
 estimates.
 
 | target | strip 1.4 GHz | strip 1.6 GHz | compact 1.4 GHz | compact 1.6 GHz |
 |---|---|---|---|---|
-| power on the workload, at most 80 / 86 mW | 77.4 mW | 80.9 mW | 77.2 mW | 80.7 mW |
-| core_clk setup at SS with 5% OCV, at least +20.7 / +5 ps | +68.6 ps | +24.1 ps | +86.5 ps | +25.4 ps |
-| hold at SS / TT / FF in both modes, at least 12 ps | 29.6 / 19.4 / 13.0 ps | the same | 27.2 / 18.9 / 12.9 ps | the same |
-| static IR drop, at most 3% per rail | 0.82% | 0.89% | 1.01% | 1.05% |
+| power on the workload, at most 80 / 86 mW | 77.7 mW | 81.2 mW | 77.3 mW | 80.8 mW |
+| core_clk setup at SS with 5% OCV, at least +20.7 / +5 ps | +72.1 ps | +25.7 ps | +68.1 ps | +24.8 ps |
+| hold at SS / TT / FF in both modes, at least 12 ps | 29.3 / 19.5 / 12.8 ps | the same | 28.5 / 19.2 / 13.0 ps | the same |
+| static IR drop, at most 3% per rail | 0.76% | 0.82% | 0.97% | 1.01% |
 | one symbol every 192/lanes cycles | 24 cycles, 58.3 Msym/s | 24 cycles, 66.7 Msym/s | 24 cycles, 58.3 Msym/s | 24 cycles, 66.7 Msym/s |
-| mdm_clk 350 MHz, apb_clk 100 MHz, scan shift 200 MHz | met, shift setup +1.95 ns | met | met, shift setup +1.93 ns | met |
+| mdm_clk 350 MHz, apb_clk 100 MHz, scan shift 200 MHz | met, shift setup +1.92 ns | met | met, shift setup +1.94 ns | met |
 
 | target | strip | compact |
 |---|---|---|
 | die, at most 40,308 / 36,276 um2 | 440.370 x 91.530 um, 40,307 um2 | 264.600 x 134.190 um, 35,507 um2 |
 | core aspect, 5:1 / 1.9 to 2.1 | 5.0:1 | 2.004:1 |
-| utilization at the start, 62% / at least 70% | 62.5% | 70.2% |
-| SLVT, at most 32% of cells | 17.4% | 9.4% (8,776 of 92,923) |
+| utilization at the start, 62% / at least 70% | 62.3% | 70.2% |
+| SLVT, at most 32% of cells | 17.0% (16,005 of 94,111) | 11.4% (10,609 of 93,021) |
 | lane counts accepted, 3 to 12 | 4, 8 and 12 only; 3 and 6 not built (missed) | the same |
-| about 85,000 instances, 16 SRAMs | 81,797 synthesized, 94,436 placed | 81,797 synthesized, 92,923 placed |
-| core_clk skew over all sinks, at most 22 ps (SS / FF) | 14.1 / 15.5 ps | 13.6 / 12.9 ps |
+| about 85,000 instances, 16 SRAMs | 81,578 synthesized, 94,111 placed | 81,578 synthesized, 93,021 placed |
+| core_clk skew over all sinks, at most 22 ps (SS / FF) | 17.2 / 16.3 ps | 17.7 / 14.7 ps |
 | coverage of lines and branches, at least 90% | 100%, 99.3% | the same |
 | mutants caught, at least 26 of 30 (all) and 14 of 20 (control) | 29 of 30, 18 of 20 | the same |
 | DRC and LVS, no error class beyond a stock ASAP7 block's; routing | met; routed clean | met; routed clean |
-| hand-off views read back at a top, each grade | 32 of 32 items | 32 of 32 items |
+| hand-off views read back at a top, each grade | 32 of 32 items | 31 of 32 items (missed, see status) |
 
 ## Status
 
-Signed off. On that clone, `make signoff SIGNOFF_ARGS=--release` and
-then the same with `OUTLINE=compact` gave SIGNOFF PASS in release mode
-for all four configurations, and the own checks passed (18 on the strip,
-15 on the compact). The strip's final DEF is release 1.3's byte for byte.
-The commits after 9113c05 change documents, run records, the picture
-script and the order of the landing checks, none of which the layout
-reads. Closed are the specification, plan, integration notes and review
+The strip is signed off at 6177ed0 (release 2.1), and the compact
+outline is not, by one own check. On a fresh clone of that commit,
+`make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS in release mode
+at both grades and passed the strip's 18 own checks. `make
+OUTLINE=compact signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS in
+release mode at both grades, and 13 of the compact's 15 own checks
+passed. The hand-off read-back failed at each grade on one port, where
+the compact's views read `apb_pslverr`'s setup at SS 15.1 ps worse than
+flat timing (+4,267.6 against +4,282.7 ps) against the read-back's bound
+of 14 ps. That row stands in `signoff/pending`. The commits after 6177ed0
+change documents, run records and `signoff/pending` only.
+
+Closed are the specification, plan, integration notes and review
 (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the
 RTL (`rtl/`), the testbench, unit tests and proofs (`tb/`, `tests/`), the
 constraints by mode and grade (`constraints/`), the flow for either
 outline (`flow/`), the sign-off configurations (`signoff/`) and the
-hand-off views with their read-back. Open or thin, each in the document
+strip's hand-off views with their read-back. Open or thin, each in the document
 that carries it:
 
+* The compact's views miss the read-back's bound on `apb_pslverr` by 1.1 ps at SS, not traced (integration notes, "Views").
 * The lane count is met only in part: the RTL elaborates at 4, 8 and 12 lanes, and 3 and 6, which also divide the 192 taps, are not built, because each lane reads one coefficient macro and those counts need lanes that read from several (design plan, "Sizing").
 * The compact starts at 70.2% by the target check's count, 0.2 points over the bar (design plan, "Release 2.0: a compact outline").
-* The compact's core_clk insertion is 272.7 ps against the plan's expected 220 to 260 ps (design plan, "Release 2.0: a compact outline").
+* The compact's core_clk insertion is 266.1 ps against the plan's expected 220 to 260 ps (design plan, "Release 2.0: a compact outline").
 * The compact's pin plan was not laid out against the second chip's floorplan (integration notes, "Compact outline (release 2.0)").
-* The compact has 1,205 endpoints within 61.3 ps of the 625 ps period against the strip's 849, not traced further (`runs/2026-12-26_compact_closure.rst`).
-* Sign-off's mutant check counts default 18 and 90 as survivors, which unit tests and proofs settle (test plan, "Coverage and mutants").
-* The Liberty views read core_clk's `minimum_period` 2.75 ps high at 1.6 GHz and the inputs' hold up to 12.1 ps worse than flat timing (integration notes, "Views").
+* Release 2.0's compact layout had 1,205 endpoints within 61.3 ps of the 625 ps period against the strip's 849, not traced further and not counted again on release 2.1's layouts (`runs/2026-12-26_compact_closure.rst`).
+* The strip's first global route has 173 gcell edges over capacity (release 2.0: 1), most by one track; it routes with no violation, and the cause was not traced (`runs/2026-12-27_release_2_1.rst`).
+* No top-level case captures across back-to-back bursts, so the LMS capture's end at the next burst is checked by the LMS unit test alone (test plan, "Unit tests").
+* Sign-off's mutant check counts default 18 and 90 (and control 94) as survivors, which unit tests and proofs settle (test plan, "Coverage and mutants").
+* The Liberty views read core_clk's `minimum_period` 2.75 ps high at 1.6 GHz and the strip's ports up to 10.8 ps worse than flat timing (integration notes, "Views").
 * The flow's power estimate reads the logic about 24% high, and its drop estimate about twice sign-off's (checks note, "Estimates and reports").
 * Power, the static drop and the SRAM paths are estimates (integration notes, "SRAMs and estimates").
 * The proofs and the estimates' demos run outside CI (test plan, "Coverage and mutants"; checks note, "Estimates and reports").
-* No locked limit was found to misstate the requirements, and `signoff/pending` is empty.
+* No locked limit was found to misstate the requirements. `signoff/pending` holds the one row above, the project's own.
 
 ## Building and signing off
 
@@ -101,9 +110,9 @@ the design plan, section "Metal changes", the steps of a change in metal.
 model, unit tests and sign-off's function checks beside both outlines'
 layouts to GDS, with the early sign-off and the floorplan check running
 beside routing and the routed-block check, equivalence and the strip's
-checksum after it. Clean clones of commits 3fbcbab and 03cf947 passed
-27 of 27 in 19.2 and 20.5 minutes on this machine, with both final DEFs
-equal to release 2.0's (checks note, "Landing checks"; `runs/2026-12-27_ci_time.rst`).
+checksum after it. A clean clone of commit @CIC passed
+27 of 27 in @CIT minutes on this machine, with both final DEFs
+equal to release 2.1's (checks note, "Landing checks"; `runs/2026-12-27_release_2_1.rst`).
 
 ## Releases
 
@@ -114,6 +123,7 @@ equal to release 2.0's (checks note, "Landing checks"; `runs/2026-12-27_ci_time.
 | 1.2 | cf1b4c1 | clock gates on every SRAM clock pin and zone entry; inhibit in the RTL | `runs/2026-12-26_release_1_2.rst` |
 | 1.3 | 210421e | 1.6 GHz grade on one layout closed at 625 ps | `runs/2026-12-26_release_1_3.rst` |
 | 2.0 | 9113c05 | compact 2:1 outline beside the strip | `runs/2026-12-26_release_2_0.rst` |
+| 2.1 | 6177ed0 | LMS capture ends at a back-to-back burst; bad descriptor fields rejected without waiting for the stream; both outlines laid out again | `runs/2026-12-27_release_2_1.rst` |
 
 The integration notes, section "Releases", give the masks that each
 release changed, how the older releases are rebuilt and what `signoff
