@@ -250,12 +250,25 @@ The compact's hand-off read-back failed at both grades on one item::
 
 The views read the port 15.1 ps worse than flat timing, 1.1 ps past the
 read-back's bound, on a path with 4.27 ns of slack. The cause was not
-traced. It is likely the view writer's timing of gate inputs that carry
-one signal, which the integration notes ("Views") give as the source of
-the views' pessimism, but no path was read to show it. The row stands in
+traced. Flat timing gives the port 59.9 ps less setup slack on the
+compact than on the strip (+4,282.7 against +4,342.6 ps), so its path is
+longer there, and the strip's views read it 4.3 ps worse than flat
+timing. The view writer's timing of gate inputs that carry one signal,
+which the integration notes ("Views") give as the source of the views'
+pessimism, may be the cause, but no path was read to show it. The row stands in
 ``signoff/pending``, and the compact is not signed off until it is
 mended. Release 2.0's compact views had read at most 12.1 ps worse. The
 strip's read-back passed at both grades (-10.8 to +0.2 ps at SS).
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of 8585f82 (the release's README and run
+record on top of 6177ed0) with an empty ``HOME``, alone on the machine,
+passed 27 of 27 in 922 s (15.4 minutes), with both final DEFs equal to
+the release's (``bcdd19fb...``, ``21b49ad7...``)::
+
+    ci: 27 passed, 0 failed
 
 Not run here: the proofs (``tests/formal/run.sh``) and the estimates'
 demos, as in every release; none of the proofs covers the two mended
