@@ -648,9 +648,12 @@ release 1.0's. That costs the chip margin only, and leaves 0.5 ps under
 the read-back's bound. In release 2.1's views the strip's ports read at
 most 10.8 ps worse than flat timing at SS ("Port budgets"). The
 compact's read at most 15.1 ps worse, at ``apb_pslverr``, so its
-read-back fails there at both grades, and the cause was not traced. The
-port has 4.27 ns of setup slack at SS, so the chip loses no margin that
-matters, but the compact's views are not signed off. Views
+read-back fails there at both grades. On that path one net drives both
+A2 and C1 of an OA222 and another both B2 and C2, at input slews of
+about 77 ps, which matches the effect above (not measured path by
+path in the view). The port has 4.27 ns of setup
+slack at SS, so the chip loses no margin that matters, but the compact's
+views are not signed off. Views
 written without the effect agree with flat timing within 1 ps at every
 port and corner. ``make check_handoff_demo`` runs it on a copy with one pin moved
 to M3, another moved 0.192 um along its edge and one setup arc removed,

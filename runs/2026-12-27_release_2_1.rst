@@ -249,14 +249,27 @@ The compact's hand-off read-back failed at both grades on one item::
     handoff check: 31 passed, 1 failed
 
 The views read the port 15.1 ps worse than flat timing, 1.1 ps past the
-read-back's bound, on a path with 4.27 ns of slack. The cause was not
-traced. Flat timing gives the port 59.9 ps less setup slack on the
-compact than on the strip (+4,282.7 against +4,342.6 ps), so its path is
-longer there, and the strip's views read it 4.3 ps worse than flat
-timing. The view writer's timing of gate inputs that carry one signal,
-which the integration notes ("Views") give as the source of the views'
-pessimism, may be the cause, but no path was read to show it. The row stands in
-``signoff/pending``, and the compact is not signed off until it is
+read-back's bound, on a path with 4.27 ns of slack. Flat timing of the
+compact's views at SS (the read-back's own session, with
+``report_checks -to apb_pslverr`` added, run by hand) gives the path::
+
+    u_reset_ctrl.u_apb_rst_sync.u_sync_rst2/QN   140.76
+    u_reset_ctrl.u_apb_rst_sync.u_bypass/Y       173.65  AO22x1
+    _089262_/Y                                   191.24  INVx1
+    _089261_/Y                                   226.55  INVx2, fanout 6, 15.7 fF, slew 76.7 ps
+    _089282_/Y                                   313.71  OA222x2, input C1
+    _089283_/Y, _089284_/Y, _089286_/Y           437.66
+    output6749/Y                                 490.52  BUFx2
+    slack                                       4282.73
+
+``_089261_`` drives both A2 and C1 of the OA222 ``_089282_``, and one
+other net drives both its B2 and C2. That matches the view writer's
+timing of gate inputs that carry one signal as switching together, which
+the integration notes ("Views") give as the source of the views'
+pessimism, here at input slews of about 77 ps. The view session was not
+read path by path, so how much of the 15.1 ps this gives was not
+measured. The strip's views read the same port 4.3 ps worse than flat
+timing. The row stands in ``signoff/pending``, and the compact is not signed off until it is
 mended. Release 2.0's compact views had read at most 12.1 ps worse. The
 strip's read-back passed at both grades (-10.8 to +0.2 ps at SS).
 

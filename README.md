@@ -69,7 +69,7 @@ outline (`flow/`), the sign-off configurations (`signoff/`) and the
 strip's hand-off views with their read-back. Open or thin, each in the document
 that carries it:
 
-* The compact's views miss the read-back's bound on `apb_pslverr` by 1.1 ps at SS, not traced (integration notes, "Views").
+* The compact's views miss the read-back's bound on `apb_pslverr` by 1.1 ps at SS, where one net drives two inputs of an OA222 on the path, an effect of the view writer; not mended (integration notes, "Views").
 * The lane count is met only in part: the RTL elaborates at 4, 8 and 12 lanes, and 3 and 6, which also divide the 192 taps, are not built, because each lane reads one coefficient macro and those counts need lanes that read from several (design plan, "Sizing").
 * The compact starts at 70.2% by the target check's count, 0.2 points over the bar (design plan, "Release 2.0: a compact outline").
 * The compact's core_clk insertion is 266.1 ps against the plan's expected 220 to 260 ps (design plan, "Release 2.0: a compact outline").
