@@ -9,8 +9,10 @@ and carrier leak, which an LMS engine learns from a loopback. Software
 can stop every burst with a transmit inhibit. It is one flat block,
 `txf`, with 16 SRAMs on ASAP7 with the metal stack cut to M1 to M7. One
 netlist is laid out in two outlines, the 5:1 strip of the current chip
-and a compact 2:1 outline for a single-chip terminal, and each is signed
-off at 1.4 GHz, the specification's core clock, and at 1.6 GHz.
+and a compact 2:1 outline for a single-chip terminal. Each passes the
+sign-off command at 1.4 GHz, the specification's core clock, and at
+1.6 GHz, and the strip is signed off; the compact misses one own check
+(see Status).
 
 ![Both routed outlines to one scale: the strip above, the compact outline below, with their M6 and M7 supply straps, 16 SRAMs and 64 spare clusters](doc/txf_outlines.png)
 
