@@ -11,7 +11,7 @@ can stop every burst with a transmit inhibit. It is one flat block,
 netlist is laid out in two outlines, the 5:1 strip of the current chip
 and a compact 2:1 outline for a single-chip terminal. Each passes the
 sign-off command at 1.4 GHz, the specification's core clock, and at
-1.6 GHz, and the strip is signed off; the compact misses one own check
+1.6 GHz. The strip is signed off, and the compact misses one own check
 (see Status).
 
 ![Both routed outlines to one scale: the strip above, the compact outline below, with their M6 and M7 supply straps, 16 SRAMs and 64 spare clusters](doc/txf_outlines.png)
