@@ -216,12 +216,18 @@ length. Otherwise it is released, or found late, at its start time. An
 overlong stream burst ends at its ``sym_tlast``, and the next stream
 burst starts with the following beat.
 
-A rejected or late head is replaced once its stream burst has arrived.
+A rejected or late head is dropped at the edge at which it is judged, or
+at the edge from which its stream burst counts as arrived (*Arrival*) if
+that is later. This is its drop edge. A head found late at its start
+edge is judged there. A head that is late on arrival or rejected is
+judged at the edge after its arrival edge, or at the arrival edge itself
+when its start time equals that edge's ``net_time``. Like a release, the
+drop of edge ``F`` is decided in the cycle after edge ``F + 1``, and it
+hands the burst's bank and macros back to the modem side.
+
 The next descriptor, if it has been taken by then, reaches the head at
-the edge after the latest of three edges: the edge after the old head's
-arrival edge, the old head's start edge if it was found late there, and
-the edge from which the old head's stream burst counts as arrived
-(*Arrival*). With the old head's stream burst there, the descriptor
+the edge after the later of the old head's drop edge and the edge after
+its arrival edge. With the old head's stream burst there, the descriptor
 after a head that waited and was found late at its start edge can
 therefore be released from the edge after that start edge on, and the
 descriptor after a head that was late on arrival, or rejected for a
@@ -303,6 +309,39 @@ These hold when no earlier descriptor or stream burst is still waiting.
 A burst whose descriptor arrives after its start edge is late on
 arrival, and one whose stream burst has not arrived at its start edge is
 late.
+
+Stream burst ``k`` is written into bank ``k mod 2``, from its first
+macro up. A beat goes into a macro that burst ``k - 2`` used only once
+burst ``k - 2`` has handed that macro back, and the last beat only once
+burst ``k - 2`` has also handed back the bank. Until then the port holds
+up to two beats, and ``sym_tready`` is low while both entries are full.
+A dropped burst hands back its bank and every macro that it used at its
+drop edge (*Release*). A released burst hands back its bank at its
+release edge ``R`` and each macro at edge ``R + 2Sw + 1``, where ``w``
+is the last word that it used in that macro (word ``w`` holds symbols
+``2w`` and ``2w + 1``, and a macro holds 128 words). Let ``F`` be the
+latest hand-back edge that the last beat of burst ``k``, or the beat
+ahead of it in the port, waits for. Burst ``k`` then counts as arrived
+for the releases from edge ``F + 22`` at 1.4 GHz and ``F + 25`` at 1.6
+GHz at the latest, or from the edge that the table above gives for its
+last beat if that is later.
+
+The hand-back of edge ``F`` toggles its register at edge ``F + 2``, and
+the first flop of the modem side's synchronizer samples it less than one
+mdm_clk cycle and one core_clk cycle later. The waiting beat is written
+two mdm_clk edges after that sample, and the last beat, if it waited
+behind it, at the edge after. The done toggle of that edge crosses back
+as in the table, so ``j' < F + 2 + 3 + 4 * 2857.1 / P`` for a core_clk
+period of ``P`` ps. At 1.4 GHz this gives ``j' <= F + 20`` and at 1.6
+GHz ``j' <= F + 23``, and the first release two edges later.
+
+For example, take the bursts ``C``, ``A`` and ``B`` in that order, with
+``B`` in the bank of ``C`` and both beats of ``B`` waiting in the port.
+``C`` is found late at its start edge ``k``, which is its drop edge,
+``A`` is rejected at ``k + 2`` and ``B`` reaches the head at ``k + 3``.
+``B`` is released for every start from ``k + 22`` on at 1.4 GHz and
+from ``k + 25`` on at 1.6 GHz, and it can be late for an earlier start,
+depending on the phase of the clocks.
 
 Transmit inhibit
 ~~~~~~~~~~~~~~~~
