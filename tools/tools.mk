@@ -14,6 +14,10 @@ LAYOUT_RUN = laypnr -threads $(THREADS) -no_splash -exit
 CTS_TOOL_ARGS = -max_skew 30
 export CTS_TOOL_ARGS
 
+# Settings of the Liberty view writer, sourced by flow/handoff.tcl
+VIEW_TOOL_TCL = tools/views.tcl
+export VIEW_TOOL_TCL
+
 # Simulation and equivalence
 SIMULATOR = poppy
 EQUIVALENCE = eqcheck
