@@ -11,7 +11,7 @@ HANDOFF_PERIODS := $(foreach grade,$(GRADES),$(grade):$(GRADE_PERIOD_$(grade)))
 # never low.
 HANDOFF_LIBERTY_PERIOD := $(GRADE_PERIOD_1400)
 HANDOFF_SOURCES := flow/common.tcl flow/abstract.tcl flow/handoff.tcl flow/handoff_sdc.tcl scripts/setup_platform.tcl \
-    $(SDC_FILES) /opt/signoff/sdc.tcl tools/tools.mk
+    $(SDC_FILES) /opt/signoff/sdc.tcl tools/tools.mk $(VIEW_TOOL_TCL)
 
 .PHONY: handoff check_handoff check_handoff_demo integration_figures $(addprefix check_handoff_,$(GRADES))
 

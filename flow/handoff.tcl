@@ -28,4 +28,7 @@ read_spef $out/txf.spef
 read_sdc $copies/txf_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $out/txf.spef
+
+# View writer settings of the team's router, kept with the tools
+source $::env(VIEW_TOOL_TCL)
 write_timing_model -library_name txf_$corner $out/txf_$corner.lib

@@ -41,15 +41,14 @@ HELD = {"scan_en", "test_mode"}
 RESETS = {"core_rst_n", "mdm_rst_n", "apb_rst_n"}
 
 # Tolerance of the read-back, in ps: how far the slack that the Liberty view gives at the top may lie from flat
-# timing of the routed block, for the same port, corner and check. A view that reads better than flat timing hides
-# a miss, so that side is held to 5 ps, the error of a table lookup between its slew points, and under the 8 ps of
-# hold uncertainty. A view that reads worse only costs the chip margin or hold buffers. That side allows for the
-# view writer timing a gate's inputs that carry one signal as switching together, where flat timing takes them
-# one at a time. sym_tdata[14], for one, drives A2 and A3 of an AO32, which then falls 11.8 ps sooner at SS. Views
-# written without that agree with flat timing within 1 ps at every port and corner, and with it the modem inputs
-# read up to 12.9 ps worse at SS (9.3 at TT, 7.2 at FF). The 14 ps is that term and 1 ps of lookup error.
+# timing of the routed block, for the same port, corner and check. Either side is held to 5 ps, the error of a
+# table lookup between its slew points, which stays under the 8 ps of hold uncertainty. A view that reads better
+# hides a miss, and one that reads worse costs the chip margin or hold buffers. The views time the inputs of a gate
+# that carry one signal one at a time, as flat timing does. Timed as switching together, which the view writer
+# does unless told otherwise, they made a view read up to 15.1 ps worse (apb_pslverr, one net on A2 and C1 of an
+# OA222).
 OPTIMISM_PS = 5.0
-PESSIMISM_PS = 14.0
+PESSIMISM_PS = 5.0
 
 SDC_COMMANDS = {
     "current_design", "create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_input_delay",
