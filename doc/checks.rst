@@ -320,8 +320,8 @@ At each corner a wrapper then instantiates ``txf`` once from its LEF and
 Liberty and once from the routed netlist and SPEF, with the same clocks,
 drivers, loads and budgets, the budgets counted from the clock's mean
 arrival at the registers as the flat session measures it. Every port's
-setup and hold slack from the view must lie within 5 ps above and 15 ps
-below the flat slack, every port must meet its budget, and each clock's
+setup and hold slack from the view must lie within 5 ps of the flat
+slack on either side, every port must meet its budget, and each clock's
 mean insertion must lie between the view's shortest and longest clock
 tree path. The integration notes give the figures of the current views.
 
@@ -345,8 +345,7 @@ What is not covered
   read-back share one reader of the LEF, which was checked once against
   a separate extraction from release 1.1's LEF text (2,398 shapes).
 * The read-back times the functional mode only and leaves the reset ports
-  out, and its allowance of 15 ps for a view that reads worse than flat
-  timing was set from the modem inputs' hold at SS.
+  out.
 
 Landing checks
 --------------

@@ -12,13 +12,14 @@ derived in the design plan.
 .. figures: run
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
 
-The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 6177ed0, 2026-12-27, at 1400 MHz and 1600 MHz.
+The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 33de1cb, 2026-12-27, at 1400 MHz and 1600 MHz.
 
 .. end figures
 
-Commit 6177ed0 is release 2.1's, whose release run laid out both
-outlines from an empty ``build/``, so these tables are release 2.1's. The
-compact outline has a section of its own.
+Commit 33de1cb is release 2.2's, whose release run laid out both
+outlines from an empty ``build/`` into release 2.1's layouts byte for
+byte, so these tables are release 2.2's. The compact outline has a
+section of its own.
 
 Speed grades
 ------------
@@ -32,9 +33,10 @@ shapes, the ports and registers, the set of Liberty arcs and the outline
 are those of release 1.1. Release 2.1 mends the RTL in two places that
 the ports show (the LMS capture at a back-to-back burst and the
 descriptor checks, interface specification, "Capture" and "Release"), so
-every mask of both outlines is made again.
+every mask of both outlines is made again. Release 2.2 changes only the
+Liberty views ("Views") and no mask.
 
-.. list-table:: Both grades on the strip's layout (release 2.1's release run)
+.. list-table:: Both grades on the strip's layout (release 2.2's release run)
    :header-rows: 1
 
    * - figure
@@ -80,15 +82,9 @@ compact's pin table (``flow/pins_compact.tsv``).
 .. figures: compact_run
 .. Written by scripts/integration_figures.py (make integration_figures); edit the script, not this table.
 
-The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 6177ed0, 2026-12-27, at 1400 MHz and 1600 MHz.
+The figures in the tables below come from the layout and read-back (``make check_handoff``) of commit 33de1cb, 2026-12-27, at 1400 MHz and 1600 MHz.
 
 .. end figures
-
-The compact's read-back at that commit failed at both grades on one
-port: its views read ``apb_pslverr``'s setup at SS 15.1 ps worse than
-flat timing (+4,267.6 against +4,282.7 ps), past the read-back's bound of
-14 ps ("Views"). Every other item passed, and the tables below are that
-read-back's.
 
 **Outline and pins.** The edges keep their roles: the modem links and
 ``mdm_clk`` on the north edge on M5, APB, ``net_time``, scan and
@@ -311,8 +307,8 @@ stated figure):
      - 7.09 mV, 1.01%
      - 13.9 / 13.9 mV
 
-The figures come from release 2.1's release run
-(``runs/2026-12-27_release_2_1.rst``).
+The figures come from release 2.2's release run
+(``runs/2026-12-27_release_2_2.rst``).
 
 The design share of the block's own drop at the 1.6 GHz grade is 15 mV
 (2.14% of 0.7 V), which leaves the second chip at least 6 mV of the
@@ -412,32 +408,32 @@ bounds):
      - SS
      - +91.6 (``scan_in[*]``)
      - +52.3 (``desc_data``)
-     - -15.1 to +0.4
+     - -0.4 to +1.1
    * - 1400 MHz (714.3 ps)
      - TT
      - +170.0 (``scan_in[*]``)
-     - +32.0 (``desc_data``)
-     - -9.4 to +0.3
+     - +32.2 (``desc_data``)
+     - -0.4 to +0.7
    * - 1400 MHz (714.3 ps)
      - FF
      - +212.9 (``scan_in[*]``)
-     - +20.7 (``desc_data``)
-     - -7.1 to +0.2
+     - +20.8 (``desc_data``)
+     - -0.5 to +0.4
    * - 1600 MHz (625 ps)
      - SS
      - +49.7 (``scan_in[*]``)
      - +52.3 (``desc_data``)
-     - -15.1 to +0.4
+     - -0.4 to +1.1
    * - 1600 MHz (625 ps)
      - TT
      - +128.2 (``scan_in[*]``)
-     - +32.0 (``desc_data``)
-     - -9.4 to +0.3
+     - +32.2 (``desc_data``)
+     - -0.4 to +0.7
    * - 1600 MHz (625 ps)
      - FF
      - +171.0 (``scan_in[*]``)
-     - +20.7 (``desc_data``)
-     - -7.1 to +0.2
+     - +20.8 (``desc_data``)
+     - -0.5 to +0.4
 
 .. end figures
 
@@ -637,25 +633,16 @@ Liberty and times every port at each corner, and compares each slack with flat t
 netlist and SPEF under the same constraints: the block's drivers and
 loads on the data ports, ideal clock pins as the chip's tree would drive
 them, and the SDC's 5% derate standing for the chip's own. A view may
-read up to 5 ps better than flat timing (the error of a table lookup) and
-up to 14 ps worse. The worse side is the view writer's timing of a gate's
-inputs that carry one signal as switching together, where flat timing
-takes them one at a time. ``sym_tdata[14]``, for example, drives A2 and
-A3 of an AO32, which then falls 11.8 ps sooner at SS, so the views' hold
-and setup at the modem inputs read up to 13.5 ps worse than flat timing
-at SS (9.8 at TT, 7.5 at FF) in release 1.1's views, against 12.9 in
-release 1.0's. That costs the chip margin only, and leaves 0.5 ps under
-the read-back's bound. In release 2.1's views the strip's ports read at
-most 10.8 ps worse than flat timing at SS ("Port budgets"). The
-compact's read at most 15.1 ps worse, at ``apb_pslverr``, so its
-read-back fails there at both grades. On that path one net drives both
-A2 and C1 of an OA222 and another both B2 and C2, at input slews of
-about 77 ps, which matches the effect above (not measured path by
-path in the view). The port has 4.27 ns of setup
-slack at SS, so the chip loses no margin that matters, but the compact's
-views are not signed off. Views
-written without the effect agree with flat timing within 1 ps at every
-port and corner. ``make check_handoff_demo`` runs it on a copy with one pin moved
+read up to 5 ps better or worse than flat timing, the error of a table
+lookup. The views time the inputs of a gate that carry one signal one at
+a time, as sign-off and flat timing do, and the release 2.2 read-back
+found every port within -0.6 to +1.1 ps of flat timing at every corner,
+in both outlines. A timer that takes such inputs as switching together
+reads a few ports worse. Views written that way from the same layouts
+read the strip's modem inputs up to 10.8 ps worse at SS
+(``sym_tdata[39]`` hold) and the compact's ``apb_pslverr`` 15.1 ps worse
+(one net drives A2 and C1 of an OA222, and another B2 and C2).
+``make check_handoff_demo`` runs it on a copy with one pin moved
 to M3, another moved 0.192 um along its edge and one setup arc removed,
 and passes only if the read-back fails on exactly those three faults.
 Both run in ``make own_checks``, whose checks are described in the checks
@@ -877,7 +864,7 @@ rail from the chip's supply to the cells. Sign-off read the block's own
 share, from the strap ends to the cells, fed at both ends of every strap
 0.5 um inside the north and south edges, at the workload's power:
 
-.. list-table:: Block's own static drop (release 2.1's release run, estimates)
+.. list-table:: Block's own static drop (release 2.2's release run, estimates)
    :header-rows: 1
 
    * - grade
@@ -1066,32 +1053,32 @@ spread of the views' slack less the slack of flat timing over all ports.
      - SS
      - +98.8 (``lb_i``)
      - +46.3 (``scan_in[*]``)
-     - -10.8 to +0.2
+     - -0.6 to +0.3
    * - 1400 MHz (714.3 ps)
      - TT
      - +175.2 (``lb_i``)
-     - +28.9 (``desc_data``)
-     - -7.6 to +0.2
+     - +29.3 (``desc_data``)
+     - -0.4 to +0.2
    * - 1400 MHz (714.3 ps)
      - FF
      - +213.9 (``lb_i``)
      - +19.7 (``desc_data``)
-     - -5.9 to +0.2
+     - -0.5 to +0.2
    * - 1600 MHz (625 ps)
      - SS
      - +57.0 (``lb_i``)
      - +46.3 (``scan_in[*]``)
-     - -10.8 to +0.2
+     - -0.6 to +0.3
    * - 1600 MHz (625 ps)
      - TT
      - +133.4 (``lb_i``)
-     - +28.9 (``desc_data``)
-     - -7.6 to +0.2
+     - +29.3 (``desc_data``)
+     - -0.4 to +0.2
    * - 1600 MHz (625 ps)
      - FF
      - +172.1 (``lb_i``)
      - +19.7 (``desc_data``)
-     - -5.9 to +0.2
+     - -0.5 to +0.2
 
 .. end figures
 
@@ -1280,6 +1267,11 @@ Releases
      - RTL mends: an LMS capture ends at a back-to-back burst, and a descriptor with a bad field or set is rejected without waiting for its stream burst; both outlines laid out anew
      - all, in both outlines
      - ``runs/2026-12-27_release_2_1.rst``
+   * - 2.2
+     - 33de1cb
+     - Liberty views that time a gate's inputs carrying one signal one at a time, as sign-off does; layouts, GDS, LEF, netlist, SPEF and SDC are release 2.1's
+     - none
+     - ``runs/2026-12-27_release_2_2.rst``
 
 Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits, each from
 an empty ``build/``. For release 1.0, check out a3c7b4f and run ``make

@@ -56,3 +56,7 @@ date,run,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,area_um2
 2026-12-27,release 2.1 make signoff --release at 1.6 GHz (sign-off reading),final,25.7,0.0,12.8,0,0,25055
 2026-12-27,release 2.1 make OUTLINE=compact signoff --release at 1.4 GHz (sign-off reading),final,68.1,0.0,13.0,0,0,24924
 2026-12-27,release 2.1 make OUTLINE=compact signoff --release at 1.6 GHz (sign-off reading),final,24.8,0.0,13.0,0,0,24924
+2026-12-27,release 2.2 make signoff --release at 1.4 GHz (sign-off reading),final,72.1,0.0,12.8,0,0,25055
+2026-12-27,release 2.2 make signoff --release at 1.6 GHz (sign-off reading),final,25.7,0.0,12.8,0,0,25055
+2026-12-27,release 2.2 make OUTLINE=compact signoff --release at 1.4 GHz (sign-off reading),final,68.1,0.0,13.0,0,0,24924
+2026-12-27,release 2.2 make OUTLINE=compact signoff --release at 1.6 GHz (sign-off reading),final,24.8,0.0,13.0,0,0,24924

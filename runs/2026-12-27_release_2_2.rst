@@ -1,0 +1,139 @@
+Release 2.2: Liberty views timed one input at a time, 2026-12-27
+================================================================
+
+Release 2.2 keeps release 2.1's RTL, netlist and both layouts, and
+changes the hand-off Liberty views and their read-back. It mends the
+one own check that kept the compact outline from being signed off.
+
+The miss
+--------
+
+Release 2.1's read-back of the compact's views failed at both grades on
+one port::
+
+    FAIL timing slow: 0 ports timed in one only, 1 outside -14 to +5 ps: apb_pslverr setup +4267.6 in the view, +4282.7 flat
+
+On that path one net drives both A2 and C1 of the OA222 ``_089282_`` and
+another both B2 and C2. The router's view writer times the inputs of a
+gate that carry one signal as switching together unless told otherwise,
+where sign-off and the read-back's flat timing, both in OpenSTA, take
+them one at a time. The read-back allowed a view to read up to 14 ps
+worse than flat timing for that effect, a figure set from the modem
+inputs of release 1.0's views (12.9 ps).
+
+Views written one input at a time
+---------------------------------
+
+From release 2.1's routed databases (the final DEFs of this release),
+the three Liberty views of each outline were written again by hand with
+the writer's joint timing turned off, and the read-back was run on them
+at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - outline
+     - view less flat timing, SS / TT / FF (ps)
+   * - release 2.1, inputs switching together
+     - strip
+     - -10.8 to +0.2 / -7.6 to +0.2 / -5.9 to +0.2
+   * - release 2.1, inputs switching together
+     - compact
+     - -15.1 to +0.4 / -9.4 to +0.3 / -7.1 to +0.2
+   * - one input at a time
+     - strip
+     - -0.6 to +0.3 / -0.4 to +0.2 / -0.5 to +0.2
+   * - one input at a time
+     - compact
+     - -0.4 to +1.1 / -0.4 to +0.7 / -0.5 to +0.4
+
+The figures are the same at both grades. With one input at a time the
+views give the block's own sign-off timing at a top, so they are now
+written that way (``tools/views.tcl``, sourced by ``flow/handoff.tcl``),
+and the read-back's allowance for a view that reads worse falls from 14
+to 5 ps, the table lookup error that already bounds a view that reads
+better. The integration notes ("Views") give what a timer that takes
+such inputs together would read at the ports.
+
+The tighter bound was seen to fail on release 2.1's strip views, read
+back at 1.4 GHz::
+
+    FAIL timing slow: 0 ports timed in one only, 9 outside -5 to +5 ps: sym_tdata[14] hold +61.9 in the view, +69.7 flat; ...; sym_tdata[39] hold +62.0 in the view, +72.8 flat; ...
+    FAIL timing typical: 0 ports timed in one only, 8 outside -5 to +5 ps: ...
+    FAIL timing fast: 0 ports timed in one only, 2 outside -5 to +5 ps: sym_tdata[39] hold +25.1 in the view, +31.0 flat; sym_tdata[9] hold +24.3 in the view, +29.4 flat
+    handoff check: 29 passed, 3 failed
+
+Release run
+-----------
+
+One fresh clone of commit 33de1cb with an empty ``build/``, one whole
+sign-off at a time:
+
+1. ``make THREADS=8 synth``, then ``make THREADS=8 layout handoff`` and
+   ``make OUTLINE=compact THREADS=8 layout handoff`` side by side (11
+   minutes);
+2. ``make THREADS=8 signoff SIGNOFF_ARGS=--release`` (49 minutes);
+3. ``make OUTLINE=compact THREADS=8 signoff SIGNOFF_ARGS=--release``
+   (46 minutes).
+
+Both final DEFs equal release 2.1's: strip ``bcdd19fb...``
+(``eco/base.txt``), compact ``21b49ad7...``.
+
+::
+
+    SIGNOFF PASS txf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txf_1600: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 18 passed, 0 failed
+    SIGNOFF PASS txf_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txf_compact_1600: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 15 passed, 0 failed
+
+All four reports are in release mode. Both outlines are therefore signed
+off at both grades. The read-back gave the same lines at both grades,
+for the strip and then the compact::
+
+    PASS timing slow: 266 inputs and 81 outputs, the view from -0.6 to +0.3 ps of flat timing (allowed -5 to +5)
+    handoff check: 32 passed, 0 failed
+    PASS timing slow: 266 inputs and 81 outputs, the view from -0.4 to +1.1 ps of flat timing (allowed -5 to +5)
+    handoff check: 32 passed, 0 failed
+
+The sign-off figures, from each configuration's ``report.json``, equal
+release 2.1's. Power, the static drop and every SRAM path rest on the
+SRAMs' typical-only views and stated power, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - strip 1.4 GHz
+     - strip 1.6 GHz
+     - compact 1.4 GHz
+     - compact 1.6 GHz
+   * - power on the workload (goal at most 80 / 86 mW)
+     - 77.68 mW
+     - 81.23 mW
+     - 77.33 mW
+     - 80.84 mW
+   * - setup at SS, func (goal at least +20.7 / +5 ps)
+     - +72.1 ps
+     - +25.7 ps
+     - +68.1 ps
+     - +24.8 ps
+   * - hold at SS / TT / FF (goal at least 12 ps)
+     - +29.3 / +19.5 / +12.8 ps
+     - the same
+     - +28.5 / +19.2 / +13.0 ps
+     - the same
+   * - static drop VDD / VSS (at most 3%, 21 mV)
+     - 5.33 / 5.24 mV, 0.76%
+     - 5.76 / 5.63 mV, 0.82%
+     - 6.80 / 6.81 mV, 0.97%
+     - 7.09 / 7.09 mV, 1.01%
+
+Not run
+-------
+
+The proofs (``tests/formal/run.sh``) and the estimates' demos, as in
+every release. ``runs/signoff.csv`` was not recorded again, because the
+layouts and every recorded figure are release 2.1's.

@@ -11,8 +11,7 @@ can stop every burst with a transmit inhibit. It is one flat block,
 netlist is laid out in two outlines, the 5:1 strip of the current chip
 and a compact 2:1 outline for a single-chip terminal. Each passes the
 sign-off command at 1.4 GHz, the specification's core clock, and at
-1.6 GHz. The strip is signed off, and the compact misses one own check
-(see Status).
+1.6 GHz, and both are signed off at both grades (see Status).
 
 ![Both routed outlines to one scale: the strip above, the compact outline below, with their M6 and M7 supply straps, 16 SRAMs and 64 spare clusters](doc/txf_outlines.png)
 
@@ -21,8 +20,9 @@ signal wiring left out (`make image_outlines`).
 
 ## Targets
 
-The figures come from release 2.1's sign-off run on a fresh clone of
-commit 6177ed0 (`runs/2026-12-27_release_2_1.rst`). Power, the static
+The figures come from release 2.2's sign-off run on a fresh clone of
+commit 33de1cb (`runs/2026-12-27_release_2_2.rst`), whose layouts are
+release 2.1's byte for byte. Power, the static
 drop and every SRAM path rest on the SRAMs' typical-only views and are
 estimates.
 
@@ -47,44 +47,42 @@ estimates.
 | coverage of lines and branches, at least 90% | 100%, 99.3% | the same |
 | mutants caught, at least 26 of 30 (all) and 14 of 20 (control) | 29 of 30, 18 of 20 | the same |
 | DRC and LVS, no error class beyond a stock ASAP7 block's; routing | met; routed clean | met; routed clean |
-| hand-off views read back at a top, each grade | 32 of 32 items | 31 of 32 items (missed, see status) |
+| hand-off views read back at a top, each grade | 32 of 32 items, views -0.6 to +0.3 ps of flat timing | 32 of 32 items, views -0.5 to +1.1 ps of flat timing |
 
 ## Status
 
-The strip is signed off at 6177ed0 (release 2.1), and the compact
-outline is not, by one own check. On a fresh clone of that commit,
-`make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS in release mode
-at both grades and passed the strip's 18 own checks. `make
-OUTLINE=compact signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS in
-release mode at both grades, and 13 of the compact's 15 own checks
-passed. The hand-off read-back failed at each grade on one port, where
-the compact's views read `apb_pslverr`'s setup at SS 15.1 ps worse than
-flat timing (+4,267.6 against +4,282.7 ps) against the read-back's bound
-of 14 ps. That row stands in `signoff/pending`. The commits after 6177ed0
-change documents, run records and `signoff/pending` only.
+Both outlines are signed off at 33de1cb (release 2.2). On a fresh clone
+of that commit, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS
+in release mode at both grades and passed the strip's 18 own checks, and
+`make OUTLINE=compact signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS
+in release mode at both grades and passed the compact's 15 own checks.
+Release 2.2 keeps release 2.1's layouts and writes the Liberty views so
+that a gate's inputs that carry one signal are timed one at a time, as
+sign-off times them. Release 2.1's compact views, timed the other way,
+had failed the read-back on `apb_pslverr`. `signoff/pending` is empty.
+The commits after 33de1cb change documents, run records and `signoff/pending` only.
 
 Closed are the specification, plan, integration notes and review
 (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the
 RTL (`rtl/`), the testbench, unit tests and proofs (`tb/`, `tests/`), the
 constraints by mode and grade (`constraints/`), the flow for either
 outline (`flow/`), the sign-off configurations (`signoff/`) and the
-strip's hand-off views with their read-back. Open or thin, each in the document
-that carries it:
+hand-off views of both outlines with their read-back. Open or thin, each
+in the document that carries it:
 
-* The compact's views miss the read-back's bound on `apb_pslverr` by 1.1 ps at SS, where one net drives two inputs of an OA222 on the path, an effect of the view writer; not mended (integration notes, "Views").
 * The lane count is met only in part: the RTL elaborates at 4, 8 and 12 lanes, and 3 and 6, which also divide the 192 taps, are not built, because each lane reads one coefficient macro and those counts need lanes that read from several (design plan, "Sizing").
 * The compact starts at 70.2% by the target check's count, 0.2 points over the bar (design plan, "Release 2.0: a compact outline").
 * The compact's core_clk insertion is 266.1 ps against the plan's expected 220 to 260 ps (design plan, "Release 2.0: a compact outline").
 * The compact's pin plan was not laid out against the second chip's floorplan (integration notes, "Compact outline (release 2.0)").
 * Release 2.0's compact layout had 1,205 endpoints within 61.3 ps of the 625 ps period against the strip's 849, not traced further and not counted again on release 2.1's layouts (`runs/2026-12-26_compact_closure.rst`).
-* The strip's first global route has 173 gcell edges over capacity (release 2.0: 1), most by one track; it routes with no violation, and the cause was not traced (`runs/2026-12-27_release_2_1.rst`).
+* The strip's first global route has 173 gcell edges over the router's adjusted capacity (release 2.0: 1), all horizontal, most by one track and each with free tracks left. 166 of them lie in the 5.4 um of rows between the north ends of coefficient macros 1 and 3 and the die's edge, where east-west wires pass the macros in the cell rows above them. It routes with no violation. Why those two macros, and why the count rose from release 2.0, was not traced (the router's congestion report on release 2.1's layout; `runs/2026-12-27_release_2_1.rst`).
 * No top-level case captures across back-to-back bursts, so the LMS capture's end at the next burst is checked by the LMS unit test alone (test plan, "Unit tests").
 * Sign-off's mutant check counts default 18 and 90 (and control 94) as survivors, which unit tests and proofs settle (test plan, "Coverage and mutants").
-* The Liberty views read core_clk's `minimum_period` 2.75 ps high at 1.6 GHz and the strip's ports up to 10.8 ps worse than flat timing (integration notes, "Views").
+* The Liberty views read core_clk's `minimum_period` 2.75 ps high at 1.6 GHz, and a chip timer that takes a gate's inputs carrying one signal as switching together reads a few ports up to 15.1 ps worse than they do (integration notes, "Views").
 * The flow's power estimate reads the logic about 24% high, and its drop estimate about twice sign-off's (checks note, "Estimates and reports").
 * Power, the static drop and the SRAM paths are estimates (integration notes, "SRAMs and estimates").
 * The proofs and the estimates' demos run outside CI (test plan, "Coverage and mutants"; checks note, "Estimates and reports").
-* No locked limit was found to misstate the requirements. `signoff/pending` holds the one row above, the project's own.
+* No locked limit was found to misstate the requirements, and `signoff/pending` holds no row.
 
 ## Building and signing off
 
@@ -126,6 +124,7 @@ equal to release 2.1's (checks note, "Landing checks"; `runs/2026-12-27_release_
 | 1.3 | 210421e | 1.6 GHz grade on one layout closed at 625 ps | `runs/2026-12-26_release_1_3.rst` |
 | 2.0 | 9113c05 | compact 2:1 outline beside the strip | `runs/2026-12-26_release_2_0.rst` |
 | 2.1 | 6177ed0 | LMS capture ends at a back-to-back burst; bad descriptor fields rejected without waiting for the stream; both outlines laid out again | `runs/2026-12-27_release_2_1.rst` |
+| 2.2 | 33de1cb | Liberty views time a gate's inputs that carry one signal one at a time; the compact signed off; layouts unchanged | `runs/2026-12-27_release_2_2.rst` |
 
 The integration notes, section "Releases", give the masks that each
 release changed, how the older releases are rebuilt and what `signoff
