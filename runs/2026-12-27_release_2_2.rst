@@ -131,6 +131,36 @@ SRAMs' typical-only views and stated power, so they are estimates.
      - 6.80 / 6.81 mV, 0.97%
      - 7.09 / 7.09 mV, 1.01%
 
+Endpoints near the 1.6 GHz bar
+------------------------------
+
+Release 2.0's compact layout had more core_clk endpoints under 61.3 ps
+of setup slack at 625 ps (SS, func) than the strip, 1,205 against 849
+(``runs/2026-12-26_compact_closure.rst``). The same count on this run's
+layouts, ``make GRADE_WINDOW_625=61.3 build/grade/paths_625.tsv`` and the
+same with ``OUTLINE=compact`` on the release clone, then
+``scripts/compare_units.py`` on the two files::
+
+    core_clk 625 ps, slow corner: worst setup endpoint of each unit, endpoints under 61.3 ps
+    unit                               build/grade/paths_625.tsv         build/grade_compact/paths_625.tsv
+                          slack  levels  cell_ps  wire_ps  count    slack  levels  cell_ps  wire_ps  count
+    u_burst_buf                        37.6       3    170.2     22.3     35                 26.2       2    152.6     39.1      2
+    u_corrector                        26.1      10    438.8      6.4    119                 26.7      12    466.5     10.6     68
+    u_lms                              25.7      13    475.2      5.0    287                 24.8      12    458.6     13.4    159
+    u_mask_filter                      29.9      24    464.8      4.3    483                 27.5      24    450.9      3.5    198
+    u_resampler                        28.6      19    480.6      6.7    117                 25.2      21    467.6      3.8    114
+
+The strip has 1,041 endpoints in the window and the compact 541, about
+half. Why the counts moved from release 2.0 was not traced. The
+endpoint reader first stopped on the strip's file::
+
+    compare units: build/grade/paths_625.tsv:1044: slack 61.30 ps is outside the window of 61.3 ps
+
+The timer keeps endpoints up to the window itself and the file rounds
+slack to 0.01 ps, so the reader now refuses only a slack more than
+0.005 ps over the window. With that line raised to 61.32 ps it still
+stops.
+
 Not run
 -------
 

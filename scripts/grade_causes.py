@@ -63,7 +63,8 @@ def read(path):
         if abs(clocks - row["skew_ps"] - row["ocv_uncommon_ps"]) > TOLERANCE_PS:
             raise Damaged(f"{path}:{number}: skew and OCV give {row['skew_ps'] + row['ocv_uncommon_ps']:.2f} ps, "
                           f"the clocks {clocks:.2f} ps")
-        if row["slack_ps"] >= window:
+        # The timer keeps endpoints up to the window itself, and the file rounds to 0.01 ps.
+        if row["slack_ps"] > window + 0.005:
             raise Damaged(f"{path}:{number}: slack {row['slack_ps']:.2f} ps is outside the window of {window} ps")
         endpoints.append(row)
 

@@ -74,7 +74,7 @@ in the document that carries it:
 * The compact starts at 70.2% by the target check's count, 0.2 points over the bar (design plan, "Release 2.0: a compact outline").
 * The compact's core_clk insertion is 266.1 ps against the plan's expected 220 to 260 ps (design plan, "Release 2.0: a compact outline").
 * The compact's pin plan was not laid out against the second chip's floorplan (integration notes, "Compact outline (release 2.0)").
-* Release 2.0's compact layout had 1,205 endpoints within 61.3 ps of the 625 ps period against the strip's 849, not traced further and not counted again on release 2.1's layouts (`runs/2026-12-26_compact_closure.rst`).
+* Release 2.0's compact layout had 1,205 core_clk endpoints under 61.3 ps of setup slack at 625 ps against the strip's 849. On release 2.1's layouts the compact has 541 and the strip 1,041, and neither change was traced (`runs/2026-12-27_release_2_2.rst`).
 * The strip's first global route has 173 gcell edges over the router's adjusted capacity (release 2.0: 1), all horizontal, most by one track and each with free tracks left. 166 of them lie in the 5.4 um of rows between the north ends of coefficient macros 1 and 3 and the die's edge, where east-west wires pass the macros in the cell rows above them. It routes with no violation. Why those two macros, and why the count rose from release 2.0, was not traced (the router's congestion report on release 2.1's layout; `runs/2026-12-27_release_2_1.rst`).
 * No top-level case captures across back-to-back bursts, so the LMS capture's end at the next burst is checked by the LMS unit test alone (test plan, "Unit tests").
 * Sign-off's mutant check counts default 18 and 90 (and control 94) as survivors, which unit tests and proofs settle (test plan, "Coverage and mutants").
