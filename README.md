@@ -110,9 +110,11 @@ the design plan, section "Metal changes", the steps of a change in metal.
 model, unit tests and sign-off's function checks beside both outlines'
 layouts to GDS, with the early sign-off and the floorplan check running
 beside routing and the routed-block check, equivalence and the strip's
-checksum after it. A clean clone of commit 8585f82 passed
-27 of 27 in 15.4 minutes on this machine, with both final DEFs
-equal to release 2.1's (checks note, "Landing checks"; `runs/2026-12-27_release_2_1.rst`).
+checksum after it. A clean clone of commit 2ad48c6 passed 27 of 27 in
+16.0 minutes on this machine with an empty `HOME`, with both final DEFs
+equal to release 2.1's and 2.2's (checks note, "Landing checks"). The
+commits after it change documents and `scripts/grade_causes.py`, which
+CI does not run.
 
 ## Releases
 
