@@ -161,6 +161,16 @@ slack to 0.01 ps, so the reader now refuses only a slack more than
 0.005 ps over the window. With that line raised to 61.32 ps it still
 stops.
 
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of 2ad48c6 (this record's first version on
+top of 33de1cb) with an empty ``HOME`` passed 27 of 27 in 957 s, with
+both final DEFs equal to the release's (``bcdd19fb...``,
+``21b49ad7...``)::
+
+    ci: 27 passed, 0 failed
+
 Not run
 -------
 
