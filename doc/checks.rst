@@ -418,8 +418,11 @@ Each reader has a demo that must stop it on a damaged input:
 ``make power_activity_demo`` (an activity table without the corrector's
 bits), ``make power_breakdown_demo`` (a table cut short, a table without
 its leakage column, and a total 0.5 mW off its groups) and ``make
-grade_causes_demo`` (an endpoint line that lost its wire delay). Like the
-estimates, the demos run outside CI and ``make signoff``.
+grade_causes_demo`` (an endpoint line that lost its wire delay). The
+power breakdown's demo also needs the undamaged inputs to pass, and it
+reads the outline's 1.4 GHz sign-off run unless ``POWER_SIGNOFF`` names
+another. Like the estimates, the demos run outside CI and ``make
+signoff``.
 
 Speed grade inputs
 ------------------

@@ -97,8 +97,8 @@ power_activity_demo: $(WORKLOAD_ACTIVITY)
 
 # Breakdown of a sign-off run's power check, as tables for a run record: make power_breakdown
 # POWER_SIGNOFF is the run's folder (report.json, power/, activity/), POWER_NETLIST the layout's netlist.
-POWER_SIGNOFF ?= build/signoff/txf_eco
-POWER_NETLIST ?= $(ECO_FLOW_DIR)/final.v
+POWER_SIGNOFF ?= build/signoff/txf$(OUTLINE_TAG)
+POWER_NETLIST ?= $(FLOW_DIR)/final.v
 POWER_BREAKDOWN ?= $(POWER_WORK)/breakdown.rst
 POWER_CELL_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
@@ -116,8 +116,8 @@ power_breakdown: $(PLATFORM_DIR)/.built
 	@mv $(POWER_BREAKDOWN).new $(POWER_BREAKDOWN)
 	@cat $(POWER_BREAKDOWN)
 
-# Each damaged copy of the inputs must stop the breakdown: a table cut short, a table without its leakage
-# column, and a report whose total is 0.5 mW off its groups.
+# The breakdown must pass on the run's own inputs, and each damaged copy must stop it: a table cut short, a
+# table without its leakage column, and a report whose total is 0.5 mW off its groups.
 POWER_DEMO := $(POWER_WORK)/breakdown_demo
 power_breakdown_demo: $(PLATFORM_DIR)/.built
 	@rm -rf $(POWER_DEMO) && mkdir -p $(POWER_DEMO)/short $(POWER_DEMO)/column $(POWER_DEMO)/total
@@ -126,6 +126,8 @@ power_breakdown_demo: $(PLATFORM_DIR)/.built
 	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] += 0.5; \
 	    json.dump(report, open(sys.argv[2], "w"))' $(POWER_SIGNOFF)/report.json $(POWER_DEMO)/total/report.json
 	@cp $(POWER_SIGNOFF)/report.json $(POWER_DEMO)/short/ && cp $(POWER_SIGNOFF)/report.json $(POWER_DEMO)/column/
+	@$(call power_breakdown,$(POWER_SIGNOFF),$(POWER_SIGNOFF)/power/instances.tsv) > $(POWER_DEMO)/whole.rst \
+	    || { echo "power breakdown demo: FAIL, the run's own inputs stopped it"; false; }
 	@status=0; \
 	for case in short column total; do \
 	    instances=$(POWER_DEMO)/$$case/instances.tsv; \
