@@ -171,6 +171,10 @@ both final DEFs equal to the release's (``bcdd19fb...``,
 
     ci: 27 passed, 0 failed
 
+A clean clone of b14644b, which adds the endpoint reader's and the power
+breakdown demo's mends, passed 27 of 27 in 1,130 s with the proofs
+running beside it, with the same final DEFs.
+
 Not run
 -------
 

@@ -110,11 +110,11 @@ the design plan, section "Metal changes", the steps of a change in metal.
 model, unit tests and sign-off's function checks beside both outlines'
 layouts to GDS, with the early sign-off and the floorplan check running
 beside routing and the routed-block check, equivalence and the strip's
-checksum after it. A clean clone of commit 2ad48c6 passed 27 of 27 in
-16.0 minutes on this machine with an empty `HOME`, with both final DEFs
-equal to release 2.1's and 2.2's (checks note, "Landing checks"). The
-commits after it change documents and `scripts/grade_causes.py`, which
-CI does not run.
+checksum after it. A clean clone of commit b14644b passed 27 of 27 in
+18.8 minutes on this machine with an empty `HOME` (16.0 minutes for
+2ad48c6 with the machine otherwise idle), with both final DEFs equal to
+release 2.2's (checks note, "Landing checks"). The commits after it
+change documents only.
 
 ## Releases
 
