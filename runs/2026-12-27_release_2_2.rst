@@ -175,9 +175,30 @@ A clean clone of b14644b, which adds the endpoint reader's and the power
 breakdown demo's mends, passed 27 of 27 in 1,130 s with the proofs
 running beside it, with the same final DEFs.
 
-Not run
--------
+Outside CI
+----------
 
-The proofs (``tests/formal/run.sh``) and the estimates' demos, as in
-every release. ``runs/signoff.csv`` was not recorded again, because the
-layouts and every recorded figure are release 2.1's.
+On main's RTL, which is release 2.1's, ``tests/formal/run.sh`` passed
+all 39 checks of its 13 proofs (mutant, control and cover each) in
+3,219 s, part of it beside a CI run::
+
+    PASS adapt: the mutant changes none of the checked signals
+    PASS adapt: the control fails, as it must
+    PASS adapt: the checked situation is reached
+
+None of the proofs covers the two modules that release 2.1 mended. On
+the release clone the estimates' demos were run. ``grade_causes_demo``
+and ``power_activity_demo`` passed. ``power_breakdown_demo`` passed too,
+but its defaults still named release 1.1's metal-change run, so two of
+its three damaged copies stopped the breakdown on a missing netlist
+rather than on their damage. It now reads the outline's 1.4 GHz run,
+must first pass on that run's own inputs, and each copy stopped on its
+own damage::
+
+    power breakdown demo: the short copy stopped it: power_breakdown: 94127 cells of the netlist are not in the instance table (_089197_, _089198_, _089199_)
+    power breakdown demo: the column copy stopped it: power_breakdown: build/power/breakdown_demo/column/instances.tsv lacks the columns leakage_w
+    power breakdown demo: the total copy stopped it: power_breakdown: the groups add up to 77.68 mW, the report gives power_mw 78.18
+    power breakdown demo: PASS
+
+``runs/signoff.csv`` was not recorded again, because the layouts and
+every recorded figure are release 2.1's.

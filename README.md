@@ -81,7 +81,7 @@ in the document that carries it:
 * The Liberty views read core_clk's `minimum_period` 2.75 ps high at 1.6 GHz, and a chip timer that takes a gate's inputs carrying one signal as switching together reads a few ports up to 15.1 ps worse than they do (integration notes, "Views").
 * The flow's power estimate reads the logic about 24% high, and its drop estimate about twice sign-off's (checks note, "Estimates and reports").
 * Power, the static drop and the SRAM paths are estimates (integration notes, "SRAMs and estimates").
-* The proofs and the estimates' demos run outside CI (test plan, "Coverage and mutants"; checks note, "Estimates and reports").
+* The proofs and the estimates' demos run outside CI; all passed on release 2.2's commits (test plan, "Coverage and mutants"; checks note, "Estimates and reports"; `runs/2026-12-27_release_2_2.rst`).
 * No locked limit was found to misstate the requirements, and `signoff/pending` holds no row.
 
 ## Building and signing off
