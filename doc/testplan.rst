@@ -558,7 +558,9 @@ branch mut at commit 8ba7e9f, on the release 1.2 RTL, which passed all
 other jobs shared the machine. The ``ramce`` proof came after that run,
 and its own run with ``handoff`` took 853 s, 4 minutes of it the proof.
 The run of the first five proofs on branch mut2 at commit f967251, on
-release 1.0, took 1,608 s. The script is not part of ``make ci``.
+release 1.0, took 1,608 s. On release 2.1's RTL (release 2.2's run) the
+whole script passed all 39 checks of its 13 proofs in 3,219 s, part of
+it beside a CI run. The script is not part of ``make ci``.
 
 Not covered
 -----------
