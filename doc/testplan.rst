@@ -571,7 +571,11 @@ test covers them. A commit
 that waits for a word write still in progress is not provoked, because
 APB writes are far slower than the free macro cycles. Scan is not
 exercised, so the ``test_mode`` selections of the reset controller are
-never taken.
+never taken. The bounds of the interface specification's "Arrival" for a
+stream burst that waits for its bank (``F + 22`` and ``F + 25``) have no
+test of their own. They were derived from the RTL, and a simulation of
+the burst buffer alone without wire delays, which is not kept, stayed
+two edges inside them at both grades.
 
 Release 1.1: transmit inhibit
 -----------------------------
