@@ -60,7 +60,9 @@ Release 2.2 keeps release 2.1's layouts and writes the Liberty views so
 that a gate's inputs that carry one signal are timed one at a time, as
 sign-off times them. Release 2.1's compact views, timed the other way,
 had failed the read-back on `apb_pslverr`. `signoff/pending` is empty.
-The commits after 33de1cb change documents, run records and `signoff/pending` only.
+The commits after 33de1cb change documents, run records, `signoff/pending`,
+the endpoint reader of `make grade_causes` and the power breakdown's demo,
+none of which `make signoff` runs.
 
 Closed are the specification, plan, integration notes and review
 (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the
